@@ -1,0 +1,513 @@
+Nowra-DSS interface
+===================
+
+Nowra-DSS sits in one core cluster. It reads sixteen droop monitors, opens an issue gate that sends bursts of high-toggle operand pairs to the vector port, starts AXI4 write and read bursts with each burst edge, and logs the droop that follows. Software sets it up and reads the results over AHB-Lite. This note gives everything that is seen at the ports and registers. The parameter ``PHASE_BINS`` (even, 32 to 128) is read from the ``ID`` register, and ``BUCKETS`` is ``floor(512 / PHASE_BINS)``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - 1.0 GHz. Monitors, vector port, memories and all core-domain registers.
+   * - ``clk_mem``
+     - in
+     - 500 MHz, from the same PLL as ``clk_core``, rising edges aligned. AXI4 port.
+   * - ``hclk``
+     - in
+     - 200 MHz fabric clock, asynchronous to the other two. AHB-Lite port.
+   * - ``core_rst_n``
+     - in
+     - Active low, asynchronous. Resets the core domain after two ``clk_core`` edges.
+   * - ``mem_rst_n``
+     - in
+     - Active low, asynchronous. Resets the memory traffic generator and must also reset the AXI slave.
+   * - ``ahb_hresetn``
+     - in
+     - Active low, synchronous to ``hclk``, as AHB-Lite's HRESETn.
+   * - ``scan_clk``
+     - in
+     - 100 MHz scan shift clock.
+   * - ``test_mode``
+     - in
+     - 1 selects ``scan_clk`` for all three clock trees. Held at 0 in functional mode.
+   * - ``scan_en``
+     - in
+     - 1 shifts the scan chains and opens every clock gate. Held at 0 in functional mode.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - Sixteen scan chains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+Every functional clock must run while its reset is asserted. A reset must be held for at least four cycles of its own clock.
+
+Droop monitors
+--------------
+
+``mon_code[127:0]`` carries sixteen 8-bit codes, monitor ``m`` on bits ``[8m+7:8m]``. A code is proportional to the local supply, so a lower code means a deeper droop. Every code is registered on every ``clk_core`` edge. The block subtracts the monitor's offset (saturating at 0), takes the minimum over the sixteen monitors, and works with the droop value ``droop = 255 - minimum``.
+
+Bins and the burst edge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The burst edge is the first cycle of a burst, in which ``vec_valid`` is high with the burst's first pair. If that is cycle ``s``, the code presented on ``mon_code`` in cycle ``s + b`` belongs to bin ``b``, for ``b`` from 0 to ``PHASE_BINS - 1``. Codes presented after bin ``PHASE_BINS - 1`` and before the next burst edge belong to no bin. A new burst edge restarts the count at bin 0, even inside a window. Codes before the first burst edge after reset belong to no bin. The bin is attached to each code at its port register and travels with it, so the phase detector and the sweep logger always agree on it.
+
+Vector issue port
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``vec_valid``
+     - out
+     - A pair is presented.
+   * - ``vec_op_a[511:0]``, ``vec_op_b[511:0]``
+     - out
+     - Operands A and B. Lane ``l`` (0 westmost, 3 eastmost) drives bits ``[128l+127:128l]`` of each.
+   * - ``vec_ready``
+     - in
+     - The cluster takes the pair in a cycle where ``vec_valid`` and ``vec_ready`` are both high.
+
+All outputs come from registers. The pair and ``vec_valid`` stay unchanged while ``vec_valid`` is high and ``vec_ready`` is low, with one exception: a droop trip withdraws ``vec_valid`` without a transfer, and that pair is not issued. Pairs of a burst are issued in order with none lost or repeated, whatever the pattern of ``vec_ready``. With ``vec_ready`` held high a burst of ``L`` pairs takes exactly ``L`` cycles. Between bursts ``vec_valid`` is low and the operands hold the last pair issued. ``vec_valid`` is low while the core domain is in reset and in the first cycle after it.
+
+Descriptors, bursts and pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run starts when ``CTRL.RUN`` is set. The scheduler reads descriptor ``START`` and issues its bursts, then follows ``NEXT``. A descriptor is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``LENGTH``
+     - pairs in each burst, minus 1
+   * - 15:8
+     - ``BASE``
+     - pattern address of the first pair
+   * - 23:16
+     - ``STRIDE``
+     - added to the pattern address after each pair, modulo 256
+   * - 25:24
+     - ``MODE``
+     - expansion of a pattern word into a pair (below)
+   * - 26
+     - ``WRITE``
+     - request one AXI write burst at each burst edge
+   * - 27
+     - ``READ``
+     - request one AXI read burst at each burst edge
+   * - 28
+     - ``STOP``
+     - the run ends after this descriptor's bursts
+   * - 39:32
+     - ``REPEAT``
+     - bursts of this descriptor, minus 1
+   * - 47:40
+     - ``NEXT``
+     - the following descriptor
+   * - others
+     - reserved
+     - stored and read back, no effect
+
+Pair ``i`` (from 0) of every burst of a descriptor reads pattern address ``(BASE + i * STRIDE) mod 256`` in all four pattern tables at once. Lane ``l`` expands its 128-bit word ``w`` into 128 bits of A and 128 bits of B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MODE``
+     - Name
+     - A
+     - B
+   * - 0
+     - copy
+     - ``w``
+     - ``w``
+   * - 1
+     - complement
+     - ``w``
+     - ``~w``
+   * - 2
+     - alternate
+     - ``w`` for even ``i``, ``~w`` for odd ``i``
+     - ``~w`` for even ``i``, ``w`` for odd ``i``
+   * - 3
+     - rotate
+     - ``w``
+     - ``w`` rotated left by one bit
+
+The sequence of pairs is fixed by the descriptors alone. Timing decides only when each burst starts.
+
+Issue gate
+~~~~~~~~~~
+
+The phase accumulator (24 bits) adds ``STEP`` on every ``clk_core`` edge. A carry out opens the issue gate, so bursts start every ``2^24 / STEP`` cycles on average. A carry starts the next burst (a burst edge) when all of these hold: ``CTRL.RUN`` is set, ``STATUS.TRIPPED`` is clear, the previous burst has ended or ends in the same cycle with its last pair taken, and the first pair of the next burst is ready. Otherwise it is counted in ``MISSED`` and lost. The first pair of a burst is ready at the latest 4 cycles after the previous burst's last read, and 8 cycles after the run starts or a descriptor changes.
+
+The droop loop
+~~~~~~~~~~~~~~
+
+A code reaches the gate in at most 8 ``clk_core`` cycles. Counting the port register's edge as edge 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - port register, with the bin attached
+   * - 2
+     - offset subtracted
+   * - 3
+     - minimum of 16 down to 4
+   * - 4
+     - minimum of 4, with the monitor index
+   * - 5
+     - vote, bin accumulators, trip compare, histogram bucket
+   * - 6
+     - step word updated; trip latched in ``STATUS.TRIPPED``
+   * - 7
+     - phase accumulator and carry; ``vec_valid`` low after a trip
+   * - 8
+     - issue gate: ``vec_valid`` high with the first pair of a burst
+
+A code presented in cycle ``c`` can therefore start a burst in cycle ``c + 8`` at the earliest, and a trip caused by it removes ``vec_valid`` from cycle ``c + 7``.
+
+Steering. A sample votes when ``CTRL.STEER_EN`` is set, its bin ``b`` is within ``STEER.SPAN`` of ``STEER.TARGET`` and ``b`` is not ``TARGET`` itself. A bin before the target votes early, one after it votes late. The vote's weight is ``droop << STEER.GAIN``. An early vote adds the weight to ``STEP`` and a late one subtracts it. The result is held between ``STEP_MIN`` and ``STEP_MAX``. Only bins within the span vote, so that equal numbers of bins lie on both sides of the target. Software must keep ``SPAN`` at most ``TARGET`` and at most ``P - 1 - TARGET``, where ``P`` is the burst period in cycles, or the nearer side has fewer voting bins and the step drifts.
+
+Trip. When ``CTRL.TRIP_EN`` is set and a sample's droop is at least ``TRIP_LEVEL``, ``STATUS.TRIPPED`` is set. Every sample is compared, in a window or not. ``TRIPPED`` closes the gate: the running burst ends at once (its remaining pairs are not issued) and no carry opens the gate until software clears ``TRIPPED``. A cleared trip lets the run go on with the next burst of the sequence.
+
+Bin accumulators. Each bin has a 16-bit accumulator that adds the droop of every sample in that bin. When any accumulator reaches 32768, all of them are halved in the next cycle, so their order is kept over a run of any length. ``DEEPEST`` gives the bin with the largest accumulator (the lower bin on a tie) and its value, updated every cycle with a latency of at most 10 cycles.
+
+AXI4 master
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Ports
+   * - write address
+     - ``axi_awaddr[31:0]``, ``axi_awlen[7:0]``, ``axi_awvalid``, ``axi_awready``
+   * - write data
+     - ``axi_wdata[255:0]``, ``axi_wlast``, ``axi_wvalid``, ``axi_wready``
+   * - write response
+     - ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``
+   * - read address
+     - ``axi_araddr[31:0]``, ``axi_arlen[7:0]``, ``axi_arvalid``, ``axi_arready``
+   * - read data
+     - ``axi_rdata[255:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid``, ``axi_rready``
+
+All channels are on ``clk_mem``. Signals that the port leaves out take AXI4's default values: IDs are 0, AxSIZE is 32 bytes, AxBURST is INCR, all write strobes are set, and AxLOCK, AxCACHE, AxPROT and AxQOS are 0. Bursts have ``TRAFFIC.LEN + 1`` beats and are aligned to their own size. Software must choose a power of two of beats, at most 128, so that no burst crosses 4 KB. Address bits 4:0 are always 0.
+
+Each burst edge of a descriptor with ``WRITE`` set adds one write request, and one with ``READ`` set adds one read request, while ``CTRL.TRAFFIC_EN`` is set. Up to 255 requests of each kind wait. A request that finds 255 waiting is dropped and counted in ``DROPPED``. The generator keeps up to four bursts of each kind outstanding, so with a slave that keeps up it moves one W beat and one R beat every ``clk_mem`` cycle.
+
+Write burst ``n`` (counted from 0 since the last memory reset) goes to ``WBASE + (n mod (WREGION + 1)) * (LEN + 1) * 32``, read burst ``n`` to ``RBASE + (n mod (RREGION + 1)) * (LEN + 1) * 32``. AW is issued before its W beats, W beats follow in order of AW, and a new AW never waits for a W beat. ``bready`` and ``rready`` are high except in reset.
+
+Write data. The seed is the 256-bit pair ``{B, A}`` of lane 3 at the first burst edge of each run. The beat at byte address ``x`` carries ``seed ^ {8{x}}`` when bit 5 of ``x`` is 0 and ``~seed ^ {8{x}}`` when it is 1. Data is therefore a function of the seed and the address only. Stalls, responses and reset timing never change what lands at an address, and consecutive beats invert every bit.
+
+Read signatures. Each R beat folds into four 64-bit signature registers, ``SIG[k]`` taking bits ``[64k+63:64k]`` of ``rdata``: ``SIG[k] = ({SIG[k][62:0], 1'b0} ^ (SIG[k][63] ? 64'h1B : 0)) ^ rdata[64k+63:64k]``. Beats are folded in the order they arrive, whatever their response. ``ERRORS`` counts B and R responses other than OKAY.
+
+Reads and writes are not ordered against each other. A read of an address that a write burst still in flight is changing returns either value, so software keeps the read and write regions apart when it wants a predictable signature.
+
+AHB-Lite slave
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - AHB-Lite transfer
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - response, from registers
+
+Only 32-bit accesses (``HSIZE`` 2) to word addresses are accepted. Any other size, an unmapped address, a write to a read-only register or a table access that is not allowed ends with the two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY. Accesses to registers in the core or memory domain cross to that domain and back, and take wait states (typically 6 to 8 ``hclk`` cycles). An access to a domain that is in reset, or that enters reset during the access, ends with ERROR and has no effect that software can rely on.
+
+After ``ahb_hresetn`` rises, the slave inserts wait states on any transfer until the rest of its logic is out of reset (2 ``hclk`` cycles), then completes it normally. A transfer in the first cycle after release is therefore not lost.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - hclk
+     - RO
+     - 0x4E44_00xx
+     - [15:0] ``PHASE_BINS``, [31:16] 0x4E44
+   * - 0x0004
+     - ``DOMAINS``
+     - hclk
+     - RO
+     - 0
+     - [0] core domain out of reset, [1] memory domain out of reset
+   * - 0x0040
+     - ``CTRL``
+     - core
+     - RW
+     - 0
+     - [0] ``RUN``, [1] ``STEER_EN``, [2] ``LOG_EN``, [3] ``TRIP_EN``, [4] ``TRAFFIC_EN``
+   * - 0x0044
+     - ``STATUS``
+     - core
+     - RO, W1C
+     - 0
+     - [0] ``BUSY`` (run in progress), [1] ``TRIPPED`` (write 1 to clear), [2] ``LOG_BUSY`` (logger running or updates in flight), [3] ``CLEARING``, [4] ``PRIMED`` (first pair of the next burst ready)
+   * - 0x0048
+     - ``START``
+     - core
+     - RW
+     - 0
+     - [7:0] first descriptor of a run
+   * - 0x004C
+     - ``STEP``
+     - core
+     - RW
+     - 0
+     - [23:0] step word; a read returns the live value
+   * - 0x0050
+     - ``PHASE``
+     - core
+     - RW
+     - 0
+     - [23:0] phase accumulator; a read returns the live value
+   * - 0x0054
+     - ``STEP_MIN``
+     - core
+     - RW
+     - 0
+     - [23:0]
+   * - 0x0058
+     - ``STEP_MAX``
+     - core
+     - RW
+     - 0xFF_FFFF
+     - [23:0]
+   * - 0x005C
+     - ``STEER``
+     - core
+     - RW
+     - 0
+     - [7:0] ``TARGET``, [15:8] ``SPAN``, [19:16] ``GAIN``
+   * - 0x0060
+     - ``TRIP_LEVEL``
+     - core
+     - RW
+     - 0xFF
+     - [7:0]
+   * - 0x0064
+     - ``DEEPEST``
+     - core
+     - RO
+     - 0
+     - [7:0] bin, [31:16] its accumulator
+   * - 0x0068
+     - ``CLEAR``
+     - core
+     - WO
+     - 0
+     - [0] clear the histogram (only while the logger is stopped), [1] clear the bin accumulators
+   * - 0x006C
+     - ``BURSTS``
+     - core
+     - RO
+     - 0
+     - burst edges since reset
+   * - 0x0070
+     - ``MISSED``
+     - core
+     - RO
+     - 0
+     - carries that did not open the gate while ``RUN`` was set
+   * - 0x0074
+     - ``PAIRS``
+     - core
+     - RO
+     - 0
+     - pairs issued since reset
+   * - 0x0078
+     - ``DROPPED``
+     - core
+     - RO
+     - 0
+     - [15:0] write requests dropped, [31:16] read requests dropped
+   * - 0x0080 to 0x008C
+     - ``OFFSET0`` to ``OFFSET3``
+     - core
+     - RW
+     - 0
+     - offset of monitor ``4r + j`` in bits ``[8j+7:8j]`` of ``OFFSETr``
+   * - 0x0090 to 0x009C
+     - ``LADDER0`` to ``LADDER3``
+     - core
+     - RW
+     - 0
+     - level ``k`` (0 to ``BUCKETS - 2``) in bits ``[8(k mod 4)+7:8(k mod 4)]`` of ``LADDER(k/4)``; other bytes read 0
+   * - 0x0100
+     - ``TRAFFIC``
+     - mem
+     - RW
+     - 0
+     - [7:0] ``LEN`` (beats minus 1)
+   * - 0x0104
+     - ``WBASE``
+     - mem
+     - RW
+     - 0
+     - [31:12] write region base, 4 KB aligned
+   * - 0x0108
+     - ``RBASE``
+     - mem
+     - RW
+     - 0
+     - [31:12] read region base
+   * - 0x010C
+     - ``REGION``
+     - mem
+     - RW
+     - 0
+     - [15:0] ``WREGION``, [31:16] ``RREGION`` (bursts per region, minus 1)
+   * - 0x0110
+     - ``WRITES``
+     - mem
+     - RO
+     - 0
+     - write bursts completed (B received)
+   * - 0x0114
+     - ``READS``
+     - mem
+     - RO
+     - 0
+     - read bursts completed (last R received)
+   * - 0x0118
+     - ``ERRORS``
+     - mem
+     - RO
+     - 0
+     - [15:0] B responses not OKAY, [31:16] R beats not OKAY
+   * - 0x011C
+     - ``PENDING``
+     - mem
+     - RO
+     - 0
+     - [7:0] write requests waiting, [15:8] read requests waiting, [19:16] write bursts outstanding, [23:20] read bursts outstanding
+   * - 0x0120 to 0x013C
+     - ``SIG0_LO`` to ``SIG3_HI``
+     - mem
+     - RO
+     - 0
+     - ``SIGk`` at 0x0120 + 8k (low half) and + 4 (high half); reading the low half captures all 64 bits for the high-half read
+   * - 0x0140
+     - ``SIG_CLEAR``
+     - mem
+     - WO
+     - 0
+     - [0] clear the signatures, ``WRITES``, ``READS`` and ``ERRORS``
+   * - 0x0200 + 4b
+     - ``BIN[b]``
+     - core
+     - RO
+     - 0
+     - [15:0] accumulator of bin ``b``, for ``b < PHASE_BINS``
+   * - 0x1000 + 8e
+     - descriptor ``e``
+     - core
+     - RW
+     - none
+     - +0 bits 31:0, +4 bits 63:32
+   * - 0x4000 + 0x1000 l + 16 e
+     - pattern word ``e`` of lane ``l``
+     - core
+     - RW
+     - none
+     - +4w gives bits ``[32w+31:32w]``
+   * - 0x8000 + 8 (b * BUCKETS + k)
+     - histogram entry, bin ``b``, bucket ``k``
+     - core
+     - RO
+     - none
+     - +0 bits 31:0, +4 bits 63:32
+
+Reserved bits read 0 and ignore writes.
+
+Tables
+~~~~~~
+
+Pattern and descriptor tables can be read and written only while no run is in progress (``STATUS.BUSY`` clear); an access during a run ends with ERROR and changes nothing. A memory has no byte or word enable, so the lower words of an entry are collected first: writes to words 0 to 2 of a pattern entry (word 0 of a descriptor) are held, and the write of the last word writes the whole entry. Reading any word reads the entry from the memory.
+
+Histogram entries can be read only while the logger is stopped (``CTRL.LOG_EN`` clear and ``STATUS.LOG_BUSY`` clear); otherwise the read ends with ERROR. Reading the low half captures all 64 bits of the entry, and the high half then comes from that capture, so a count that carries between the halves reads consistently. ``CLEAR`` bit 0 writes zero to every entry in about 256 cycles, with ``STATUS.CLEARING`` set meanwhile; a histogram read during the clear ends with ERROR. Entries are not cleared by reset.
+
+Sweep logger
+------------
+
+While ``CTRL.LOG_EN`` is set, every sample in a bin updates one histogram entry, one per ``clk_core`` cycle. The sample's bucket is the number of ladder levels that its droop reaches (``droop >= level``), 0 to ``BUCKETS - 1``. Each entry is a 64-bit count. Bin 0 lives in registers; bins 1 and up live in the even or odd memory bank by the bin's parity. Clearing ``LOG_EN`` stops the logger after the updates in flight, at most 4 cycles later.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AHB access to the pattern or descriptor table during a run
+     - ERROR, table unchanged
+   * - AHB histogram read while the logger runs or clears
+     - ERROR
+   * - ``CLEAR`` bit 0 while the logger runs
+     - ERROR, nothing cleared
+   * - Histogram update against the same entry in consecutive updates
+     - each update counts; a bank alternates read and write, so no update sees a stale count
+   * - Burst edge inside a window
+     - the count restarts at bin 0; the old window ends
+   * - AHB write to ``STEP`` or ``PHASE`` in the cycle of a vote or an add
+     - the AHB write wins
+   * - Carry while a burst runs
+     - counted in ``MISSED``, no effect on the burst
+   * - Trip during a burst
+     - ``vec_valid`` falls without a transfer, the burst ends
+   * - ``vec_ready`` low for any number of cycles
+     - the presented pair holds; no pair is lost or repeated
+   * - AXI read and write to the same address
+     - not ordered; either value may be read
+   * - Requests over 255 waiting
+     - dropped and counted in ``DROPPED``
+
+Reset of one domain
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - During
+     - First cycle after
+   * - ``core_rst_n``
+     - ``vec_valid`` low, all core registers and the bin 0 row reset, bins and counters cleared. Waiting AXI requests are dropped; the traffic generator finishes the bursts it has already started, with its own copy of the seed, and starts no new one. AHB access to core registers and tables ends with ERROR. The memories keep their contents.
+     - ``vec_valid`` stays low; nothing runs until software sets ``RUN``. An AHB access ends with ERROR until ``DOMAINS`` bit 0 reads 1, which takes at most 4 ``hclk`` cycles after the core domain leaves reset.
+   * - ``mem_rst_n``
+     - All AXI valids and readies low, the generator's counters and signatures reset, waiting requests dropped. The slave must be reset by the same signal. Requests made by the core domain while the memory domain is in reset are dropped without counting. AHB access to memory registers ends with ERROR.
+     - No AXI transfer is open. The first request after release starts a write or read burst with its AW or AR in the next cycle.
+   * - ``ahb_hresetn``
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY. A domain crossing in progress is abandoned; a write it carried may or may not have taken effect. The core and memory domains go on running.
+     - A transfer is held with wait states for 2 cycles and then completes normally.
