@@ -1,0 +1,34 @@
+# CLOCKS
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Shift mode selects scan_clk at every clock mux and the scan input at every scan flop.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds the functional clocks low during shift, so only scan_clk reaches the trees.
+set_case_analysis 0 [get_ports {clk_core clk_mem hclk}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_mem hclk scan_clk}]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+source /opt/signoff/sdc.tcl
+
+# SCAN_CLK: EVERY PORT
+set scan_clock [at_mean_arrival scan_clk]
+set shift_inputs [all_inputs -no_clocks]
+set_input_delay {*}$scan_clock -max 4000 $shift_inputs
+set_input_delay {*}$scan_clock -min 0 $shift_inputs
+set_output_delay {*}$scan_clock -max 4000 [all_outputs]
+set_output_delay {*}$scan_clock -min 0 [all_outputs]

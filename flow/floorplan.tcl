@@ -1,0 +1,220 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+set out_dir $::env(STAGE_DIR)
+
+# DESIGN
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat [dict get $corner_libs slow] $macro_libs] { read_liberty $lib }
+read_verilog $::env(SYNTH_NETLIST)
+link_design nowra_dss
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORE SIZE
+# Flops are counted at the size of their scan twins, which replace them after the floorplan. The growth
+# factor covers taps, repair buffers, hold buffers and the clock trees, so that utilization reaches its
+# target after routing.
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} $name -> flop vt] && [dict exists $scan_flop_map $flop]} {
+    set master [$db findMaster [dict get $scan_flop_map $flop]_ASAP7_75t_$vt]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
+
+# DIE
+# The die is twice as wide as it is tall. Its height is a whole number of row pairs plus the margins, and the
+# margins sit on the row, site and M4 track grids.
+set row_height 0.27
+set margin $core_margin
+set side_sum [expr {2 * $margin * ($aspect_ratio + 1)}]
+set height [expr {($side_sum + sqrt($side_sum * $side_sum - 4 * $aspect_ratio * (4 * $margin * $margin - $core_area))) / (2 * $aspect_ratio)}]
+set rows [expr {2 * int(ceil(($height - 2 * $margin) / $row_height / 2))}]
+set die_height [expr {$rows * $row_height + 2 * $margin}]
+set die_width [expr {$aspect_ratio * $die_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width [expr {$core_top - $core_bottom}]]
+
+# MACRO QUERIES
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return $found
+}
+
+proc macro_named {insts pattern} {
+  set found [lmap inst $insts { expr {[regexp $pattern [$inst getName]] ? $inst : [continue]} }]
+  if {[llength $found] != 1} { error "expected one macro matching $pattern, found [llength $found]" }
+  return [lindex $found 0]
+}
+
+# Places a macro with its lower-left corner near x y, on the site and row grid, on the row nearest y where
+# its M4 pins land on M4 tracks.
+proc place_on_grid {inst x y orient} {
+  global core_left core_bottom dbu block
+  set site_width 0.054
+  set row_height 0.27
+  set column [expr {round(($x - $core_left) / $site_width)}]
+  set x_dbu [expr {round(($core_left + $column * $site_width) * $dbu)}]
+  $inst setOrient $orient
+  set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
+  set probe [lindex [lmap iterm [$inst getITerms] {
+    expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]}
+  }] 0]
+  set row [expr {round(($y - $core_bottom) / $row_height)}]
+  foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+    set y_dbu [expr {round(($core_bottom + ($row + $step) * $row_height) * $dbu)}]
+    $inst setLocation $x_dbu $y_dbu
+    set box [$probe getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outline [$inst getBBox]
+    set core [$block getCoreArea]
+    set inside [expr {[$outline yMin] >= [$core yMin] && [$outline yMax] <= [$core yMax]}]
+    if {$inside && ($pin_y - $track_origin) % $track_step == 0} {
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "no row near $y puts the pins of [$inst getName] on M4 tracks"
+}
+
+# MACRO PLACEMENT
+# The pattern macros stand in a row against the north edge, one per expander lane, lane 0 westmost, in two
+# facing pairs. Lanes 0 and 2 are turned R180 and lanes 1 and 3 flipped MX, so every macro has its read data
+# pins at its north end and each pair faces one channel that holds the logic of both lanes. From west to
+# east the core holds the front end and the descriptor macro, lanes 0 and 1, the histogram banks with the
+# sweep logger between them, lanes 2 and 3, and the traffic generator against the east edge.
+set pattern_insts [macros_of fakeram_256x128]
+set table_insts [macros_of fakeram_256x64]
+set pattern_width [expr {[[[lindex $pattern_insts 0] getMaster] getWidth] / double($dbu)}]
+set pattern_height [expr {[[[lindex $pattern_insts 0] getMaster] getHeight] / double($dbu)}]
+set table_width [expr {[[[lindex $table_insts 0] getMaster] getWidth] / double($dbu)}]
+set table_room [expr {$table_width + 2 * $macro_halo}]
+set row_room [expr {$min_row_length + 2 * $macro_halo + 0.27}]
+
+# The west part leaves a full row beside the descriptor macro, and the middle part the logger channel
+# between the banks. The two lane channels and the east part share the rest. The extra 0.27 um covers the
+# snapping of the macros to the site grid.
+set west_width [expr {$table_room + $row_room}]
+set middle_width [expr {2 * $table_room + max($row_room, $logger_channel + 2 * $macro_halo)}]
+set channel [expr {($core_width - 4 * $pattern_width - $west_width - $middle_width) / 3.0}]
+set x [expr {$core_left + $west_width}]
+set pattern_left [list $x]
+foreach gap [list $channel $middle_width $channel] {
+  set x [expr {$x + $pattern_width + $gap}]
+  lappend pattern_left $x
+}
+set pattern_top [expr {$core_top - $pattern_height - 0.27}]
+foreach lane {0 1 2 3} orient {R180 MX R180 MX} {
+  place_on_grid [macro_named $pattern_insts "u_pat$lane\\M"] [lindex $pattern_left $lane] $pattern_top $orient
+}
+
+# Each lane's operand bits leave over its own macro and its half of the shared channel.
+set pair_middles [list [expr {[lindex $pattern_left 0] + $pattern_width + $channel / 2}] \
+  [expr {[lindex $pattern_left 1] + $pattern_width + $middle_width / 2}] \
+  [expr {[lindex $pattern_left 2] + $pattern_width + $channel / 2}]]
+set lane_spans [list [lindex $pattern_left 0] [lindex $pair_middles 0] [lindex $pair_middles 0] [lindex $pair_middles 1] \
+  [lindex $pair_middles 1] [lindex $pair_middles 2] [lindex $pair_middles 2] [expr {[lindex $pattern_left 3] + $pattern_width}]]
+
+# The descriptor macro stands in the south-west corner under the monitor front end, its pins facing east to
+# the burst scheduler.
+place_on_grid [macro_named $table_insts {u_desc\M}] $core_left $core_bottom MY
+
+# The histogram banks stand against the south edge in the middle part, each one halo pair from the lane
+# macro beside it, their pins facing each other across the sweep logger.
+set middle_left [expr {[lindex $pattern_left 1] + $pattern_width}]
+place_on_grid [macro_named $table_insts {u_hist_even\M}] [expr {$middle_left + 2 * $macro_halo}] $core_bottom MY
+place_on_grid [macro_named $table_insts {u_hist_odd\M}] \
+  [expr {$middle_left + $middle_width - 2 * $macro_halo - $table_width}] $core_bottom R0
+
+# ROWS BESIDE MACROS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# A piece of row that ends at a macro halo and is shorter than the shortest row would get no tap. It is
+# removed and its place blocked, so that no later step puts cells there.
+set blocked 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set length [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+  if {$length < $min_row_length} {
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbRow_destroy $row
+    incr blocked
+  }
+}
+puts "Floorplan: $blocked short rows beside macros blocked"
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# PINS
+proc ports_matching {pattern} {
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}
+  }
+}
+
+# The lane of a vector output is that of the register behind it, found through buffers and inverters.
+proc lane_of_port {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { break }
+    if {[regexp {lane\D{0,3}(\d)} [$driver getName] -> lane]} { return $lane }
+    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $inputs] != 1} { break }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "no expander lane drives $name"
+}
+
+set die_middle [expr {$die_width / 2}]
+set north_lanes [dict create]
+foreach port [concat [ports_matching vec_op_a*] [ports_matching vec_op_b*]] {
+  dict lappend north_lanes [lane_of_port $port] $port
+}
+foreach lane [lsort [dict keys $north_lanes]] {
+  lassign [lrange $lane_spans [expr {2 * $lane}] [expr {2 * $lane + 1}]] left right
+  set_io_pin_constraint -pin_names [dict get $north_lanes $lane] -region top:$left-$right
+}
+set_io_pin_constraint -pin_names [ports_matching mon_code*] -region top:$core_left-[expr {$core_left + $west_width}]
+set_io_pin_constraint -pin_names {clk_core core_rst_n vec_valid vec_ready} \
+  -region top:[expr {$die_middle - 5}]-[expr {$die_middle + 5}]
+set_io_pin_constraint -pin_names [concat [ports_matching axi_*] clk_mem mem_rst_n] -region right:*
+set_io_pin_constraint -pin_names [concat [ports_matching ahb_*] hclk] \
+  -region bottom:[expr {$die_width * 0.25}]-[expr {$die_width * 0.75}]
+set desc_top [expr {[[[macro_named $table_insts {u_desc\M}] getBBox] yMax] / double($dbu) + $macro_halo}]
+set_io_pin_constraint -pin_names [concat [ports_matching scan_*] test_mode] -region left:$desc_top-[expr {$die_height - $margin}]
+place_pins -hor_layers $east_west_pin_layers -ver_layers $north_south_pin_layers -corner_avoidance $margin
+
+# CHECKPOINT
+write_db $out_dir/floorplan.odb
+write_def $out_dir/floorplan.def

@@ -1,0 +1,43 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+set out_dir $::env(STAGE_DIR)
+
+# DESIGN AND CORNERS
+# Setup is repaired at the slow corner and hold at both, so both corners are loaded.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+define_corners {*}[dict keys $corner_libs]
+dict for {corner files} $corner_libs {
+  foreach lib [concat $files $macro_libs] { read_liberty -corner $corner $lib }
+}
+read_db $out_dir/scan_stitch.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+global_connect
+
+# CHECKS
+check_placement -verbose
+report_design_area
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/place_detail_drv.rpt
+
+# CHECKPOINT
+write_db $out_dir/place_detail.odb
+write_def $out_dir/place_detail.def

@@ -1,0 +1,70 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]
+set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set thread_count $::env(THREADS)
+
+# CORNERS
+# The fakerams have a typical view only, which serves every corner and is derated in the constraints.
+set corner_libs {}
+foreach {corner tag} {slow SS fast FF} {
+  set files {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+    }
+  }
+  lappend files [lindex [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*] 0]
+  dict set corner_libs $corner $files
+}
+
+# CELL CHOICE
+# RVT cells are read only as the port drivers of the constraints.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# FLOORPLAN
+set aspect_ratio 2.0
+set target_utilization 0.52
+set utilization_tolerance 0.02
+set cell_growth 1.12               ;# cell area after routing over that of synthesis with scan flops
+set core_margin 2.16
+set macro_halo 2.16
+set min_row_length 14.0
+set logger_channel 20.0            ;# between the histogram banks
+set tap_distance 25                ;# sign-off allows 30 um from any cell to a tap
+
+# PINS
+set north_south_pin_layers {M5 M7}
+set east_west_pin_layers {M4 M6}
+
+# POWER GRID
+set supply_pitch 40.0              ;# chip grid that feeds the M8 and M9 straps
+
+# PLACEMENT
+set place_density 0.45
+
+# SCAN
+set scan_chain_count 16
+set scan_domains {clk_core clk_mem hclk}
+set asynchronous_inputs {core_rst_n mem_rst_n}
+set scan_band_height 5.4
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 32
+set scan_enable_branches 8
+set scan_out_gate AND2x2_ASAP7_75t_L
+
+# REPAIR
+set port_buffer BUFx2_ASAP7_75t_L
+set setup_margin 0
+set hold_margin 5                  ;# ps
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
