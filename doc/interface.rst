@@ -180,11 +180,11 @@ A code reaches the gate in at most 8 ``clk_core`` cycles. Counting the port regi
 
 A code presented in cycle ``c`` can therefore start a burst in cycle ``c + 8`` at the earliest, and a trip caused by it removes ``vec_valid`` from cycle ``c + 7``.
 
-Steering. A sample votes when ``CTRL.STEER_EN`` is set, its bin ``b`` is within ``STEER.SPAN`` of ``STEER.TARGET`` and ``b`` is not ``TARGET`` itself. A bin before the target votes early, one after it votes late. The vote's weight is ``droop << STEER.GAIN``. An early vote adds the weight to ``STEP`` and a late one subtracts it. The result is held between ``STEP_MIN`` and ``STEP_MAX``. Only bins within the span vote, so that equal numbers of bins lie on both sides of the target. Software must keep ``SPAN`` at most ``TARGET`` and at most ``P - 1 - TARGET``, where ``P`` is the burst period in cycles, or the nearer side has fewer voting bins and the step drifts.
+Steering. A sample votes when ``CTRL.STEER_EN`` is set, its bin ``b`` is within ``STEER.SPAN`` of ``STEER.TARGET`` and ``b`` is not ``TARGET`` itself. A bin before the target votes early, one after it votes late. The vote's weight is ``droop << STEER.GAIN``. An early vote adds the weight to ``STEP`` and a late one subtracts it. The result is held between ``STEP_MIN`` and ``STEP_MAX``, and ``STEP_MAX`` wins if the two limits cross. Only bins within the span vote, so that equal numbers of bins lie on both sides of the target. Software must keep ``SPAN`` at most ``TARGET`` and at most ``P - 1 - TARGET``, where ``P`` is the burst period in cycles, or the nearer side has fewer voting bins and the step drifts.
 
 Trip. When ``CTRL.TRIP_EN`` is set and a sample's droop is at least ``TRIP_LEVEL``, ``STATUS.TRIPPED`` is set. Every sample is compared, in a window or not. ``TRIPPED`` closes the gate: the running burst ends at once (its remaining pairs are not issued) and no carry opens the gate until software clears ``TRIPPED``. A cleared trip lets the run go on with the next burst of the sequence.
 
-Bin accumulators. Each bin has a 16-bit accumulator that adds the droop of every sample in that bin. When any accumulator reaches 32768, all of them are halved in the next cycle, so their order is kept over a run of any length. ``DEEPEST`` gives the bin with the largest accumulator (the lower bin on a tie) and its value, updated every cycle with a latency of at most 10 cycles.
+Bin accumulators. Each bin has a 16-bit accumulator that adds the droop of every sample in that bin. When any accumulator reaches 32768, all of them are halved at the next edge, so their order is kept over a run of any length. A sample that arrives at that edge is added after the halving, at full weight. ``CLEAR`` bit 1 wins over a sample in the same cycle. ``DEEPEST`` gives the bin with the largest accumulator (the lower bin on a tie) and its value, updated every cycle with a latency of at most 10 cycles.
 
 AXI4 master
 -----------
@@ -455,7 +455,7 @@ Tables
 
 Pattern and descriptor tables can be read and written only while no run is in progress (``STATUS.BUSY`` clear); an access during a run ends with ERROR and changes nothing. A memory has no byte or word enable, so the lower words of an entry are collected first: writes to words 0 to 2 of a pattern entry (word 0 of a descriptor) are held, and the write of the last word writes the whole entry. Reading any word reads the entry from the memory.
 
-Histogram entries can be read only while the logger is stopped (``CTRL.LOG_EN`` clear and ``STATUS.LOG_BUSY`` clear); otherwise the read ends with ERROR. Reading the low half captures all 64 bits of the entry, and the high half then comes from that capture, so a count that carries between the halves reads consistently. ``CLEAR`` bit 0 writes zero to every entry in about 256 cycles, with ``STATUS.CLEARING`` set meanwhile; a histogram read during the clear ends with ERROR. Entries are not cleared by reset.
+Histogram entries can be read only while the logger is stopped (``CTRL.LOG_EN`` clear and ``STATUS.LOG_BUSY`` clear); otherwise the read ends with ERROR. Reading the low half captures all 64 bits of the entry, and the high half then comes from that capture, so a count that carries between the halves reads consistently. ``CLEAR`` bit 0 writes zero to every entry in about 256 cycles, with ``STATUS.CLEARING`` set meanwhile. A histogram read during the clear ends with ERROR, and samples that arrive during the clear are not logged. Entries are not cleared by reset.
 
 Sweep logger
 ------------

@@ -1,0 +1,203 @@
+Nowra-DSS plan
+==============
+
+Nowra-DSS is a di/dt stress sequencer for one core cluster of a server processor, built flat as the level ``nowra_dss`` in ASAP7 at 1.0 GHz. It reads sixteen droop monitors, opens an issue gate that sends bursts of high-toggle operand pairs to the cluster's vector port, starts AXI4 write and read bursts with each burst, and logs the droop that follows so that software can steer the bursts onto the supply resonance. The ports, registers and behaviour seen from outside are specified in the interface note (``doc/interface.rst``). This note is the implementation plan: units, pipeline, memories, clocks, floorplan, power grid and scan, with the sizes and margins derived from the statement of work.
+
+The time base follows the on-die noise measurement of "The Implementation of a 2-Core, Multi-Threaded Itanium Family Processor" (section III, the sampler timing): a counter and a set of comparators, clocked on rising edges only.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clock
+     - Contents
+   * - Monitor front end
+     - ``u_mfe``
+     - clk_core
+     - port registers for 16 x 8-bit codes with the bin tag, offset subtraction, minimum tree
+   * - Phase detector
+     - ``u_phd``
+     - clk_core
+     - bin counter, vote, 24-bit step and phase accumulator, per-bin droop accumulators, deepest-bin tree, trip compare
+   * - Burst scheduler
+     - ``u_bsc``
+     - clk_core
+     - descriptor table ``u_desc``, pattern address sequence, issue gate and ``vec_valid``, trip latch, AXI request counters
+   * - Operand expander
+     - ``u_oex``
+     - clk_core
+     - four lanes, each with its pattern table ``u_pat0`` to ``u_pat3``, a hold register and 256 operand registers
+   * - Memory traffic generator
+     - ``u_mtg``
+     - clk_mem
+     - AXI4 master, write data from the seed and address, four read signatures
+   * - Sweep logger
+     - ``u_swl``
+     - clk_core
+     - ladder compare, bin 0 row in registers, read-modify-write over ``u_hist_even`` and ``u_hist_odd``
+   * - Control
+     - ``u_ctl_ahb``, ``u_ctl_core``, ``u_ctl_mem``
+     - hclk, clk_core, clk_mem
+     - AHB-Lite slave, request and acknowledge bridges into the core and memory domains, register files
+
+The droop loop
+~~~~~~~~~~~~~~
+
+The loop from a monitor code to the issue gate is 8 clk_core edges, as the statement of work demands, for the steering path. The trip path ends one edge earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Work
+   * - 1
+     - mfe
+     - port register of ``mon_code`` and the bin tag
+   * - 2
+     - mfe
+     - offset subtracted per monitor, saturating
+   * - 3
+     - mfe
+     - minimum of 16 down to 4
+   * - 4
+     - mfe
+     - minimum of 4, with the monitor index
+   * - 5
+     - phd, swl
+     - vote, bin accumulate, trip compare, histogram bucket
+   * - 6
+     - phd, bsc
+     - step word updated (one 24-bit add and clamp), trip latched
+   * - 7
+     - phd, bsc
+     - phase accumulator (one 24-bit add, never pipelined) and carry; trip removes ``vec_valid``
+   * - 8
+     - bsc
+     - issue gate: ``vec_valid`` rises with the first pair of a burst
+
+The bin tag is attached to each code at its port register and travels down the pipeline, so the phase detector and the logger bin every sample alike. The vote window is symmetric about the target bin and excludes it, so a constant droop floor adds nothing to the step.
+
+Histogram read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bin 0's row is kept in registers. Bins 1 and up go to the even or odd bank by parity, so while the count runs each bank sees a sample every other cycle at most. A bank reads at one edge, and the read data passes the increment straight into the write data of the next edge. A restart at bin 0 after any bin still leaves each bank alternating, because bin 0 touches no bank. An entry is therefore never read while its own update is pending, and the read path needs no forwarding mux. This read path is the tightest in the logger: the macro's clock-to-data (about 240 ps with the 10% derate), a 64-bit increment and the macro's write-data setup.
+
+Memories
+--------
+
+All seven memories are ASAP7 fakeram macros on clk_core with a typical view only. Timing through them is derated 10%, and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_pat0`` to ``u_pat3``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - pattern words, one table per lane
+   * - ``u_desc``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - descriptors
+   * - ``u_hist_even``, ``u_hist_odd``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - histogram banks
+
+The macro model ORs a write into the old word and returns X while ``ce_in`` is low. The testbench uses the project's own models (``tb/models``), which replace the word on a write. The RTL captures read data in the cycle after each read and never uses it later.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 1.0 ns
+     - monitors, vector port, scheduler, logger, memories
+   * - ``clk_mem``
+     - 2.0 ns
+     - AXI4 port, synchronous 2:1 with clk_core, edges aligned
+   * - ``hclk``
+     - 5.0 ns
+     - AHB-Lite, asynchronous to both
+   * - ``scan_clk``
+     - 10 ns
+     - scan shift only
+
+Each functional root passes a clock mux (``test_mode`` selects ``scan_clk``) before its tree. The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (both 1), each with its own constraint file, each timed at SS, TT and FF. Paths between clk_core and clk_mem are ordinary synchronous paths of one core period in both directions. The only hclk crossings are the two request and acknowledge bridges and the reset status synchronizers. They are bounded by ``set_max_delay -ignore_clock_latency`` of one destination period, with ``set_false_path -hold``.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The statement of work asks for 280 to 350 ps of insertion on clk_core and clk_mem, within 40 ps of each other, and 80 ps of skew per domain. Cell delay scales by about 1.4 from TT to SS and by about 0.55 from TT to FF, so a 320 ps tree at TT reads about 450 ps at SS and 175 ps at FF. The window spans a ratio of only 1.25, so no buffer tree holds it at all three corners. We judge the window at TT, where the cluster's trees are quoted, build both trees from one buffer type and Vt to 320 ps at TT, and match them within 28 ps at TT, so that the match stays within 40 ps at SS (28 x 1.4 = 39). The SS and FF window figures are reported and listed as misses with this cause.
+
+Port registers are kept within 20 ps of their domain's mean arrival at TT, which scales to 28 ps at SS against sign-off's 30 ps.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``mem_rst_n`` are asynchronous at the port and pass a two-flop synchronizer in their own domain. ``ahb_hresetn`` is synchronous to hclk and is timed as an AHB input. The AHB front end takes it directly and holds transfers with wait states until the registered copy that resets the rest of the hclk logic is released.
+
+Floorplan
+---------
+
+The die is 2:1 with the long side north, at 52% utilization, where utilization is standard cells with taps plus macros over the core area. Signals route on M1 to M7.
+
+- The four pattern macros stand along the north side, one above each lane, flipped so that their read data pins (at the low end of the pin edge) face the lane's logic. Each lane's 256 operand registers lie against the north edge over that lane, and its 256 port pins spread over that quarter of the edge.
+- The monitor pins and the front end take the north-west corner, with the phase detector and scheduler below them and the descriptor macro facing the scheduler.
+- The histogram banks stand as a facing pair near the south edge, pin edges towards each other, with the logger in the channel between them and the AHB pins below.
+- The traffic generator lies against the east edge by its pins, next to lane 3, which gives it the seed.
+- Macros keep a halo, sit on the placement grid, and no row narrower than 14 um is left beside a macro, since such rows get no taps.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - north
+     - 1,156 (``mon_code`` 128, vector port 1,026, ``clk_core``, ``core_rst_n``)
+     - M5 and M7
+   * - east
+     - 610 (AXI 608, ``clk_mem``, ``mem_rst_n``)
+     - M4 and M6
+   * - south
+     - 92 (AHB 90, ``hclk``, ``ahb_hresetn``)
+     - M5 and M7
+   * - west
+     - 35 (scan and test)
+     - M4 and M6
+
+The north edge is the crowded one. M5 has a 48 nm pitch and M7 64 nm, so a 230 um edge holds about 4,800 and 3,600 tracks. Placing pins on every fourth track of both layers gives about 2,100 slots for 1,156 pins.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pins. Straps run on M5 and M6, with extra M5 straps across each macro to reach its M4 supply pins, and on M8 and M9, which carry the block's supply pins at a 40 um pitch as the chip grid feeds them. The static drop limit is 3% of the supply per rail, with 3 mW added for each 256x128 macro and 2 mW for each 256x64 macro.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, QN only, so the chains invert). Chains stay inside one clock domain, so no chain crosses between trees and no lockup latch is needed. Sixteen chains are shared among the domains in proportion to their flop counts after synthesis and balanced within each domain. They are stitched by placement after global placement and never end on a synchronizer's first stage. Clock gates are ICG cells behind ``cell_clock_gate``, with the test enable tied to ``scan_en``.
+
+Budgets
+-------
+
+- Hold buffers under 8% of standard-cell area. We expect them at the macro address and write-data pins (about 770 pins, with the macros' 50 ps hold at every corner), at inputs with a 0 ps minimum delay, at the few clk_core and clk_mem crossings, and between scan neighbours.
+- SLVT under 35% of cells. Synthesis maps LVT first, and SLVT is used only on paths that need it.
+- Placed instances count every instance in the routed database except fill and decap, macros included.
