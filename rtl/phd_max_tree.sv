@@ -1,0 +1,77 @@
+// Pipelined search for the bin with the largest accumulator, taking the lower bin on a tie.
+module phd_max_tree #(
+  parameter  int PHASE_BINS = 64,
+  localparam int LEVELS     = $clog2(PHASE_BINS),
+  localparam int LEAVES     = 1 << LEVELS
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic [16*PHASE_BINS-1:0] counts,
+  output logic [7:0]               deepest_bin,
+  output logic [15:0]              deepest_value
+);
+
+  // COMPARE LEVELS
+  // Level h holds the winner of each group of 2^h bins and its offset in h bits inside the group. Every second
+  // level is registered, and so is the root. Leaves past PHASE_BINS read as zero and lose every tie. Only the
+  // root has a reset, because a reset of at least four cycles flushes the inner stages from the cleared counts.
+  for (genvar h = 1; h <= LEVELS; h++) begin : level
+    for (genvar i = 0; i < (LEAVES >> h); i++) begin : node
+      logic [15:0]  left_value;
+      logic [15:0]  right_value;
+      logic         pick_right;
+      logic [15:0]  next_value;
+      logic [h-1:0] next_offset;
+      logic [15:0]  value;
+      logic [h-1:0] offset;
+
+      if (h == 1) begin : leaf_pair
+        if (2*i < PHASE_BINS) begin : left_bin
+          assign left_value = counts[16*(2*i) +: 16];
+        end else begin : left_pad
+          assign left_value = '0;
+        end
+        if (2*i+1 < PHASE_BINS) begin : right_bin
+          assign right_value = counts[16*(2*i+1) +: 16];
+          assign pick_right = right_value > left_value;
+        end else begin : right_pad
+          assign right_value = '0;
+          assign pick_right = 1'b0;
+        end
+        assign next_offset = pick_right;
+      end else begin : inner
+        assign left_value = level[h-1].node[2*i].value;
+        assign right_value = level[h-1].node[2*i+1].value;
+        assign pick_right = right_value > left_value;
+        assign next_offset = {pick_right, pick_right ? level[h-1].node[2*i+1].offset : level[h-1].node[2*i].offset};
+      end
+
+      assign next_value = pick_right ? right_value : left_value;
+
+      if (h == LEVELS) begin : root
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            value <= '0;
+            offset <= '0;
+          end else begin
+            value <= next_value;
+            offset <= next_offset;
+          end
+        end
+      end else if (h % 2 == 0) begin : stage
+        always_ff @(posedge clk) begin
+          value <= next_value;
+          offset <= next_offset;
+        end
+      end else begin : through
+        assign value = next_value;
+        assign offset = next_offset;
+      end
+    end
+  end
+
+  // RESULT
+  assign deepest_value = level[LEVELS].node[0].value;
+  assign deepest_bin = 8'(level[LEVELS].node[0].offset);
+
+endmodule
