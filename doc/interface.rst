@@ -74,12 +74,12 @@ Vector issue port
      - in
      - The cluster takes the pair in a cycle where ``vec_valid`` and ``vec_ready`` are both high.
 
-All outputs come from registers. The pair and ``vec_valid`` stay unchanged while ``vec_valid`` is high and ``vec_ready`` is low, with one exception: a droop trip withdraws ``vec_valid`` without a transfer, and that pair is not issued. Pairs of a burst are issued in order with none lost or repeated, whatever the pattern of ``vec_ready``. With ``vec_ready`` held high a burst of ``L`` pairs takes exactly ``L`` cycles. Between bursts ``vec_valid`` is low and the operands hold the last pair issued. ``vec_valid`` is low while the core domain is in reset and in the first cycle after it.
+All outputs come from registers. The pair and ``vec_valid`` stay unchanged while ``vec_valid`` is high and ``vec_ready`` is low, with one exception: a droop trip withdraws ``vec_valid`` without a transfer, and that pair is not issued. Pairs of a burst are issued in order with none lost or repeated, whatever the pattern of ``vec_ready``. With ``vec_ready`` held high a burst of ``L`` pairs takes exactly ``L`` cycles. Between bursts ``vec_valid`` is low and the operands hold the last pair presented, which after a trip is the withdrawn pair. The operands are unknown until the first burst after reset. ``vec_valid`` is low while the core domain is in reset and in the first cycle after it.
 
 Descriptors, bursts and pairs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A run starts when ``CTRL.RUN`` is set. The scheduler reads descriptor ``START`` and issues its bursts, then follows ``NEXT``. A descriptor is 64 bits:
+A run starts when ``CTRL.RUN`` is set. The scheduler reads descriptor ``START`` and issues its bursts, then follows ``NEXT``. When a ``STOP`` descriptor's last burst ends, ``CTRL.RUN`` clears itself. Clearing ``RUN`` lets the running burst finish and starts no other. If ``RUN`` is set again before that burst ends, a new run starts from ``START`` after it. A descriptor is 64 bits:
 
 .. list-table::
    :header-rows: 1
@@ -207,11 +207,11 @@ AXI4 master
 
 All channels are on ``clk_mem``. Signals that the port leaves out take AXI4's default values: IDs are 0, AxSIZE is 32 bytes, AxBURST is INCR, all write strobes are set, and AxLOCK, AxCACHE, AxPROT and AxQOS are 0. Bursts have ``TRAFFIC.LEN + 1`` beats and are aligned to their own size. Software must choose a power of two of beats, at most 128, so that no burst crosses 4 KB. Address bits 4:0 are always 0.
 
-Each burst edge of a descriptor with ``WRITE`` set adds one write request, and one with ``READ`` set adds one read request, while ``CTRL.TRAFFIC_EN`` is set. Up to 255 requests of each kind wait. A request that finds 255 waiting is dropped and counted in ``DROPPED``. The generator keeps up to four bursts of each kind outstanding, so with a slave that keeps up it moves one W beat and one R beat every ``clk_mem`` cycle.
+Each burst edge of a descriptor with ``WRITE`` set adds one write request (counted one cycle after the edge), and one with ``READ`` set adds one read request, while ``CTRL.TRAFFIC_EN`` is set. Up to 255 requests of each kind wait. A request that finds 255 waiting is dropped and counted in ``DROPPED``. The generator keeps up to four bursts of each kind outstanding, so with a slave that keeps up it moves one W beat and one R beat every ``clk_mem`` cycle.
 
-Write burst ``n`` (counted from 0 since the last memory reset) goes to ``WBASE + (n mod (WREGION + 1)) * (LEN + 1) * 32``, read burst ``n`` to ``RBASE + (n mod (RREGION + 1)) * (LEN + 1) * 32``. AW is issued before its W beats, W beats follow in order of AW, and a new AW never waits for a W beat. ``bready`` and ``rready`` are high except in reset.
+After a write to ``REGION`` the generator recomputes the burst index, and new bursts wait up to 34 ``clk_mem`` cycles meanwhile. Write burst ``n`` (counted from 0 since the last memory reset) goes to ``WBASE + (n mod (WREGION + 1)) * (LEN + 1) * 32``, read burst ``n`` to ``RBASE + (n mod (RREGION + 1)) * (LEN + 1) * 32``. AW is issued before its W beats, W beats follow in order of AW, and a new AW never waits for a W beat. ``bready`` and ``rready`` are high except in reset.
 
-Write data. The seed is the 256-bit pair ``{B, A}`` of lane 3 at the first burst edge of each run. The beat at byte address ``x`` carries ``seed ^ {8{x}}`` when bit 5 of ``x`` is 0 and ``~seed ^ {8{x}}`` when it is 1. Data is therefore a function of the seed and the address only. Stalls, responses and reset timing never change what lands at an address, and consecutive beats invert every bit.
+Write data. The seed is the 256-bit pair ``{B, A}`` of lane 3 at the first burst edge of each run. The beat at byte address ``x`` carries ``seed ^ {8{x}}`` when bit 5 of ``x`` is 0 and ``~seed ^ {8{x}}`` when it is 1. Each write burst takes the seed when its AW is queued, so a request that is still waiting when a new run starts gets the new run's seed. Data is therefore a function of the seed and the address only. Stalls, responses and reset timing never change what lands at an address, and consecutive beats invert every bit.
 
 Read signatures. Each R beat folds into four 64-bit signature registers, ``SIG[k]`` taking bits ``[64k+63:64k]`` of ``rdata``: ``SIG[k] = ({SIG[k][62:0], 1'b0} ^ (SIG[k][63] ? 64'h1B : 0)) ^ rdata[64k+63:64k]``. Beats are folded in the order they arrive, whatever their response. ``ERRORS`` counts B and R responses other than OKAY.
 
@@ -272,7 +272,7 @@ Register map
      - core
      - RO, W1C
      - 0
-     - [0] ``BUSY`` (run in progress), [1] ``TRIPPED`` (write 1 to clear), [2] ``LOG_BUSY`` (logger running or updates in flight), [3] ``CLEARING``, [4] ``PRIMED`` (first pair of the next burst ready)
+     - [0] ``BUSY`` (run in progress), [1] ``TRIPPED`` (write 1 to clear), [2] ``LOG_BUSY`` (logger running or updates in flight), [3] ``CLEARING``, [4] ``PRIMED`` (first pair of the next burst ready), [11:8] ``TRIP_MONITOR`` (monitor of the last sample at or past the trip level)
    * - 0x0048
      - ``START``
      - core
@@ -448,12 +448,12 @@ Register map
      - none
      - +0 bits 31:0, +4 bits 63:32
 
-Reserved bits read 0 and ignore writes.
+Reserved bits read 0 and ignore writes. The write-only registers ``CLEAR`` and ``SIG_CLEAR`` read 0 with OKAY.
 
 Tables
 ~~~~~~
 
-Pattern and descriptor tables can be read and written only while no run is in progress (``STATUS.BUSY`` clear); an access during a run ends with ERROR and changes nothing. A memory has no byte or word enable, so the lower words of an entry are collected first: writes to words 0 to 2 of a pattern entry (word 0 of a descriptor) are held, and the write of the last word writes the whole entry. Reading any word reads the entry from the memory.
+Pattern and descriptor tables can be read and written only while no run is in progress (``STATUS.BUSY`` clear); an access during a run ends with ERROR and changes nothing. A memory has no byte or word enable, so the lower words of an entry are collected first: writes to words 0 to 2 of a pattern entry (word 0 of a descriptor) are held, and the write of the last word writes the whole entry. The held words are shared by all entries and lanes of a table, so a last-word write stores whatever lower words were written last. Reading any word reads the entry from the memory.
 
 Histogram entries can be read only while the logger is stopped (``CTRL.LOG_EN`` clear and ``STATUS.LOG_BUSY`` clear); otherwise the read ends with ERROR. Reading the low half captures all 64 bits of the entry, and the high half then comes from that capture, so a count that carries between the halves reads consistently. ``CLEAR`` bit 0 writes zero to every entry in about 256 cycles, with ``STATUS.CLEARING`` set meanwhile. A histogram read during the clear ends with ERROR, and samples that arrive during the clear are not logged. Entries are not cleared by reset.
 

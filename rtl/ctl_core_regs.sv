@@ -51,6 +51,7 @@ module ctl_core_regs
   input  logic [15:0]         deepest_value,
   input  logic                busy,
   input  logic                tripped,
+  input  logic [3:0]          trip_monitor,
   input  logic                primed,
   input  logic                log_busy,
   input  logic                clearing,
@@ -314,7 +315,7 @@ module ctl_core_regs
   always_comb begin
     case (word)
       REG_CTRL: register_value = {27'd0, ctrl};
-      REG_STATUS: register_value = {27'd0, primed, clearing, log_busy, tripped, busy};
+      REG_STATUS: register_value = {20'd0, trip_monitor, 3'd0, primed, clearing, log_busy, tripped, busy};
       REG_START: register_value = {24'd0, start_index};
       REG_STEP: register_value = {8'd0, step};
       REG_PHASE: register_value = {8'd0, phase};

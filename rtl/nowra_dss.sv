@@ -1,6 +1,6 @@
 // Top level of the Nowra-DSS di/dt stress sequencer.
 module nowra_dss #(
-  parameter int PHASE_BINS = 64
+  parameter int PHASE_BINS = 128
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_core,
@@ -141,6 +141,7 @@ module nowra_dss #(
   logic             burst_start;
   logic             carry;
   logic             trip_hit;
+  logic [3:0]       trip_monitor;
   logic [23:0]      step;
   logic [23:0]      phase;
   logic [7:0]       deepest_bin;
@@ -254,6 +255,7 @@ module nowra_dss #(
     .rst           (core_rst),
     .scan_en       (scan_en),
     .min_code      (min_code),
+    .min_index     (min_index),
     .min_tag       (min_tag),
     .burst_start   (burst_start),
     .tag_count     (tag_count),
@@ -273,6 +275,7 @@ module nowra_dss #(
     .bin_value     (bin_value),
     .carry         (carry),
     .trip_hit      (trip_hit),
+    .trip_monitor  (trip_monitor),
     .step          (step),
     .phase         (phase),
     .deepest_bin   (deepest_bin),
@@ -495,6 +498,7 @@ module nowra_dss #(
     .deepest_value (deepest_value),
     .busy          (busy),
     .tripped       (tripped),
+    .trip_monitor  (trip_monitor),
     .primed        (primed),
     .log_busy      (log_busy),
     .clearing      (clearing),

@@ -9,6 +9,7 @@ module phd_detector #(
 
   // SAMPLES AT EDGE 4
   input  logic [7:0]       min_code,
+  input  logic [3:0]       min_index,
   input  logic [TAG_W-1:0] min_tag,
   input  logic             burst_start,
   output logic [TAG_W-1:0] tag_count,
@@ -34,6 +35,7 @@ module phd_detector #(
   // RESULTS
   output logic             carry,
   output logic             trip_hit,
+  output logic [3:0]       trip_monitor,   // monitor of the last sample at or past the trip level
   output logic [23:0]      step,
   output logic [23:0]      phase,
   output logic [7:0]       deepest_bin,
@@ -92,6 +94,14 @@ module phd_detector #(
       trip_hit <= 1'b0;
     end else begin
       trip_hit <= trip_en && droop >= trip_level;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trip_monitor <= '0;
+    end else if (trip_en && droop >= trip_level) begin
+      trip_monitor <= min_index;
     end
   end
 

@@ -2,6 +2,10 @@ include = "signoff/nowra_dss.limits.toml"
 design = "design.json"
 patience = 3
 
+# clk_mem comes from the same PLL as clk_core at half the rate with aligned edges, and paths between
+# them are timed as ordinary synchronous paths of one core period.
+related_clocks = [["clk_core", "clk_mem"]]
+
 [files]
 synth = "build/nowra_dss/1_synth.v"
 def = "build/nowra_dss/6_final.def"
@@ -35,3 +39,15 @@ reason = "the chains are stitched by location after global placement"
 # POWER
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+         "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "bursts are aligned to the 32-byte beat, so the low address bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] is read"
