@@ -180,7 +180,7 @@ A code reaches the gate in at most 8 ``clk_core`` cycles. Counting the port regi
 
 A code presented in cycle ``c`` can therefore start a burst in cycle ``c + 8`` at the earliest, and a trip caused by it removes ``vec_valid`` from cycle ``c + 7``.
 
-Steering. A sample votes when ``CTRL.STEER_EN`` is set, its bin ``b`` is within ``STEER.SPAN`` of ``STEER.TARGET`` and ``b`` is not ``TARGET`` itself. A bin before the target votes early, one after it votes late. The vote's weight is ``droop << STEER.GAIN``. An early vote adds the weight to ``STEP`` and a late one subtracts it. The result is held between ``STEP_MIN`` and ``STEP_MAX``, and ``STEP_MAX`` wins if the two limits cross. Only bins within the span vote, so that equal numbers of bins lie on both sides of the target. Software must keep ``SPAN`` at most ``TARGET`` and at most ``P - 1 - TARGET``, where ``P`` is the burst period in cycles, or the nearer side has fewer voting bins and the step drifts.
+Steering. A sample votes when ``CTRL.STEER_EN`` is set, its bin ``b`` is within ``STEER.SPAN`` of ``STEER.TARGET`` and ``b`` is not ``TARGET`` itself. A bin before the target votes early, one after it votes late. The vote's weight is ``droop << STEER.GAIN``. An early vote adds the weight to ``STEP`` and a late one subtracts it. The result is held between ``STEP_MIN`` and ``STEP_MAX``, and ``STEP_MAX`` wins if the two limits cross. Every vote clamps, one of zero weight too, so a ``STEP`` written outside the limits is pulled inside by the first vote. Only bins within the span vote, so that equal numbers of bins lie on both sides of the target. Software must keep ``SPAN`` at most ``TARGET`` and at most ``P - 1 - TARGET``, where ``P`` is the burst period in cycles, or the nearer side has fewer voting bins and the step drifts.
 
 Trip. When ``CTRL.TRIP_EN`` is set and a sample's droop is at least ``TRIP_LEVEL``, ``STATUS.TRIPPED`` is set. Every sample is compared, in a window or not. ``TRIPPED`` closes the gate: the running burst ends at once (its remaining pairs are not issued) and no carry opens the gate until software clears ``TRIPPED``. A cleared trip lets the run go on with the next burst of the sequence.
 
@@ -272,7 +272,7 @@ Register map
      - core
      - RO, W1C
      - 0
-     - [0] ``BUSY`` (run in progress), [1] ``TRIPPED`` (write 1 to clear), [2] ``LOG_BUSY`` (logger running or updates in flight), [3] ``CLEARING``, [4] ``PRIMED`` (first pair of the next burst ready), [11:8] ``TRIP_MONITOR`` (monitor of the last sample at or past the trip level)
+     - [0] ``BUSY`` (run in progress), [1] ``TRIPPED`` (write 1 to clear), [2] ``LOG_BUSY`` (logger running or updates in flight), [3] ``CLEARING``, [4] ``PRIMED`` (first pair of the next burst ready), [11:8] ``TRIP_MONITOR`` (monitor of the last sample at or past the trip level while ``TRIP_EN`` is set, the lower index on a tie)
    * - 0x0048
      - ``START``
      - core
@@ -507,7 +507,7 @@ Reset of one domain
      - ``vec_valid`` stays low; nothing runs until software sets ``RUN``. An AHB access ends with ERROR until ``DOMAINS`` bit 0 reads 1, which takes at most 4 ``hclk`` cycles after the core domain leaves reset.
    * - ``mem_rst_n``
      - All AXI valids and readies low, the generator's counters and signatures reset, waiting requests dropped. The slave must be reset by the same signal. Requests made by the core domain while the memory domain is in reset are dropped without counting. AHB access to memory registers ends with ERROR.
-     - No AXI transfer is open. The first request after release starts a write or read burst with its AW or AR in the next cycle.
+     - No AXI transfer is open. ``TRAFFIC``, ``WBASE``, ``RBASE`` and ``REGION`` are back at their reset values and must be written again. The first request after release starts its burst as quickly as in normal operation.
    * - ``ahb_hresetn``
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY. A domain crossing in progress is abandoned; a write it carried may or may not have taken effect. The core and memory domains go on running.
      - A transfer is held with wait states for 2 cycles and then completes normally.

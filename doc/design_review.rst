@@ -1,0 +1,94 @@
+Nowra-DSS design review
+=======================
+
+The plan was reviewed twice before the RTL was written, each time by reviewers who had no part in it and worked concrete cases through the requirements and the plan. The first review (R1 to R10) covered ordinary operation, limits with errors and mode changes, and the budgets. The second (S1 to S6) followed single cases through the pipeline. Each finding below names the fix taken into the plan or the interface note and the testbench run or flow step that covers it. Testbench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 64 bins a ladder of 8 levels gives 9 buckets, so a bank needs 288 entries. A code below every level at bin 62 wraps onto bin 30.
+     - high
+     - ``BUCKETS = floor(512 / PHASE_BINS)`` with ``BUCKETS - 1`` levels, entry ``(bin / 2) * BUCKETS + bucket``
+     - ``sweep`` (deepest and shallowest bucket at the last bins, against the model); model tests at 32, 64 and 128 bins
+   * - R2
+     - Burst edges every 21 or 33 cycles restart the count after an even bin. The even bank then needs three accesses in two cycles and loses an update.
+     - high
+     - bin 0's row in registers, so each bank strictly alternates read and write; readout and clear only while the logger is stopped; a low-half read captures the 64-bit entry
+     - ``sweep`` (spacings from 1 to beyond ``PHASE_BINS``, totals against the model); ``ahb_rules`` (read and clear while logging end with ERROR)
+   * - R3
+     - Steering once per window after a search is about 28 cycles from code to step, far over 8.
+     - high
+     - every sample votes at edge 5, step at edge 6, the 24-bit add at edge 7, the gate at edge 8
+     - ``workload`` (FIGURE ``droop_to_gate_cycles`` for the steering and trip paths)
+   * - R4
+     - A registered ``vec_ready`` loads a new pair over one that was not taken.
+     - medium
+     - ``vec_ready`` reaches ``vec_valid`` and the lane clock-gate enables through one gate level; a stall re-reads the pattern word
+     - ``backpressure`` (random readies, single-cycle drops, long stalls, every pair in order)
+   * - R5
+     - A long ``wready`` stall or a core reset mid-burst leaves write beats without a source.
+     - high
+     - W beats made in clk_mem from a seed copy per burst and the beat address
+     - ``axi`` (random stalls, data and signatures against the model); ``reset_core`` (core reset mid-write-burst)
+   * - R6
+     - A memory reset alone left AXI transactions open at the slave.
+     - high
+     - ``mem_rst_n`` resets the whole AXI interface, slave included; the integration notes say so
+     - ``reset_mem`` (reset mid-traffic, a transaction right after release)
+   * - R7
+     - An AHB write in the first cycle after ``ahb_hresetn`` rises was completed OKAY and dropped.
+     - medium
+     - ``ahb_hresetn`` is synchronous to hclk; the front end takes it directly and inserts wait states
+     - ``reset_ahb`` (write and read in the first cycle after release)
+   * - R8
+     - No buffer tree holds 280 to 350 ps at SS, TT and FF together.
+     - high
+     - both trees from one buffer type and Vt to 320 ps at TT, matched within 28 ps at TT; SS and FF window figures reported as misses
+     - clock report of the routed database at SS, TT and FF
+   * - R9
+     - A lane 35 ps after its domain's mean at TT reads about 50 ps at SS.
+     - medium
+     - port registers within 20 ps of the mean at TT; lane gates at equal depth; AXI registers on one subtree
+     - sign-off clocks check; port-register spread in the clock report
+   * - R10
+     - Chains out of proportion to the domains' flops set shift time by the longest chain.
+     - low
+     - 16 chains shared by flop count after synthesis, balanced within each domain
+     - floorplan and scan check (chain lengths); scan shift simulation
+   * - S1
+     - With the target at bin 5 of a 20-cycle period, 5 bins vote early and 14 late, so a droop that peaks on target still pushes the step late.
+     - high
+     - only bins within ``SPAN`` of the target vote, the target bin does not; software keeps ``SPAN`` within both sides of the period
+     - ``steer`` (symmetric droop about the target gives no net step change)
+   * - S2
+     - The write seed was taken from the lane at a time set by the slave's stalls, so read-back signatures could not be predicted.
+     - high
+     - one seed per run; beat data is a function of the seed and the beat address only
+     - ``axi`` (the same table under two stall patterns gives the same memory contents and signatures)
+   * - S3
+     - A one-cycle ``vec_ready`` stall at full rate lost the word in flight, since holding the address repeats the next word.
+     - high
+     - a 128-bit hold register per lane catches the word in flight, and the macro re-reads while the hold register is full
+     - ``backpressure`` (single-cycle drops at one pair per cycle)
+   * - S4
+     - A trip after the burst had ended suppressed nothing, and the next carry reopened the gate.
+     - high
+     - the trip is latched in ``STATUS.TRIPPED``, has priority over every carry and ends the running burst
+     - ``trip``
+   * - S5
+     - The bin of a sample was undefined by four cycles between the phase detector and the logger.
+     - medium
+     - the bin is attached at the port register and travels with the code; bin 0 is the code of the burst edge's cycle
+     - ``sweep`` (histogram entries and ``BIN[b]`` against the model)
+   * - S6
+     - The 16-bit bin accumulators overflow after about 258 windows, and the deepest bin is then wrong.
+     - medium
+     - all accumulators halve when any reaches 32768
+     - ``halving``
