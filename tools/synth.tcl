@@ -20,7 +20,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Clock gates that the RTL instantiates stay, also one whose enable synthesis finds constant.
 set_dont_touch [get_cells *u_icg]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/synth_results.rpt
