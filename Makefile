@@ -8,12 +8,19 @@ include tools/flow.mk
 
 RTL = $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv)))
 SETTINGS = flow/settings.tcl
+SLOW_LIBERTY := $(shell echo 'source $(SETTINGS); puts [concat [dict get $$corner_libs slow] $$macro_libs]' | THREADS=1 tclsh)
+setting = $(shell echo 'source $(SETTINGS); puts [set $(1)]' | THREADS=1 tclsh)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
-STAGES = floorplan scan_swap power_grid place_global scan_stitch place_detail place_shift
+STAGES = floorplan scan_swap power_grid place_global scan_stitch place_detail place_shift \
+  cts cts_shift route_global route_detail eco
 PLACED = $(BUILD)/place_shift
+FINAL = $(BUILD)/final
+CORNERS = slow typical fast
+HANDOFF = $(BUILD)/handoff
 
-.PHONY: all synth place timing picture ci check-floorplan check-floorplan-bad clean FORCE $(STAGES)
-all: place
+.PHONY: all synth place route gds timing picture ci equivalence test checks checks-bad \
+  check-floorplan check-floorplan-bad handoff signoff clean FORCE $(STAGES)
+all: gds
 
 $(BUILD):
 	mkdir -p $@
@@ -30,9 +37,12 @@ endef
 $(BUILD)/synth.sig: FORCE | $(BUILD)
 	$(call write_signature,tools/synth.tcl $(SETTINGS) constraints/func.sdc $(RTL),$(SYNTH_EFFORT))
 
-$(BUILD)/synth.v: $(BUILD)/synth.sig
+# The reference for equivalence is written from the same RTL in the same step, beside the inner stages
+# that synthesis leaves in $(BUILD)/stages.
+$(BUILD)/synth.v $(BUILD)/ref.v &: $(BUILD)/synth.sig
 	SYNTH_DIR=$(BUILD) RTL_FILES="$(RTL)" SDC_FILE=constraints/func.sdc \
 	  $(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
+	$(REFERENCE) -o $(BUILD)/ref.v $(RTL) > $(BUILD)/ref.log 2>&1 || (tail -20 $(BUILD)/ref.log; exit 1)
 	@grep -h "^Note: \[FLOW-040\]" $(BUILD)/synth.log
 
 synth: $(BUILD)/synth.v
@@ -42,11 +52,11 @@ define stage
 $(BUILD)/$(1).sig: $(BUILD)/$(2).sig FORCE
 	$$(call write_signature,$(BUILD)/$(2).sig flow/$(1).tcl $(SETTINGS) $(CONSTRAINTS))
 
-$(BUILD)/$(1).odb: $(BUILD)/$(1).sig | $(BUILD)/$(3)
+$(BUILD)/$(or $(4),$(1)).odb: $(BUILD)/$(1).sig | $(BUILD)/$(3)
 	STAGE_DIR=$(BUILD) SYNTH_NETLIST=$(BUILD)/synth.v \
 	  $(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1).log; exit 1)
 
-$(1): $(BUILD)/$(1).odb
+$(1): $(BUILD)/$(or $(4),$(1)).odb
 endef
 
 $(eval $(call stage,floorplan,synth,synth.v))
@@ -56,14 +66,47 @@ $(eval $(call stage,place_global,power_grid,power_grid.odb))
 $(eval $(call stage,scan_stitch,place_global,place_global.odb))
 $(eval $(call stage,place_detail,scan_stitch,scan_stitch.odb))
 $(eval $(call stage,place_shift,place_detail,place_detail.odb))
+$(eval $(call stage,cts,place_shift,place_shift.odb))
+$(eval $(call stage,cts_shift,cts,cts.odb))
+$(eval $(call stage,route_global,cts_shift,cts_shift.odb))
+$(eval $(call stage,route_detail,route_global,route_global.odb))
+$(eval $(call stage,eco,route_detail,route_detail.odb,final))
 
 place: place_shift
+route: eco
+
+# FINAL VIEWS
+$(FINAL).def $(FINAL).spef: $(FINAL).odb ;
+
+$(FINAL).v: $(FINAL).odb flow/write_netlist.tcl
+	STAGE_DIR=$(BUILD) NETLIST_STAGE=final NETLIST=$@ \
+	  $(LAYOUT) flow/write_netlist.tcl > $(BUILD)/final_netlist.log 2>&1 || (tail -20 $(BUILD)/final_netlist.log; exit 1)
+
+# KLayout streams the routed DEF with the platform's layer map and merges the kit's cell layouts. The
+# fakerams have no layout in the kit and stay empty.
+$(FINAL).gds: $(FINAL).odb flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd top=$(DESIGN) -rd def_file=$(FINAL).def -rd gds_file=$@ \
+	  -rd tech_file=$(call setting,layer_map) \
+	  -rd lef_files="$(call setting,tech_lef) $(call setting,cell_lefs) $(call setting,macro_lefs)" \
+	  -rd cell_gds_files="$(call setting,cell_gds)" -rd allow_empty='fakeram.*' \
+	  > $(BUILD)/stream.log 2>&1 || (tail -20 $(BUILD)/stream.log; exit 1)
+
+gds: $(FINAL).gds $(FINAL).v
 
 # REPORTS
-timing: $(PLACED).odb
-	STAGE_DIR=$(BUILD) MODE=func TIMING_STAGE=$(notdir $(PLACED)) $(LAYOUT) flow/report_timing.tcl > $(BUILD)/timing_func.log 2>&1
-	STAGE_DIR=$(BUILD) MODE=shift TIMING_STAGE=$(notdir $(PLACED)) $(LAYOUT) flow/report_timing.tcl > $(BUILD)/timing_shift.log 2>&1
-	@cat $(BUILD)/timing_func.rpt $(BUILD)/timing_shift.rpt
+# make timing-STAGE reports slack per clock in both modes: placed stages on estimated wires, the global route
+# on its routes, the detailed route extracted, and the final database with its SPEF.
+parasitics_of = $(strip $(if $(filter route_global,$(1)),global_routing,$(if $(filter route_detail,$(1)),extract,\
+  $(if $(filter final,$(1)),$(FINAL).spef,placement))))
+
+timing-%: $(BUILD)/%.odb
+	for mode in func shift; do \
+	  STAGE_DIR=$(BUILD) MODE=$$mode TIMING_STAGE=$* TIMING_PARASITICS=$(call parasitics_of,$*) \
+	    $(LAYOUT) flow/report_timing.tcl > $(BUILD)/timing_$*_$$mode.log 2>&1 || { tail -20 $(BUILD)/timing_$*_$$mode.log; exit 1; }; \
+	done
+	@cat $(BUILD)/timing_$*_func.rpt $(BUILD)/timing_$*_shift.rpt
+
+timing: timing-$(notdir $(PLACED))
 
 picture: $(PLACED).odb
 	mkdir -p doc
@@ -92,6 +135,92 @@ ci: $(PLACED).odb
 	done
 	$(MAKE) check-floorplan check-floorplan-bad
 	cp $(PLACED).def $(BUILD)/placed.def
+
+# EQUIVALENCE
+$(BUILD)/placed.v: $(PLACED).odb
+	STAGE_DIR=$(BUILD) NETLIST_STAGE=$(notdir $(PLACED)) NETLIST=$@ \
+	  $(LAYOUT) flow/write_netlist.tcl > $(BUILD)/placed_netlist.log 2>&1 || (tail -20 $(BUILD)/placed_netlist.log; exit 1)
+
+equivalence: $(BUILD)/placed.v $(BUILD)/ref.v
+	$(EQUIVALENCE) $(BUILD) $(BUILD)/placed.v $(SLOW_LIBERTY)
+
+# OWN CHECKS ON THE ROUTED DATABASE
+# Every check runs, and the target fails at the end if any of them failed. The clock figures come from one
+# session per corner, on the extracted parasitics.
+checks: $(FINAL).odb
+	@failed=0; \
+	python3 scripts/cell_mix_check.py --def $(FINAL).def --settings $(SETTINGS) --figures $(BUILD)/cell_mix.json \
+	  || failed=1; \
+	python3 scripts/floorplan_check.py --def $(FINAL).def --settings $(SETTINGS) || failed=1; \
+	for corner in $(CORNERS); do \
+	  STAGE_DIR=$(BUILD) CLOCK_STAGE=final CORNER=$$corner SPEF=$(FINAL).spef CLOCK_FIGURES=$(BUILD)/clocks_$$corner.txt \
+	    $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clocks_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD)/clocks_$$corner.log; rm -f $(BUILD)/clocks_$$corner.txt; failed=1; }; \
+	done; \
+	python3 scripts/clock_check.py $(foreach corner,$(CORNERS),$(BUILD)/clocks_$(corner).txt) --settings $(SETTINGS) \
+	  --cell-figures $(BUILD)/cell_mix.json --handoff $(BUILD)/handoff.txt || failed=1; \
+	exit $$failed
+
+# Each check must refuse its committed bad case, and fail on the figures, not on a crash.
+checks-bad: | $(BUILD)
+	@if python3 scripts/cell_mix_check.py --def tests/cases/cell_mix_bad.def --settings $(SETTINGS) \
+	  > $(BUILD)/cell_mix_bad.log 2>&1; then echo "cell mix check passed a bad layout"; exit 1; fi
+	@grep -q "^FAIL hold buffers" $(BUILD)/cell_mix_bad.log && grep -q "^FAIL SLVT" $(BUILD)/cell_mix_bad.log \
+	  && ! grep -q Traceback $(BUILD)/cell_mix_bad.log || { cat $(BUILD)/cell_mix_bad.log; exit 1; }
+	@if python3 scripts/clock_check.py $(foreach corner,$(CORNERS),tests/cases/clocks_bad_$(corner).txt) \
+	  --settings $(SETTINGS) > $(BUILD)/clocks_bad.log 2>&1; then echo "clock check passed bad trees"; exit 1; fi
+	@grep -q "^FAIL typical: clk_mem insertion" $(BUILD)/clocks_bad.log && grep -q "^FAIL slow: clk_core skew" $(BUILD)/clocks_bad.log \
+	  && grep -q "^FAIL typical: clk_core port registers" $(BUILD)/clocks_bad.log && ! grep -q Traceback $(BUILD)/clocks_bad.log \
+	  || { cat $(BUILD)/clocks_bad.log; exit 1; }
+	@echo "cell mix and clock checks refused their bad cases, as they should"
+	@$(MAKE) --no-print-directory check-floorplan-bad
+
+# HAND-OFF VIEWS
+# The Liberty views are written one corner per session, since with several corners loaded a view takes the
+# slow corner's clock-to-output. They are timed without the port drivers of the constraints.
+$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL).odb
+	mkdir -p $(HANDOFF)
+	grep -v "set_driving_cell" constraints/func.sdc > $(HANDOFF)/views.sdc
+	STAGE_DIR=$(BUILD) VIEW=liberty CORNER=$* VIEW_SDC=$(HANDOFF)/views.sdc SPEF=$(FINAL).spef OUTPUT=$@ \
+	  $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/liberty_$*.log 2>&1 || (tail -20 $(HANDOFF)/liberty_$*.log; exit 1)
+
+$(HANDOFF)/$(DESIGN).lef: $(FINAL).odb
+	mkdir -p $(HANDOFF)
+	STAGE_DIR=$(BUILD) VIEW=lef OUTPUT=$@ $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/lef.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/lef.log; exit 1)
+
+$(HANDOFF)/%.sdc: $(FINAL).odb
+	mkdir -p $(HANDOFF)
+	STAGE_DIR=$(BUILD) VIEW=sdc MODE=$* SPEF=$(FINAL).spef OUTPUT=$@ $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/sdc_$*.log; exit 1)
+
+$(HANDOFF)/$(DESIGN).%: $(FINAL).%
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN).lef \
+  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
+
+# SIGN-OFF
+# A clean rebuild to GDS, then the whole sign-off run and the own checks, each with its log under build/.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml > build/signoff_$(DESIGN).log 2>&1 || failed=1; \
+	tail -3 build/signoff_$(DESIGN).log; \
+	$(MAKE) --no-print-directory checks > build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory checks-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	grep -h "^FAIL\|^MISS\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
+	exit $$failed
+
+# TEST
+test:
+	python3 -m pytest -q model
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench
+	$(MAKE) ci
+	$(MAKE) equivalence
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff_early
 
 clean:
 	rm -rf $(BUILD)

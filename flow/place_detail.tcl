@@ -6,9 +6,9 @@ set out_dir $::env(STAGE_DIR)
 # Setup is repaired at the slow corner and hold at both, so both corners are loaded.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-define_corners {*}[dict keys $corner_libs]
-dict for {corner files} $corner_libs {
-  foreach lib [concat $files $macro_libs] { read_liberty -corner $corner $lib }
+define_corners {*}$repair_corners
+foreach corner $repair_corners {
+  foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty -corner $corner $lib }
 }
 read_db $out_dir/scan_stitch.odb
 read_sdc constraints/func.sdc
@@ -17,7 +17,26 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PORT BUFFERS
+# buffer_ports passes over the clock ports, which are clock nets, and the scan outputs, which functional mode
+# holds at 0. Each of these gets a buffer at its pin, the clocks one of the tree's type.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {clk_core clk_mem hclk}} {
+    set cell $clock_buffer
+  } elseif {[string match scan_out* $name]} {
+    set cell $port_buffer
+  } else {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+}
 
 # REPAIR
 estimate_parasitics -placement

@@ -7,9 +7,9 @@ set out_dir $::env(STAGE_DIR)
 # constraints leave without hold checks, so its hold is repaired in a session of its own.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-define_corners {*}[dict keys $corner_libs]
-dict for {corner files} $corner_libs {
-  foreach lib [concat $files $macro_libs] { read_liberty -corner $corner $lib }
+define_corners {*}$repair_corners
+foreach corner $repair_corners {
+  foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty -corner $corner $lib }
 }
 read_db $out_dir/place_detail.odb
 read_sdc constraints/shift.sdc

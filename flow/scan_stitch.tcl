@@ -227,7 +227,7 @@ while {$level == 0 || [llength $items] > 1} {
   foreach group [split_by_place $items $limit] {
     set name "scan_en_tree_${level}_$group_index"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group])}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group])}]
     $buffer setLocation $x $y

@@ -6,14 +6,17 @@ set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]
 set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
+set cell_gds [lmap vt {L SL R} { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set layer_map $platform/KLayout/asap7.lyt
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set thread_count $::env(THREADS)
 
 # CORNERS
-# The fakerams have a typical view only, which serves every corner and is derated in the constraints.
+# The fakerams have a typical view only, which serves every corner and is derated in the constraints. Repair
+# loads the slow and fast corners. The clock trees are built and judged at the typical one.
 set corner_libs {}
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} {slow SS typical TT fast FF} {
   set files {}
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -23,11 +26,16 @@ foreach {corner tag} {slow SS fast FF} {
   lappend files [lindex [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*] 0]
   dict set corner_libs $corner $files
 }
+set repair_corners {slow fast}
 
 # CELL CHOICE
 # RVT cells are read only as the port drivers of the constraints.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# CELL MIX
+set hold_area_limit 8.0            ;# percent of standard-cell area
+set slvt_limit 35.0                ;# percent of standard cells
 
 # FLOORPLAN
 set aspect_ratio 2.0
@@ -62,9 +70,31 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 
 # REPAIR
 set port_buffer BUFx2_ASAP7_75t_L
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 0
 set hold_margin 5                  ;# ps
 
 # ROUTING
-set signal_layers M2-M7
+set signal_layers M2-M7            ;# M1 carries the cell pins
 set clock_layers M4-M7
+set routing_adjustment 0.25
+set route_gate 20                  ;# ps of setup or hold miss on the global routes that detailed routing accepts
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# CLOCK TREES
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5            ;# clock wires priced as M5 at 19 ohm/um, not the platform's 51
+set report_clocks {clk_core clk_mem hclk}
+set insertion_target 320           ;# ps at the typical corner, every tree
+set tree_skew_limit 30             ;# ps, the tree builder's own bound
+
+# CLOCK LIMITS
+# Insertion is judged at the typical corner, where the cluster's trees are quoted. The match at that corner is
+# kept to 28 ps so that it stays within 40 ps at the slow one.
+set insertion_window {280 350}     ;# ps
+set insertion_corner typical
+set insertion_match 28             ;# ps, clk_core to clk_mem at the typical corner
+set insertion_match_all 40         ;# ps, at every corner
+set skew_limit 80                  ;# ps per domain
+set port_spread_limit 20           ;# ps from the mean at the typical corner
+set port_spread_limit_all 30       ;# ps from the mean at every corner

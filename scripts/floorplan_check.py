@@ -23,9 +23,9 @@ PIN_SIDES = [
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
 
 
-def read_settings(path):
+def read_settings(path, names=SETTING_NAMES + ["hold_area_limit", "slvt_limit"]):
     script = "source %s\n" % path + "".join(
-        'puts "%s\\t[set %s]"\n' % (name, name) for name in SETTING_NAMES)
+        'puts "%s\\t[set %s]"\n' % (name, name) for name in names)
     environment = dict(os.environ, THREADS=os.environ.get("THREADS", "1"))
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True,
                           env=environment).stdout
