@@ -18,7 +18,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 HANDOFF = $(BUILD)/handoff
 
-.PHONY: all synth place route gds timing picture ci equivalence test checks checks-bad \
+.PHONY: all synth place route gds timing picture ci equivalence test checks checks-bad xcheck xcheck-bad scan-shift \
   check-floorplan check-floorplan-bad handoff signoff clean FORCE $(STAGES)
 all: gds
 
@@ -201,6 +201,30 @@ $(HANDOFF)/$(DESIGN).%: $(FINAL).%
 handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN).lef \
   $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
 
+# FOUR-STATE RESET CHECK
+# The RTL runs from unknown state with every input known; no control output may stay unknown once the
+# resets have acted. With +no_reset the resets never assert, and the check must refuse that.
+XCHECK_FILES = $(shell grep -v '^\#' rtl/files.f) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+  tb/xcheck/icg_model.sv tb/xcheck/reset_xcheck_tb.sv
+
+xcheck: | $(BUILD)
+	$(SIMULATE_FOUR_STATE) --top reset_xcheck_tb $(XCHECK_FILES) > $(BUILD)/xcheck.log 2>&1 \
+	  || { tail -5 $(BUILD)/xcheck.log; exit 1; }
+	@grep "^XCHECK PASS" $(BUILD)/xcheck.log
+
+xcheck-bad: | $(BUILD)
+	@if $(SIMULATE_FOUR_STATE) --top reset_xcheck_tb $(XCHECK_FILES) +no_reset > $(BUILD)/xcheck_bad.log 2>&1; then \
+	  echo "reset check passed a design that was never reset"; exit 1; fi
+	@grep -q "had an unknown control output" $(BUILD)/xcheck_bad.log || { tail -5 $(BUILD)/xcheck_bad.log; exit 1; }
+	@echo "reset check refused the design that was never reset, as it should"
+
+# SCAN SHIFT
+# Shifts a pattern through all 16 chains of the routed netlist in the order the tree stage left them,
+# then shows that a broken chain fails.
+scan-shift: $(FINAL).odb
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --order $(BUILD)/scan_order_cts.txt \
+	  --work build/scan_shift --threads $(THREADS)
+
 # SIGN-OFF
 # A clean rebuild to GDS, then the whole sign-off run and the own checks, each with its log under build/.
 signoff:
@@ -211,12 +235,15 @@ signoff:
 	tail -3 build/signoff_$(DESIGN).log; \
 	$(MAKE) --no-print-directory checks > build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory checks-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory xcheck xcheck-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory scan-shift >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	grep -h "^FAIL\|^MISS\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
 	exit $$failed
 
 # TEST
 test:
 	python3 -m pytest -q model
+	$(MAKE) --no-print-directory xcheck xcheck-bad
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench
 	$(MAKE) ci
 	$(MAKE) equivalence

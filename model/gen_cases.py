@@ -6,6 +6,7 @@ import math
 import random
 import sys
 import tomllib
+from dataclasses import replace
 from pathlib import Path
 
 import nowra_model as m
@@ -167,6 +168,16 @@ def descriptors_of(description):
             write=entry.get("write", False), read=entry.get("read", False), stop=entry.get("stop", False),
             repeat=entry.get("bursts", 1) - 1, next=entry.get("next", 0), reserved=entry.get("reserved", 0))
     return table
+
+
+def ring_sequence(table, start, patterns, descriptors):
+    """The first pairs of a run through a ring of descriptors without STOP, over a number of descriptors."""
+    unrolled = {}
+    index = start
+    for number in range(descriptors):
+        unrolled[number] = replace(table[index], next=number + 1, stop=number == descriptors - 1)
+        index = table[index].next
+    return m.pair_sequence(unrolled, 0, patterns)
 
 
 def descriptor_writes(table, indices=None):
@@ -528,6 +539,19 @@ def ahb_rules(name, description):
     case.params(8, {P_STEP: m.step_for_spacing(control["spacing"]), P_CTRL: m.CTRL_RUN, P_SPACING: control["spacing"],
                     **run_summary(control_pairs)})
     case.pairs(8, control_pairs)
+
+    ring = description["ring"]
+    ring_pairs = ring_sequence(table, ring["start"], patterns, ring["descriptors"])
+    follow_pairs = m.pair_sequence(table, ring["follow"], patterns)
+    if {(pair.a, pair.b) for pair in ring_pairs} & {(follow_pairs[0].a, follow_pairs[0].b)}:
+        raise ValueError("the run after the ring must begin with a pair that the ring never issues")
+    step = m.step_for_spacing(ring["spacing"])
+    case.writes(9, [(m.START, ring["start"])], "ring of single-pair descriptors, stopped by clearing RUN")
+    case.params(9, {P_STEP: step, P_CTRL: m.CTRL_RUN, P_SPACING: ring["spacing"], **run_summary(ring_pairs)})
+    case.pairs(9, ring_pairs)
+    case.writes(10, [(m.START, ring["follow"])], "run after the ring")
+    case.params(10, {P_STEP: step, P_CTRL: m.CTRL_RUN, P_SPACING: ring["spacing"], **run_summary(follow_pairs)})
+    case.pairs(10, follow_pairs)
     return case
 
 

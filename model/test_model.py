@@ -200,6 +200,16 @@ def test_sweep_builds_at_other_sizes(phase_bins):
     assert m.histogram_address(phase_bins - 1, m.buckets_for(phase_bins) - 1, m.buckets_for(phase_bins)) == 0x8FF8
 
 
+def test_ring_is_unrolled_in_order():
+    patterns = {address: [address, 0, 0, 0] for address in (0x10, 0x20)}
+    table = {4: m.Descriptor(length=0, base=0x10, stride=0, mode=0, next=5),
+             5: m.Descriptor(length=1, base=0x20, stride=0, mode=1, next=4)}
+    pairs = gen_cases.ring_sequence(table, 4, patterns, 5)
+    assert [pair.address for pair in pairs] == [0x10, 0x20, 0x20, 0x10, 0x20, 0x20, 0x10]
+    assert [pair.first for pair in pairs] == [True, True, False, True, True, False, True]
+    assert table[5].next == 4 and not table[5].stop
+
+
 @pytest.mark.parametrize("name", sorted(gen_cases.BUILDERS))
 def test_case_files_are_current(name):
     assert (gen_cases.CASES / f"{name}.hex").read_text() == gen_cases.build(name)

@@ -612,6 +612,7 @@
     logic [15:0] other;
     bit          error;
     bit          aborted;
+    int          spacing;
 
     apply_expects(1, 0);
     u_ahb.quiet_transfers(2'b00, 4);
@@ -757,6 +758,28 @@
     if (u_sink.edges != 2 + param(8, P_BURSTS))
       fail($sformatf("%0d bursts where RUN was set again during the second, expected %0d", u_sink.edges,
                      2 + param(8, P_BURSTS)));
+
+    // RUN CLEARED IN EVERY CYCLE OF THE BURST PERIOD
+    // The ring changes descriptor at every burst. Each trial clears RUN from an hclk edge one cycle later in
+    // the burst period, so that the clear lands in every cycle of it, the one in which the ring fetches its next
+    // descriptor included. The crossing can take a cycle more or less from trial to trial, so two trials more
+    // than the period close any gap. The run after each clear must still begin at START.
+    spacing = param(9, P_SPACING);
+    for (int phase = 0; phase < spacing + 2; phase++) begin
+      apply_writes(9);
+      begin_run(9);
+      wait_edges(3, 4000);
+      do
+        u_ahb.align();
+      while ((core_cycle - u_sink.last_edge) % spacing != phase % spacing);
+      reg_write(R_CTRL, 32'h0);
+      wait_status(STATUS_BUSY, 0, 50, "ring run after RUN was cleared");
+      apply_writes(10);
+      begin_run(10);
+      wait_run_done(4 * param(10, P_BURSTS) * spacing + 200);
+      wait_status(STATUS_BUSY, 0, 50, "run after the ring");
+    end
+    wait_cycles(phase_bins + 8);
 
     // CLEAR OF THE BIN ACCUMULATORS
     reg_write(R_CLEAR, 32'h2);

@@ -1,0 +1,17 @@
+// Four-state model of the kit's clock gate for the reset check, with the latch open while the clock is low.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
