@@ -6,10 +6,13 @@ patience = 3
 # them are timed as ordinary synchronous paths of one core period.
 related_clocks = [["clk_core", "clk_mem"]]
 
+[vars]
+layout = "build/nowra_dss"
+
 [files]
-synth = "build/nowra_dss/1_synth.v"
-def = "build/nowra_dss/6_final.def"
-gds = "build/nowra_dss/6_final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
@@ -51,3 +54,27 @@ reason = "bursts are aligned to the 32-byte beat, so the low address bits are al
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] is read"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets at the port, each into a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_ahb.u_core_bridge.req", "u_ctl_ahb.u_mem_bridge.req", "u_ctl_core.u_bridge.ack", "u_ctl_core.u_bridge.up",
+        "u_ctl_mem.u_bridge.ack", "u_ctl_mem.u_bridge.up"]
+reason = "request, acknowledge and ready levels of the two hclk bridges, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_ahb.u_core_bridge.req_addr", "u_ctl_ahb.u_core_bridge.req_wdata", "u_ctl_ahb.u_core_bridge.req_write",
+        "u_ctl_ahb.u_mem_bridge.req_addr", "u_ctl_ahb.u_mem_bridge.req_wdata", "u_ctl_ahb.u_mem_bridge.req_write"]
+reason = "held stable while the request is high and captured by the destination only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_core.u_bridge.ack_rdata", "u_ctl_core.u_bridge.ack_error", "u_ctl_mem.u_bridge.ack_rdata"]
+reason = "held stable while the acknowledge is high and captured by hclk only after the synchronized acknowledge"
