@@ -13,8 +13,10 @@ module phd_max_tree #(
 
   // COMPARE LEVELS
   // Level h holds the winner of each group of 2^h bins and its offset in h bits inside the group. Every second
-  // level is registered, and so is the root. Leaves past PHASE_BINS read as zero and lose every tie. Only the
-  // root has a reset, because a reset of at least four cycles flushes the inner stages from the cleared counts.
+  // level is registered, and so is the root. Leaves past PHASE_BINS read as zero and lose every tie. A group
+  // that lies wholly past PHASE_BINS is a constant with no register, and a node whose right group is such a
+  // constant passes its left group through with no compare. Only the root has a reset, because a reset of at
+  // least four cycles flushes the inner stages from the cleared counts.
   for (genvar h = 1; h <= LEVELS; h++) begin : level
     for (genvar i = 0; i < (LEAVES >> h); i++) begin : node
       logic [15:0]  left_value;
@@ -42,13 +44,20 @@ module phd_max_tree #(
       end else begin : inner
         assign left_value = level[h-1].node[2*i].value;
         assign right_value = level[h-1].node[2*i+1].value;
-        assign pick_right = right_value > left_value;
+        if (((2*i+1) << (h-1)) < PHASE_BINS) begin : right_group
+          assign pick_right = right_value > left_value;
+        end else begin : right_empty
+          assign pick_right = 1'b0;
+        end
         assign next_offset = {pick_right, pick_right ? level[h-1].node[2*i+1].offset : level[h-1].node[2*i].offset};
       end
 
       assign next_value = pick_right ? right_value : left_value;
 
-      if (h == LEVELS) begin : root
+      if ((i << h) >= PHASE_BINS) begin : empty
+        assign value = '0;
+        assign offset = '0;
+      end else if (h == LEVELS) begin : root
         always_ff @(posedge clk) begin
           if (rst) begin
             value <= '0;

@@ -1,30 +1,59 @@
 Sizing by PHASE_BINS
 ====================
 
-The statement of work plans 48,000 placed instances and lets the phase-bin count settle it between 32 and 128. We synthesized and placed the first complete RTL (commit 42bc335) at 64 bins and again with the default changed to 128, through ``make ci`` (synthesis at SS, floorplan, scan swap, power grid, placement, chain stitching, repair), with 4 to 8 threads.
+The statement of work plans 48,000 placed instances and lets the phase-bin count settle it between 32 and 128. Placed instances count every instance of the routed database except fill and decap, macros and taps included.
+
+First estimate at placement
+---------------------------
+
+We first synthesized and placed the complete RTL (commit 42bc335) at 64 bins and with the default changed to 128, through ``make ci``. This gave 38,320 and 49,174 instances after placement, with ideal clocks and no routing. Counting a few hundred more for the clock trees, 128 looked nearest, and ``PHASE_BINS`` was set to 128 in commit 3e0eea4.
+
+The estimate was wrong. The clock trees, the hold buffers of the tree stage and the ECO, and the port buffers add about 6,600 instances at 128 bins, of which about 5,400 are hold buffers. The first routed database at 128 bins had 55,819 instances (``runs/first-signoff.rst``), 16% over the plan.
+
+Routed trials
+-------------
+
+We then ran the whole flow to GDS (``make gds``, 4 to 6 threads, each in a copy of the working tree with only the default of ``PHASE_BINS`` changed) and counted the components of ``final.def``.
 
 .. list-table::
    :header-rows: 1
 
    * - PHASE_BINS
-     - Synthesized cells
-     - Registers
+     - Max tree
      - Placed instances
      - Taps
-     - clk_core WNS (ps)
+     - Hold buffers (HB cells)
    * - 64
-     - 30,506
-     - 8,116
-     - 38,320
-     - 4,442
-     - +76
+     - as committed
+     - 44,061
+     - 4,516
+     - 4,647
+   * - 72
+     - as committed
+     - 48,758
+     - 4,577
+     - 5,599
+   * - 72
+     - empty groups removed
+     - 46,900
+     - 4,562
+     - 5,071
+   * - 80
+     - empty groups removed
+     - 48,796
+     - 4,562
+     - 5,625
+   * - 86
+     - as committed
+     - 49,897
+     - 4,623
+     - not counted
    * - 128
-     - 40,270
-     - 9,265
-     - 49,174
-     - 4,730
-     - +60
+     - as committed
+     - 55,819
+     - 4,745
+     - 5,445
 
-Placed instances count every component of the placed DEF, macros and taps included, with no fill or decap present. The phase detector grows from about 11,000 to 21,000 cells between 64 and 128 bins, while the logger shrinks (four buckets in place of eight), so the other sizes lie on a straight line between these two points. 96 bins would place about 43,700 and 128 about 49,200, before the clock tree and hold buffers add a few hundred more. 128 is the nearer, so ``PHASE_BINS`` is 128 from commit 3e0eea4 on.
+The 72-bin run showed a fault in the deepest-bin tree. For a bin count that is not a power of two, the tree is built for the next power of two, and the registers of groups that lie wholly past ``PHASE_BINS`` held constant zeros, which synthesis keeps with the rest of the registers. About 330 such registers and their scan and hold cells served nothing. The tree now leaves such groups as constants with no register, and a node whose right group is empty passes its left group through without a compare. This took the 72-bin count from 48,758 to 46,900.
 
-The worst clk_core path at both sizes is the bin accumulators' halving flag at edge 5 (``u_phd.u_bins.halve``), which runs through the bin decode, the 16-bit add and the OR of all top bits in one cycle. It met timing with ideal clocks at both sizes. Clock tree and routing were not run in these trials.
+Between 72 and 80 bins the count rises by about 240 instances a bin, and the hold buffers alone vary by a few hundred between runs. 76 bins interpolates to about 47,850, the nearest even value to 48,000, so ``PHASE_BINS`` is 76. At 76 bins ``BUCKETS`` is 6, the ladder has 5 levels, and each bank holds 38 x 6 = 228 entries. The count of the final routed database is given in the README.
