@@ -188,7 +188,7 @@ The north edge is the crowded one. M5 has a 48 nm pitch and M7 64 nm, so a 230 u
 Power grid
 ----------
 
-M1 and M2 carry the follow-pins. Straps run on M5 and M6, with extra M5 straps across each macro to reach its M4 supply pins, and on M8 and M9, which carry the block's supply pins at a 40 um pitch as the chip grid feeds them. The static drop limit is 3% of the supply per rail, with 3 mW added for each 256x128 macro and 2 mW for each 256x64 macro.
+M1 and M2 carry the follow-pins. Straps run on M5 and M6 at a 5.4 um pitch, with extra M5 straps across each macro to reach its M4 supply pins, and on M8 and M9, which carry the block's supply pins at a 40 um pitch as the chip grid feeds them. M7 joins M6 to M8, which run the same way, with straps at a 10 um pitch. At the full 40 um pitch the descriptor macro at the west edge drew its current sideways through the thin M6 straps and dropped 3.2% of VDD. The static drop limit is 3% of the supply per rail, with 3 mW added for each 256x128 macro and 2 mW for each 256x64 macro.
 
 Scan
 ----

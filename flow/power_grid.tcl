@@ -13,15 +13,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The M8 and M9 straps carry the block's supply pins at the pitch of the chip grid that feeds them. M7 straps
-# at the same pitch lie under the M9 straps, since M6 and M8 run the same way and the grid needs a layer
-# between them.
+# The M8 and M9 straps carry the block's supply pins at the pitch of the chip grid that feeds them. M7 joins
+# M8 to M6, which run the same way. Its straps stand at a quarter of the supply pitch, one under each M9 strap
+# and three between, because at the full pitch the thin M6 straps carried the current of the descriptor macro
+# at the west edge 6 to 23 um sideways, and it dropped 3.2% of VDD. M7 carries the fewest signal wires.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.4 -pitch $supply_pitch -offset [expr {$supply_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.4 -pitch $m7_strap_pitch -offset $m7_strap_pitch
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch $supply_pitch -offset [expr {$supply_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch $supply_pitch -offset [expr {$supply_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}

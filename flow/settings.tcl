@@ -54,6 +54,7 @@ set east_west_pin_layers {M4 M6}
 
 # POWER GRID
 set supply_pitch 40.0              ;# chip grid that feeds the M8 and M9 straps
+set m7_strap_pitch 10.0            ;# a quarter of the supply pitch
 
 # PLACEMENT
 set place_density 0.45
