@@ -17,8 +17,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PORT BUFFERS
-# buffer_ports passes over the clock ports, which are clock nets, and the scan outputs, which functional mode
-# holds at 0. Each of these gets a buffer at its pin, the clocks one of the tree's type.
+# buffer_ports passes over the clock ports, which are clock nets, the scan outputs, which functional mode
+# holds at 0, and the scan inputs, which are under case analysis. Each of these gets a buffer at its pin, the
+# clocks one of the tree's type.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,7 +27,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {$name in {clk_core clk_mem hclk}} {
     set cell $clock_buffer
-  } elseif {[string match scan_out* $name]} {
+  } elseif {[string match scan_out* $name] || [string match scan_in* $name]} {
     set cell $port_buffer
   } else {
     continue
