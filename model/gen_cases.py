@@ -60,6 +60,7 @@ P_TRIP_LATENCY = 25
 P_EXPECT_STEP = 26
 P_EXPECT_STEP_EARLY = 27
 P_EARLY_TABLE = 28
+P_KEEP_HISTOGRAM = 29
 P_SNAPSHOT_FROM = 30          # and 32, 34: cycle after the first edge from which the bins hold still
 P_SNAPSHOT_TO = 31            # and 33, 35: cycle at which they move again
 
@@ -578,6 +579,11 @@ def sweep(name, description):
     description["swing_bins"] = [bin_index % phase_bins for bin_index in description["swing_bins"]]
     description["tie_bins"] = [bin_index for bin_index in description["tie_bins"] if bin_index < phase_bins]
     spacings = description["spacings"] + [phase_bins + beyond for beyond in description["beyond"]]
+    if min(spacings[-1], description["resumed_spacing"]) < 5:
+        raise ValueError("the resumed spacing and the one before it need exact histograms")
+    spacings.append(description["resumed_spacing"])
+    resumed = len(spacings)
+    kept = None
     for group, spacing in enumerate(spacings, 1):
         windows = description["windows"] if spacing <= phase_bins else description["long_windows"]
         exact = spacing >= 5
@@ -602,16 +608,21 @@ def sweep(name, description):
         pairs = m.pair_sequence(group_table, group, patterns)
         case.writes(group, descriptor_writes(group_table) + [(m.START, group)], f"spacing {spacing}")
         case.params(group, {P_STEP: step, P_CTRL: m.CTRL_RUN | m.CTRL_LOG_EN, P_SPACING: spacing, P_EXACT: int(exact),
-                            P_DEFAULT_DROOP: default, **run_summary(pairs)})
+                            P_DEFAULT_DROOP: default, P_KEEP_HISTOGRAM: int(group == resumed), **run_summary(pairs)})
         case.add(STREAM, group, droops, "droop by cycle after the first edge")
         case.pairs(group, pairs)
         if not exact:
             continue
         case.add(EDGES, group, edges, "burst edges after the first")
-        accumulators, histogram = m.replay_windows(droops, edges, phase_bins, ladder)
+        if group == resumed:
+            histogram = m.Histogram(phase_bins, list(ladder), dict(kept.counts))
+        else:
+            histogram = None
+        accumulators, histogram = m.replay_windows(droops, edges, phase_bins, ladder, histogram=histogram)
+        kept = histogram
         reached = min(phase_bins, max(edges[number + 1] - edges[number] for number in range(len(edges) - 1)))
         triples = []
-        for bin_index in range(reached):
+        for bin_index in range(phase_bins if group == resumed else reached):
             checked = {key for key in histogram.counts if key // buckets == bin_index}
             if bin_index >= phase_bins - 2 or bin_index in description["swing_bins"][:2]:
                 checked |= {m.histogram_entry(bin_index, bucket, buckets) for bucket in range(buckets)}

@@ -46,6 +46,7 @@ package nowra_bench_pkg;
   localparam int P_EXPECT_STEP     = 26;
   localparam int P_EXPECT_STEP_EARLY = 27;
   localparam int P_EARLY_TABLE     = 28;
+  localparam int P_KEEP_HISTOGRAM  = 29;
   localparam int P_SNAPSHOT_FROM   = 30;     // and 32, 34
   localparam int P_SNAPSHOT_TO     = 31;     // and 33, 35
 

@@ -801,7 +801,16 @@
     apply_expects(0, 0);
     for (int group = 1; case_find(S_PARAMS, group, offset, length); group++) begin
       spacing = param(group, P_SPACING);
-      clear_histogram();
+      // The resumed group keeps the histogram that the group before it has just read back, so every entry
+      // must then hold the counts of both runs. Only the bin accumulators are cleared.
+      if (case_param(group, P_KEEP_HISTOGRAM, 0) != 0) begin
+        reg_write(R_CLEAR, 32'h2);
+        wait_cycles(20);
+        core_sync();
+        u_droop.clear_accumulators();
+      end else begin
+        clear_histogram();
+      end
       apply_writes(group);
       core_sync();
       u_monitor.use_stream(group, param(group, P_DEFAULT_DROOP));
