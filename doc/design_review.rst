@@ -65,8 +65,8 @@ The plan was reviewed twice before the RTL was written, each time by reviewers w
    * - S1
      - With the target at bin 5 of a 20-cycle period, 5 bins vote early and 14 late, so a droop that peaks on target still pushes the step late.
      - high
-     - only bins within ``SPAN`` of the target vote, the target bin does not; software keeps ``SPAN`` within both sides of the period
-     - ``steer`` (symmetric droop about the target gives no net step change)
+     - only bins within ``SPAN`` of the target vote, the target bin does not; software keeps ``SPAN`` within both sides of the period. The step still rises through the early bins and falls through the late ones, so the phase gains a little in each window and the loop settles with an offset that depends on the droop's shape and ``GAIN``; this is left as a property of the loop
+     - ``steer`` (symmetric droop about the target gives no net step change over the window)
    * - S2
      - The write seed was taken from the lane at a time set by the slave's stalls, so read-back signatures could not be predicted.
      - high

@@ -195,6 +195,35 @@ Scan
 
 Every flop is a scan flop (SDFH, QN only, so the chains invert). Chains stay inside one clock domain, so no chain crosses between trees and no lockup latch is needed. Sixteen chains are shared among the domains in proportion to their flop counts after synthesis and balanced within each domain. They are stitched by placement after global placement and never end on a synchronizer's first stage. Clock gates are ICG cells behind ``cell_clock_gate``, with the test enable tied to ``scan_en``.
 
+Size and RTL freeze
+-------------------
+
+The phase-bin count sets the size. Trial layouts routed at 64, 72, 80, 86 and 128 bins gave 44,061 to 55,819 placed instances (``runs/sizing.rst``), and 76 bins comes nearest the planned 48,000. At 76 bins ``BUCKETS`` is 6, the ladder has 5 levels, and each histogram bank holds 38 x 6 = 228 of its 256 words.
+
+The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The figures of the frozen RTL, from the routed database of commit e85711a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 33,685, of which 8,474 registers
+   * - Placed instances (no fill or decap, macros and taps included)
+     - 47,593, of which 4,562 taps and 5,503 hold buffers
+   * - Standard-cell area, routed (no taps)
+     - 6,447.3 um2
+   * - Macro area
+     - 7,724.6 um2 (four 16.72 x 84.0 and three 16.72 x 42.0)
+   * - Core
+     - 234.36 x 115.02 um (26,956 um2)
+   * - Die
+     - 238.68 x 119.34 um, 2:1 with the long side north
+   * - Utilization (cells with taps and macros over the core)
+     - 53.1%
+
+The core is sized from synthesis so that the routed utilization lands at 52%. The floorplan takes the synthesized cell area, with flops counted at the size of their scan twins, multiplies it by 1.12 for taps, repair and hold buffers and the trees, adds the macros, and divides by 0.52. The die is then 2:1 with a 2.16 um margin round the core.
+
 Budgets
 -------
 

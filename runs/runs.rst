@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that reached a stage worth recording. WNS is setup at SS in functional mode (worst clock, ps), hold is the worst hold slack at FF (ps), area is standard-cell area without taps (um2). A dash means the stage did not produce the figure.
+One line for each run that reached a stage worth recording. WNS is setup at SS in functional mode (worst clock, ps), hold is the worst hold slack at FF (ps), area is the routed standard-cell area without taps (um2). A dash means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -18,21 +18,61 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - Record
    * - trial-64
      - 42bc335
-     - detailed placement, ideal clocks
+     - placement, ideal clocks
      - +76
      - 0
      - +5
      - -
      - -
-     - 4,610 (synthesis)
-     - :doc:`sizing`
+     - -
+     - ``sizing.rst``
    * - trial-128
-     - 42bc335 with PHASE_BINS 128
-     - detailed placement, ideal clocks
+     - 42bc335, 128 bins
+     - placement, ideal clocks
      - +60
      - 0
      - +5
      - -
      - -
      - -
-     - :doc:`sizing`
+     - ``sizing.rst``
+   * - first-signoff
+     - 7581dc7 (RTL 3e0eea4, 128 bins)
+     - whole sign-off, FAIL on crossings, ir, record
+     - +69.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 7,497.8
+     - ``first-signoff.rst``
+   * - ir-grid
+     - de4fa9a grid, 128 bins
+     - grid, power, ir, routing, drc, slack: PASS
+     - +81.7
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - -
+     - ``ir-grid.rst``
+   * - routed trials
+     - 9ab427d with 64, 72, 80, 86 bins
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``sizing.rst``
+   * - final-signoff
+     - e85711a, 76 bins
+     - whole sign-off, PASS
+     - +50.0
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 6,447.3
+     - ``final-signoff.rst``
