@@ -198,9 +198,9 @@ Every flop is a scan flop (SDFH, QN only, so the chains invert). Chains stay ins
 Size and RTL freeze
 -------------------
 
-The phase-bin count sets the size. Trial layouts routed at 64, 72, 80, 86 and 128 bins gave 44,061 to 55,819 placed instances (``runs/sizing.rst``), and 76 bins comes nearest the planned 48,000. At 76 bins ``BUCKETS`` is 6, the ladder has 5 levels, and each histogram bank holds 38 x 6 = 228 of its 256 words.
+The phase-bin count sets the size. Trial layouts routed at 64, 72, 76, 80, 86 and 128 bins gave 44,061 to 55,819 placed instances (``runs/sizing.rst``), and 76 bins came nearest the planned 48,000. At 76 bins, though, the equivalence check of the placed netlist with the RTL did not conclude, so ``PHASE_BINS`` is 64, the planned value, 5% under the planned size. At 64 bins ``BUCKETS`` is 8, the ladder has 7 levels, and each histogram bank holds 32 x 8 = 256 words.
 
-The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The figures of the frozen RTL, from the routed database of commit e85711a:
+The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. One change followed: commit 04463a9 set ``PHASE_BINS`` back to 64 on the equivalence report. The figures of the frozen RTL, from the routed database of commit 04463a9:
 
 .. list-table::
    :header-rows: 1

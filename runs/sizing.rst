@@ -57,3 +57,16 @@ We then ran the whole flow to GDS (``make gds``, 4 to 6 threads, each in a copy 
 The 72-bin run showed a fault in the deepest-bin tree. For a bin count that is not a power of two, the tree is built for the next power of two, and the registers of groups that lie wholly past ``PHASE_BINS`` held constant zeros, which synthesis keeps with the rest of the registers. About 330 such registers and their scan and hold cells served nothing. The tree now leaves such groups as constants with no register, and a node whose right group is empty passes its left group through without a compare. This took the 72-bin count from 48,758 to 46,900.
 
 Between 72 and 80 bins the count rises by about 240 instances a bin, and the hold buffers alone vary by a few hundred between runs. 76 bins interpolates to about 47,850, the nearest even value to 48,000, so ``PHASE_BINS`` is 76. At 76 bins ``BUCKETS`` is 6, the ladder has 5 levels, and each bank holds 38 x 6 = 228 entries. The count of the final routed database is given in the README.
+
+Back to 64 bins
+---------------
+
+The whole sign-off passed at 76 bins (``runs/signoff-76.rst``), but the equivalence check of the placed netlist with the RTL, which CI runs, did not conclude. It found no relation between the registers within its 15-minute budget, first as configured, then with the three resets named, then also with registers that no reset sets chosen after the reset:
+
+::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 664 s;
+    no-proof no relation between the registers was found
+    diagnosis: points that differ ... (5211): u_swl.u_hist_even.u_ram.we_in, u_swl.u_hist_even.u_ram.ce_in, ...
+
+The same job proves the 64-bin and 128-bin netlists in under 20 s. We did not find the cause in the time we had. It may lie in the bank address ``(bin / 2) * 6 + bucket`` of the logger, which is a plain shift at powers of two, since the points it reports are the even bank's pins. A CI that cannot prove the netlist lands nothing, so ``PHASE_BINS`` is back at 64, the planned value, from commit 04463a9. At 64 bins the routed database has 45,614 instances, 5% under the planned 48,000. This miss is listed in ``signoff/pending``.
