@@ -208,19 +208,19 @@ The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason f
    * - Figure
      - Value
    * - Synthesized cells
-     - 33,685, of which 8,474 registers
+     - 31,146, of which 8,302 registers
    * - Placed instances (no fill or decap, macros and taps included)
-     - 47,593, of which 4,562 taps and 5,503 hold buffers
+     - 45,614, of which 4,516 taps and 5,987 hold buffers
    * - Standard-cell area, routed (no taps)
-     - 6,447.3 um2
+     - 6,237.2 um2
    * - Macro area
      - 7,724.6 um2 (four 16.72 x 84.0 and three 16.72 x 42.0)
    * - Core
-     - 234.36 x 115.02 um (26,956 um2)
+     - 232.20 x 113.94 um (26,457 um2)
    * - Die
-     - 238.68 x 119.34 um, 2:1 with the long side north
+     - 236.52 x 118.26 um, 2:1 with the long side north
    * - Utilization (cells with taps and macros over the core)
-     - 53.1%
+     - 53.3%
 
 The core is sized from synthesis so that the routed utilization lands at 52%. The floorplan takes the synthesized cell area, with flops counted at the size of their scan twins, multiplies it by 1.12 for taps, repair and hold buffers and the trees, adds the macros, and divides by 0.52. The die is then 2:1 with a 2.16 um margin round the core.
 
