@@ -66,7 +66,7 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - -
      - -
      - ``sizing.rst``
-   * - final-signoff
+   * - signoff-76
      - e85711a, 76 bins
      - whole sign-off, PASS
      - +50.0
@@ -75,4 +75,14 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 0
      - 6,447.3
+     - ``signoff-76.rst``
+   * - final-signoff
+     - 04463a9, 64 bins
+     - whole sign-off, FAIL on clocks (slew at TT)
+     - +39.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 6,237.2
      - ``final-signoff.rst``
