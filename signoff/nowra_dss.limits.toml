@@ -103,3 +103,11 @@ min = 1.0
 [[goal]]
 figure = "bench_droop_to_gate_cycles"        # monitor code to issue gate, clk_core cycles
 max = 8
+
+# OUTLINE
+# 2:1 at 52% utilization: about 14,100 um2 of standard cells, taps and macros at RTL freeze over a
+# 27,100 um2 core with 2.16 um margins gives a 28,650 um2 die; the bounds are 51% and 53%.
+[[goal]]
+figure = "die_area_um2"
+min = 28100
+max = 29200
