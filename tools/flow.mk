@@ -2,7 +2,10 @@
 SYNTHESIZE = gatesyn --run-record $(BUILD)/synth.record.json tools/synth.tcl
 
 # LAYOUT
+# The stage scripts source the hooks for the router's own commands.
 LAYOUT = laypnr -exit
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
+CHECK_BOUNDARY = tools/check_boundary.sh
 
 # PICTURES
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
@@ -14,3 +17,7 @@ EQUIVALENCE = tools/equivalence.sh
 
 # FOUR-STATE SIMULATION
 SIMULATE_FOUR_STATE = poppy sim --seed 1 --threads 4
+
+# The routed netlist runs with the kit's cell models, whose specify blocks are left out. Its flops start
+# unknown, which is the simulator's default for the models' sequential tables.
+SIMULATE_NETLIST = poppy sim --top scan_shift_tb --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify
