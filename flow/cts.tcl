@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -50,14 +51,16 @@ proc mux_inputs {port} {
 
 set_cts_config -skip_nets [lmap net [concat {*}[lmap port {clk_core clk_mem hclk scan_clk} { mux_inputs $port }]] { $net getName }]
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_buffer $clock_buffer \
-  -no_inverters -max_skew $tree_skew_limit
+  {*}[tree_options]
 set tree_buffers [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq $clock_buffer ? $inst : [continue]}
 }]
 puts "Clock tree: [llength $tree_buffers] buffers"
 
-# Each macro takes the output of the nearest leaf buffer that drives registers straight from the macro's own root,
-# not from behind a clock gate.
+# Each macro gets a leaf buffer of its own beside its clock pin, driven from the same net as the nearest leaf
+# that drives registers straight from the macro's own root, not from behind a clock gate. A macro clock pin
+# hung on a register leaf loads it with the pin and up to 20 um of wire, and took the clock-pin slew of that
+# leaf's registers from 25 ps to 63 ps at TT.
 proc tree_root {inst} {
   global clock_buffer
   while {[[$inst getMaster] getName] eq $clock_buffer} {
@@ -91,10 +94,15 @@ foreach {clock_pin root} $macro_clocks {
     }
   }
   if {$best eq ""} { error "no leaf of [$root getName] for [[$clock_pin getInst] getName]" }
-  $clock_pin connect [[$best findITerm Y] getNet]
-  puts [format "Clock tree: %s hangs on %s, %.1f um away" [[$clock_pin getInst] getName] [$best getName] \
+  set macro [[$clock_pin getInst] getName]
+  $clock_pin connect [[$best findITerm A] getNet]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $macro/clk] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name ${macro}_clock_leaf -net_name ${macro}_clock
+  puts [format "Clock tree: %s has its own leaf beside %s, %.1f um away" $macro [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
+detailed_placement
 
 # SCAN ORDER BY CLOCK LEAF
 # Neighbours on a chain that hang on different branches of a tree see the full derate on both branches, and
@@ -178,17 +186,17 @@ foreach clock $report_clocks {
   while {$added < 30} {
     set root [root_net $clock]
     lassign [[[lindex [$root getITerms] 0] getInst] getLocation] x y
-    begin_trial
+    trial_begin
     insert_buffer -buffer_cell $clock_buffer -net [$root getName] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name ${clock}_insertion -net_name ${clock}_root
     estimate_parasitics -placement
     set next [mean_clock_arrival $clock typical]
     if {abs($next - $insertion_target) >= abs($arrival - $insertion_target)} {
-      end_trial -undo
+      trial_end 0
       break
     }
-    end_trial -keep
+    trial_end 1
     set arrival $next
     incr added
   }
@@ -199,7 +207,7 @@ detailed_placement
 # PORT BUDGETS FROM THE TREE
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
-report_clock_skew -corner typical -digits 1
+report_clock_skew -scenes typical -digits 1
 
 # REPAIR
 # The delay cells are barred from every other repair and taken for hold alone. For its area HB4xp67 gives

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -56,15 +57,15 @@ for {set added 0} {$added < 20} {incr added} {
     if {$net ne "NULL" && [string match scan_clk_leg* [$net getName]]} { set leg $net }
   }
   lassign [$mux getLocation] x y
-  begin_trial
+  trial_begin
   insert_buffer -buffer_cell $clock_buffer -net [$leg getName] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name scan_clk_leg -net_name scan_clk_leg_net
   set next [mux_arrivals $muxes]
   if {[tcl::mathfunc::max {*}$next] - [tcl::mathfunc::min {*}$next] >= $latest - [tcl::mathfunc::min {*}$arrivals]} {
-    end_trial -undo
+    trial_end 0
     break
   }
-  end_trial -keep
+  trial_end 1
 }
 puts "Scan clock: mux outputs at [lmap arrival [mux_arrivals $muxes] { format %.1f $arrival }] ps, $added leg buffers added"
 detailed_placement

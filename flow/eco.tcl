@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -23,16 +24,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON THE ROUTES
-# Each round repairs on extracted wires, routes the changed nets again and keeps the round only if it gains.
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit 1200]
+repair_routes func
 
 # Shift mode follows in the same session. Its constraints replace the functional ones, and only hold is
 # repaired there, on the scan ports and on the paths between trees that only shift mode times.
 read_sdc -mode shift constraints/shift.sdc
-repair_routed_timing -hold_margin $hold_margin -skip_design \
-  -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit 1200]
+repair_routes shift
 set_dont_use $hold_cells
 global_connect
 
@@ -40,11 +38,11 @@ global_connect
 check_placement -verbose
 set antennas [check_antennas -report_file [file normalize $out_dir/eco_antenna.rpt]]
 puts "ECO: $antennas antenna violations"
-detailed_route -check_only -output_drc [file normalize $out_dir/eco_drc.rpt]
+drt::check_drc -output_file [file normalize $out_dir/eco_drc.rpt]
 set drc_report [open $out_dir/eco_drc.rpt]
 puts "ECO: [regexp -all {violation type} [read $drc_report]] router violations"
 close $drc_report
-puts "ECO: [check_wiring] wiring faults"
+puts "ECO: [wiring_faults] wiring faults"
 
 # CHECKPOINT
 # The database and DEF are written before the last extraction, which would drop the router's patches.

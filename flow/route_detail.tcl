@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -36,11 +37,11 @@ global_connect
 
 # CHECKS
 check_placement -verbose
-detailed_route -check_only -output_drc [file normalize $out_dir/route_detail_drc.rpt]
+drt::check_drc -output_file [file normalize $out_dir/route_detail_drc.rpt]
 set drc_report [open $out_dir/route_detail_drc.rpt]
 puts "Route: [regexp -all {violation type} [read $drc_report]] router violations"
 close $drc_report
-puts "Route: [check_wiring] wiring faults"
+puts "Route: [wiring_faults] wiring faults"
 
 # CHECKPOINT
 write_db $out_dir/route_detail.odb

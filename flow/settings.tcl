@@ -40,8 +40,8 @@ set slvt_limit 35.0                ;# percent of standard cells
 # FLOORPLAN
 set aspect_ratio 2.0
 set target_utilization 0.52
-set utilization_tolerance 0.02
-set cell_growth 1.12               ;# cell area after routing over that of synthesis with scan flops
+set utilization_tolerance 0.01
+set cell_growth 1.20               ;# cell area after routing over that of synthesis with scan flops
 set core_margin 2.16
 set macro_halo 2.16
 set min_row_length 14.0
@@ -88,6 +88,7 @@ set clock_wire_layer M5            ;# clock wires priced as M5 at 19 ohm/um, not
 set report_clocks {clk_core clk_mem hclk}
 set insertion_target 320           ;# ps at the typical corner, every tree
 set tree_skew_limit 30             ;# ps, the tree builder's own bound
+set leaf_slew_aim 50               ;# ps at the register clock pins, 10 ps inside the 60 ps limit at TT
 
 # CLOCK LIMITS
 # Insertion is judged at the typical corner, where the cluster's trees are quoted. The match at that corner is
