@@ -57,10 +57,11 @@ set tree_buffers [lmap inst [$block getInsts] {
 }]
 puts "Clock tree: [llength $tree_buffers] buffers"
 
-# Each macro gets a leaf buffer of its own beside its clock pin, driven from the same net as the nearest leaf
-# that drives registers straight from the macro's own root, not from behind a clock gate. A macro clock pin
+# Each macro gets a leaf buffer of its own beside its clock pin, driven from a net of the tree above the nearest
+# leaf that drives registers straight from the macro's own root, not from behind a clock gate. A macro clock pin
 # hung on a register leaf loads it with the pin and up to 20 um of wire, and took the clock-pin slew of that
-# leaf's registers from 25 ps to 63 ps at TT.
+# leaf's registers from 25 ps to 63 ps at TT. Taken from macro_clock_levels above that leaf, the macro is clocked
+# earlier than the registers that drive its pins, whose 50 ps hold then needs fewer delay cells.
 proc tree_root {inst} {
   global clock_buffer
   while {[[$inst getMaster] getName] eq $clock_buffer} {
@@ -95,12 +96,18 @@ foreach {clock_pin root} $macro_clocks {
   }
   if {$best eq ""} { error "no leaf of [$root getName] for [[$clock_pin getInst] getName]" }
   set macro [[$clock_pin getInst] getName]
-  $clock_pin connect [[$best findITerm A] getNet]
+  set source [[$best findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_levels} {incr level} {
+    set driver [lindex [lmap iterm [$source getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} break
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  $clock_pin connect $source
   insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $macro/clk] \
     -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name ${macro}_clock_leaf -net_name ${macro}_clock
-  puts [format "Clock tree: %s has its own leaf beside %s, %.1f um away" $macro [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  puts [format "Clock tree: %s has its own leaf on %s, %d levels above %s, %.1f um away" $macro [$source getName] \
+    $level [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
 
@@ -165,9 +172,8 @@ close $order_file
 puts "Scan: $moved scan inputs reconnected to follow the clock leaves"
 
 # INSERTION DELAY
-# The cluster's trees are about 320 ps long at the typical corner. Buffers of the tree's own type are added at the
-# root of each tree, after the clock mux, one at a time while each brings the mean arrival nearer the target. A
-# buffer that overshoots is taken back. hclk has no insertion target of its own, but scan_clk drives all three
+# Buffers of the tree's own type are added at the root of each tree, after the clock mux, one at a time while the
+# mean arrival stays under the target. hclk has no insertion target of its own, but scan_clk drives all three
 # trees in shift mode, and a short hclk tree left the paths between it and the others with hold misses of up
 # to 290 ps at the slow corner.
 set ::clock_tree_built 1
@@ -179,20 +185,26 @@ proc root_net {clock} {
   error "no clock mux behind $clock"
 }
 
+# Inserts a buffer at the root of a tree and returns the new mean arrival, inside a trial.
+proc try_root_buffer {clock cell} {
+  global dbu
+  set root [root_net $clock]
+  lassign [[[lindex [$root getITerms] 0] getInst] getLocation] x y
+  trial_begin
+  insert_buffer -buffer_cell $cell -net [$root getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${clock}_insertion -net_name ${clock}_root
+  estimate_parasitics -placement
+  return [mean_clock_arrival $clock typical]
+}
+
 estimate_parasitics -placement
 foreach clock $report_clocks {
   set arrival [mean_clock_arrival $clock typical]
   set added 0
   while {$added < 30} {
-    set root [root_net $clock]
-    lassign [[[lindex [$root getITerms] 0] getInst] getLocation] x y
-    trial_begin
-    insert_buffer -buffer_cell $clock_buffer -net [$root getName] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${clock}_insertion -net_name ${clock}_root
-    estimate_parasitics -placement
-    set next [mean_clock_arrival $clock typical]
-    if {abs($next - $insertion_target) >= abs($arrival - $insertion_target)} {
+    set next [try_root_buffer $clock $clock_buffer]
+    if {$next > $insertion_target} {
       trial_end 0
       break
     }
@@ -200,7 +212,25 @@ foreach clock $report_clocks {
     set arrival $next
     incr added
   }
-  puts [format "Clock tree: %s mean arrival %.1f ps at the typical corner, %d root buffers added" $clock $arrival $added]
+
+  # A step of the tree's buffer moves the mean by about 20 ps. The last step, from just under the target, is
+  # the one of the tree's buffer or of a smaller buffer of the same Vt that lands nearest.
+  set last ""
+  foreach cell [concat $insertion_trim_buffers $clock_buffer] {
+    set next [try_root_buffer $clock $cell]
+    trial_end 0
+    if {abs($next - $insertion_target) < abs($arrival - $insertion_target)} {
+      set last $cell
+      set arrival $next
+    }
+  }
+  if {$last ne ""} {
+    set arrival [try_root_buffer $clock $last]
+    trial_end 1
+    incr added
+  }
+  puts [format "Clock tree: %s mean arrival %.1f ps at the typical corner, %d root buffers added, the last %s" \
+    $clock $arrival $added [expr {$last eq "" ? "none" : $last}]]
 }
 detailed_placement
 

@@ -73,7 +73,8 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 0
-set hold_margin 5                  ;# ps
+set hold_margin 5                  ;# ps, on estimated wires
+set routed_hold_margin 2           ;# ps, on extracted wires, which read within 1 ps of sign-off
 
 # ROUTING
 set signal_layers M2-M7            ;# M1 carries the cell pins
@@ -83,11 +84,15 @@ set route_gate 20                  ;# ps of setup or hold miss on the global rou
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # CLOCK TREES
-set clock_buffer BUFx12_ASAP7_75t_L
+# Of the clock buffers, SLVT BUFx16f has nearly the smallest SS to FF delay ratio (1.56 against 1.69 for LVT
+# BUFx12, at 30 ps and 30 fF), so its trees spread least across corners. BUFx24 (1.51) cost more hold cells.
+set clock_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5            ;# clock wires priced as M5 at 19 ohm/um, not the platform's 51
 set report_clocks {clk_core clk_mem hclk}
-set insertion_target 320           ;# ps at the typical corner, every tree
+set insertion_target 310           ;# ps at the typical corner on estimated wires, about 10 to 20 ps over the routed tree
+set insertion_trim_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set tree_skew_limit 30             ;# ps, the tree builder's own bound
+set macro_clock_levels 1           ;# tree levels above the nearest register leaf that clock each macro
 set leaf_slew_aim 50               ;# ps at the register clock pins, 10 ps inside the 60 ps limit at TT
 
 # CLOCK LIMITS

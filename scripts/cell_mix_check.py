@@ -9,11 +9,12 @@ from floorplan_check import read_def, read_lefs, read_settings
 # Taps, fill and decap carry no logic and are left out of both shares.
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
-# Cells that hold repair inserts are named after it.
+# Hold repair names the cells it inserts after itself, and it also resizes port buffers to the delay cells,
+# which no other repair may use. Both count as hold cells.
 HOLD_CELL = re.compile(r"^hold\d+$")
 
 
-def cell_mix(design, cells):
+def cell_mix(design, cells, delay_cells):
     logic_area = 0.0
     hold_area = 0.0
     logic_cells = 0
@@ -29,7 +30,7 @@ def cell_mix(design, cells):
         area = cell["size"][0] * cell["size"][1]
         logic_area += area
         logic_cells += 1
-        if HOLD_CELL.match(name.replace("\\", "")):
+        if HOLD_CELL.match(name.replace("\\", "")) or master in delay_cells:
             hold_area += area
             hold_cells += 1
         if master.endswith("_SL"):
@@ -56,7 +57,10 @@ def main():
 
     settings = read_settings(arguments.settings)
     cells = read_lefs([settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split())
-    figures = cell_mix(read_def(arguments.def_file), cells)
+    delay_cells = set(settings["hold_cells"].split())
+    if not delay_cells:
+        raise SystemExit("the settings name no hold cells")
+    figures = cell_mix(read_def(arguments.def_file), cells, delay_cells)
     hold_limit = float(settings["hold_area_limit"])
     slvt_limit = float(settings["slvt_limit"])
 

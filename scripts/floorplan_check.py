@@ -23,7 +23,7 @@ PIN_SIDES = [
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
 
 
-def read_settings(path, names=SETTING_NAMES + ["hold_area_limit", "slvt_limit"]):
+def read_settings(path, names=SETTING_NAMES + ["hold_area_limit", "slvt_limit", "hold_cells"]):
     script = "source %s\n" % path + "".join(
         'puts "%s\\t[set %s]"\n' % (name, name) for name in names)
     environment = dict(os.environ, THREADS=os.environ.get("THREADS", "1"))
