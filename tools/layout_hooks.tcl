@@ -19,7 +19,7 @@ proc trial_end {keep} {
 # Each round repairs on extracted wires, routes the changed nets again and is kept only if it gains. In
 # shift mode only hold is repaired.
 proc repair_routes {mode} {
-  set margins [list -hold_margin $::hold_margin]
+  set margins [list -hold_margin $::routed_hold_margin]
   if {$mode eq "shift"} {
     lappend margins -skip_design
   } else {
