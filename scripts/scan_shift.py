@@ -2,14 +2,16 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
+import time
 import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHAINS = 16
-VT_GROUPS = [(vt, group) for vt in ("LVT", "SLVT", "RVT") for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")]
+CELL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 MACRO_MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv"]
 BENCH = "tb/scan_shift_tb.sv"
 PASS_LINE = "SCAN SHIFT PASS"
@@ -21,13 +23,6 @@ def fail(text):
     sys.exit(1)
 
 
-def run(command, log):
-    with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
-    if result.returncode != 0:
-        fail("%s exited with %d, see %s" % (command[0], result.returncode, log))
-
-
 # CHAIN ORDER
 def read_order(path):
     """Flop names of each chain in shift order, as the scan stitch writes them: a chain index and a DEF name."""
@@ -37,10 +32,9 @@ def read_order(path):
             words = line.split()
             if not words:
                 continue
-            index = int(words[0])
-            if len(words) != 2 or not 0 <= index < CHAINS:
+            if len(words) != 2 or not words[0].isdigit() or not 0 <= int(words[0]) < CHAINS:
                 fail("%s: line '%s' is not a chain index and a flop" % (path, line.strip()))
-            chains[index].append(words[1].replace("\\", ""))
+            chains[int(words[0])].append(words[1].replace("\\", ""))
     empty = [str(index) for index, members in enumerate(chains) if not members]
     if empty:
         fail("%s has no flops for chain %s" % (path, ", ".join(empty)))
@@ -64,7 +58,7 @@ def instance_span(text, name):
 
 
 def bypass_flop(text, chain, position):
-    """Moves the scan input of the flop after `position` to the scan input of the flop at `position`."""
+    """Moves the scan input of the flop at `position` to the flop after it, which then skips it."""
     if not 0 <= position < len(chain) - 1:
         fail("a bypassed flop needs a flop after it in its chain")
     start, end = instance_span(text, chain[position])
@@ -76,93 +70,94 @@ def bypass_flop(text, chain, position):
     return text[:start] + pins + text[end:]
 
 
+def cut_scan_input(text, chain, position):
+    """Leaves the scan input of the flop at `position` unconnected."""
+    start, end = instance_span(text, chain[position])
+    pins = re.sub(r"\.SI\([^()]*\)", ".SI()", text[start:end])
+    if pins == text[start:end]:
+        fail("the scan input of %s is already open" % chain[position])
+    return text[:start] + pins + text[end:]
+
+
 # CELL MODELS
-# The Liberty reader gives no model for a clock gate, whose latch is described by a state table, so each clock
-# gate that the netlist uses gets this one.
-CLOCK_GATE = """module {name} (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic open_q;
-
-  always_latch begin
-    if (!CLK)
-      open_q = ENA | SE;
-  end
-
-  assign GCLK = CLK & open_q;
-
-endmodule
-"""
-
-
-def clock_gate_models(work, text):
-    names = sorted(set(re.findall(r"^\s*(ICG\w+_ASAP7_75t_\w+)\s", text, re.M)))
-    models = work / "clock_gates.sv"
-    models.write_text("\n".join(CLOCK_GATE.format(name=name) for name in names))
-    return models
-
-
-def cell_models(work):
-    """Verilog models of the kit's cells, made from the typical Liberty files."""
+# The kit has Verilog models of its RVT cells only. Each LVT and SLVT cell that the netlist uses becomes a
+# wrapper round its RVT twin, which has the same function, and the kit's files are read where they lie.
+def cell_models(work, text):
     if "FLOW_HOME" not in os.environ:
-        fail("FLOW_HOME is not set, so the kit's Liberty files can't be found")
-    library = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
+        fail("FLOW_HOME is not set, so the kit's cell models can't be found")
+    folder = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "verilog" / "stdcell"
     files = []
-    for vt, group in VT_GROUPS:
-        found = sorted(library.glob("asap7sc7p5t_%s_%s_TT_nldm_*.lib*" % (group, vt)))
+    for group in CELL_GROUPS:
+        found = sorted(folder.glob("asap7sc7p5t_%s_RVT_TT_*.v" % group))
         if not found:
-            fail("no %s %s typical Liberty file in %s" % (group, vt, library))
-        files.append(found[0])
-    models = work / "cells.v"
-    if models.exists() and all(models.stat().st_mtime > path.stat().st_mtime for path in files):
-        return models
-    script = "".join("read_liberty -ignore_miss_func %s; " % path for path in files)
-    run(["yosys", "-q", "-p", script + "write_verilog -noattr %s" % models], work / "cells.log")
-    return models
+            fail("no %s RVT cell models in %s" % (group, folder))
+        files.append(found[-1])
+
+    ports = {}
+    for path in files:
+        for found in re.finditer(r"^module (\w+)_ASAP7_75t_R \(([^)]*)\);(.*?)^endmodule", path.read_text(),
+                                 re.M | re.S):
+            declarations = re.findall(r"^\s*(input|output)\s+([^;]+);", found.group(3), re.M)
+            ports[found.group(1)] = [(direction, pin.strip()) for direction, pins in declarations
+                                     for pin in pins.split(",")]
+
+    used = sorted(set(re.findall(r"^\s*(\w+)_ASAP7_75t_(L|SL)\s", text, re.M)))
+    missing = sorted({cell for cell, _ in used if cell not in ports})
+    if missing:
+        fail("the kit has no model of %s" % ", ".join(missing))
+    wrappers = []
+    for cell, vt in used:
+        pins = ports[cell]
+        wrappers.append("module %s_ASAP7_75t_%s (%s);\n" % (cell, vt, ", ".join(pin for _, pin in pins)))
+        wrappers += ["  %s %s;\n" % (direction, pin) for direction, pin in pins]
+        connections = ", ".join(".%s(%s)" % (pin, pin) for _, pin in pins)
+        wrappers.append("  %s_ASAP7_75t_R twin (%s);\nendmodule\n\n" % (cell, connections))
+    wrapper_file = work / "vt_wrappers.v"
+    wrapper_file.write_text("".join(wrappers))
+    return [str(path) for path in [*files, wrapper_file]]
 
 
 # SIMULATION
-def build(work, models, netlist, threads):
-    objects = work / "obj"
-    gates = clock_gate_models(work, netlist.read_text())
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "--x-initial", "unique", "--x-assign", "unique",
-               "-j", str(threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", "--top-module", "scan_shift_tb",
-               "--Mdir", str(objects), "-o", "scan_shift", str(models), str(gates), *MACRO_MODELS, str(netlist), BENCH]
-    run(command, work / "build.log")
-    return objects / "scan_shift"
-
-
-def simulate(binary, chains, log):
+def simulate(simulator, sources, chains, folder, limit):
     lengths = ["+length%d=%d" % (index, len(members)) for index, members in enumerate(chains)]
+    command = simulator + sources + lengths
+    log = folder / "shift.log"
+    (folder / "command.sh").write_text(shlex.join(command) + "\n")
+    start = time.monotonic()
     with open(log, "w") as handle:
-        subprocess.run([str(binary), "+verilator+rand+reset+2", "+verilator+seed+7", *lengths], stdout=handle,
-                       stderr=subprocess.STDOUT, cwd=ROOT)
-    lines = [line.rstrip() for line in open(log) if not line.startswith("- ")]
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT, timeout=limit)
+        except subprocess.TimeoutExpired:
+            fail("the simulator gave no verdict within %d s, see %s" % (limit, log))
+        except OSError as error:
+            fail("the simulator can't be started: %s" % error)
+    seconds = time.monotonic() - start
+    lines = [line.rstrip() for line in open(log, errors="replace")]
     verdicts = [line for line in lines if line.startswith((PASS_LINE, FAIL_LINE))]
-    return lines, verdicts[-1] if verdicts else "no verdict, see %s" % log
+    verdict = verdicts[-1] if len(verdicts) == 1 else "no single verdict (%d found), see %s" % (len(verdicts), log)
+    return result.returncode, lines, verdict, seconds
 
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of the stitched netlist.")
-    parser.add_argument("--netlist", default="build/nowra_dss/placed.v")
-    parser.add_argument("--order", default="build/nowra_dss/scan_order.txt")
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs the sources it is given")
+    parser.add_argument("--netlist", default="build/nowra_dss/final.v")
+    parser.add_argument("--order", default="build/nowra_dss/scan_order_cts.txt")
     parser.add_argument("--work", default="build/scan_shift")
     parser.add_argument("--bad", default="tests/cases/scan_shift_bad.toml", help="cases that must fail")
     parser.add_argument("--skip-bad", action="store_true", help="run the stitched netlist only")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--time-limit", type=int, default=900, help="seconds allowed for each run")
     arguments = parser.parse_args()
 
+    simulator = shlex.split(arguments.simulator)
+    if not simulator:
+        fail("no simulator command")
     netlist = ROOT / arguments.netlist
     order = ROOT / arguments.order
     work = ROOT / arguments.work
     for path in (netlist, order):
         if not path.exists():
-            fail("%s is missing; it comes from the flow through placement" % path)
+            fail("%s is missing; it comes from the routed database" % path)
     work.mkdir(parents=True, exist_ok=True)
     chains = read_order(order)
     text = netlist.read_text()
@@ -177,12 +172,19 @@ def main():
             len(flops), len(ordered), len(flops ^ set(ordered))))
 
     # STITCHED NETLIST
-    models = cell_models(work)
-    (work / "stitched").mkdir(exist_ok=True)
-    binary = build(work / "stitched", models, netlist, arguments.threads)
-    lines, verdict = simulate(binary, chains, work / "stitched" / "shift.log")
-    print("\n".join(lines))
-    passed = verdict.startswith(PASS_LINE)
+    print("scan shift: simulator: %s" % shlex.join(simulator))
+    models = cell_models(work, text)
+    shared = [*models, *MACRO_MODELS]
+    folder = work / "stitched"
+    folder.mkdir(exist_ok=True)
+    code, lines, verdict, seconds = simulate(simulator, [*shared, str(netlist), BENCH], chains, folder,
+                                             arguments.time_limit)
+    print("\n".join(line for line in lines if line.startswith(("chain", PASS_LINE, FAIL_LINE))))
+    passed = code == 0 and verdict.startswith(PASS_LINE)
+    if not passed:
+        print("\n".join(lines[-10:]))
+        print("stitched netlist: simulator exit %d, %s" % (code, verdict))
+    print("stitched netlist: %.0f s" % seconds)
 
     # BAD CASES
     if not arguments.skip_bad:
@@ -194,23 +196,24 @@ def main():
             chain = case["chain"]
             if not 0 <= case["position"] < len(chains[chain]):
                 fail("case %s: chain %d has no flop %d" % (case["name"], chain, case["position"]))
+            broken = chains
+            edited = netlist
             if case["change"] == "order":
                 broken = [list(members) for members in chains]
                 del broken[chain][case["position"]]
-                case_binary = binary
-            elif case["change"] == "netlist":
-                broken = chains
+            elif case["change"] in ("bypass", "cut"):
+                change = bypass_flop if case["change"] == "bypass" else cut_scan_input
                 edited = folder / "netlist.v"
-                edited.write_text(bypass_flop(text, chains[chain], case["position"]))
-                case_binary = build(folder, models, edited, arguments.threads)
+                edited.write_text(change(text, chains[chain], case["position"]))
             else:
                 fail("case %s: unknown change %s" % (case["name"], case["change"]))
-            case_lines, case_verdict = simulate(case_binary, broken, folder / "shift.log")
-            wrong = [line for line in case_lines if "WRONG" in line]
-            if case_verdict.startswith(FAIL_LINE):
-                print("bad case %s: fails as it must (%s)" % (case["name"], "; ".join(wrong)))
+            code, case_lines, case_verdict, seconds = simulate(simulator, [*shared, str(edited), BENCH], broken,
+                                                               folder, arguments.time_limit)
+            wrong = [line for line in case_lines if line.startswith("chain") and "WRONG" in line]
+            if code != 0 and case_verdict.startswith(FAIL_LINE) and wrong:
+                print("bad case %s: refused (%s) in %.0f s" % (case["name"], "; ".join(wrong), seconds))
             else:
-                print("bad case %s: NOT caught (%s)" % (case["name"], case_verdict))
+                print("bad case %s: NOT refused (simulator exit %d, %s)" % (case["name"], code, case_verdict))
                 passed = False
 
     print("scan shift: %s" % ("PASS" if passed else "FAIL"))

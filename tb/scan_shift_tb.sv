@@ -107,9 +107,10 @@ module scan_shift_tb;
   );
 
   // PATTERNS AND RECORD
-  int lengths [CHAINS];
-  bit sent [CHAINS][MOST_FLOPS + CHECKED];
-  bit seen [CHAINS][MOST_FLOPS + CHECKED];
+  int   lengths [CHAINS];
+  bit   sent [CHAINS][MOST_FLOPS + CHECKED];
+  logic seen [CHAINS][MOST_FLOPS + CHECKED];
+  logic [15:0] at_start;
 
   function automatic logic [31:0] xorshift(logic [31:0] state);
     state = state ^ (state << 13);
@@ -124,9 +125,17 @@ module scan_shift_tb;
   // A chain of n SDFH flops gives back bit t - n + 1 after edge t, inverted when n is odd.
   function automatic bit chain_matches(int chain, int flops, bit inverted, int cycles);
     for (int cycle = flops - 1; cycle < cycles; cycle++)
-      if (seen[chain][cycle] != (sent[chain][cycle - flops + 1] ^ inverted))
+      if (seen[chain][cycle] !== (sent[chain][cycle - flops + 1] ^ inverted))
         return 0;
     return 1;
+  endfunction
+
+  // First cycle from which scan_out stays known, or cycles if it ends unknown.
+  function automatic int known_from(int chain, int cycles);
+    for (int cycle = cycles - 1; cycle >= 0; cycle--)
+      if ($isunknown(seen[chain][cycle]))
+        return cycle + 1;
+    return 0;
   endfunction
 
   initial begin
@@ -136,6 +145,7 @@ module scan_shift_tb;
     int          total;
     int          wrong;
     int          found;
+    int          settled;
     bit          found_inverted;
 
     // CHAIN LENGTHS FROM THE ORDER FILE
@@ -145,6 +155,7 @@ module scan_shift_tb;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), lengths[chain]) || lengths[chain] < 1
           || lengths[chain] > MOST_FLOPS) begin
         $display("SCAN SHIFT FAIL: no usable length for chain %0d", chain);
+        $error("scan shift has no chain lengths");
         $finish;
       end
       longest = lengths[chain] > longest ? lengths[chain] : longest;
@@ -162,7 +173,10 @@ module scan_shift_tb;
     end
 
     // SHIFT
-    // Inputs change while scan_clk is low, and scan_out is sampled at the end of the high phase.
+    // Every flop starts unknown, so each scan_out must stay unknown until its chain is flushed. Inputs change
+    // while scan_clk is low, and scan_out is sampled at the end of the high phase.
+    #(HALF_PERIOD);
+    at_start = scan_out;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++)
         scan_in[chain] = sent[chain][cycle];
@@ -177,12 +191,24 @@ module scan_shift_tb;
     // CHECK
     wrong = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (chain_matches(chain, lengths[chain], lengths[chain][0], cycles)) begin
-        $display("chain %2d: %0d flops, %s, %0d bits checked", chain, lengths[chain], polarity(lengths[chain][0]),
-                 cycles - lengths[chain] + 1);
+      settled = known_from(chain, cycles);
+      if (!$isunknown(at_start[chain])) begin
+        wrong++;
+        $display("chain %2d: WRONG, scan_out is %b before the first edge, so the chain did not start unknown", chain,
+                 at_start[chain]);
+        continue;
+      end
+      if (settled == lengths[chain] - 1 && chain_matches(chain, lengths[chain], lengths[chain][0], cycles)) begin
+        $display("chain %2d: %0d flops, %s, unknown for %0d cycles, %0d bits checked", chain, lengths[chain],
+                 polarity(lengths[chain][0]), settled, cycles - settled);
         continue;
       end
       wrong++;
+      if (settled > cycles - CHECKED) begin
+        $display("chain %2d: WRONG, %0d flops, and scan_out is still unknown at cycle %0d, %0d cycles after the flush",
+                 chain, lengths[chain], settled - 1, settled - lengths[chain]);
+        continue;
+      end
       found = -1;
       for (int flops = 1; flops <= cycles - CHECKED && found < 0; flops++)
         for (int inverted = 0; inverted < 2 && found < 0; inverted++)
@@ -198,10 +224,12 @@ module scan_shift_tb;
                  polarity(lengths[chain][0]), found, polarity(found_inverted));
     end
 
-    if (wrong == 0)
+    if (wrong == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d scan_clk cycles", CHAINS, total, cycles);
-    else
+    end else begin
       $display("SCAN SHIFT FAIL: %0d of %0d chains wrong", wrong, CHAINS);
+      $error("scan shift failed");
+    end
     $finish;
   end
 
