@@ -92,3 +92,25 @@ The plan was reviewed twice before the RTL was written, each time by reviewers w
      - medium
      - all accumulators halve when any reaches 32768
      - ``halving``
+
+Surviving mutants
+-----------------
+
+The mutation check of the sign-off command, run on the frozen RTL at ``PHASE_BINS`` 64 with its default draw, catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. The three survivors below have no test. Two of them change no port at all, and the third changes ``READS`` only after 2^31 read bursts. The check simulates each mutant on a flattened netlist that keeps no internal signal names, and the testbench does not reach inside the design, so an internal assertion could not see them there either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no test catches it
+   * - 26
+     - ``select`` stuck at 1 in the clock-gate enable ``rst | clear | halve | select`` of bin 14's accumulator
+     - The gate then opens in every cycle. In a cycle with no sample in the bin, no halving, no clear and no reset, the accumulator loads ``count + 0``, which is its own value, so ``BIN[14]``, ``DEEPEST`` and the halving stay as they are and only clock power rises. The interface note does not say when an accumulator's clock may run, so an assertion on the enable would only repeat the RTL. A trial of the ``halving``, ``sweep`` and ``workload`` runs, not kept, logged the AHB and AXI outputs in every cycle and gave the same log for the RTL and for this mutant.
+   * - 100
+     - bit 31 of the ``READS`` increment (``reads + burst_done``) stuck at 0
+     - ``READS`` first differs at the 2^31st read burst. A burst has at least one R beat and R beats come at most once per clk_mem cycle, so that takes at least 4.3 s of simulated time, which is 12 to 20 hours at the bench's 60 to 100 us of simulated time per second. The counter can't be preset, because ``READS`` is read-only and ``SIG_CLEAR`` and the memory reset only set it to 0.
+   * - 106
+     - the hclk reset of ``u_ctl_ahb.u_mem_bridge.req`` lost (its ``if (rst)`` stuck at 0)
+     - An AHB reset that cuts a memory-register access before its acknowledge then withdraws the request in the second hclk cycle of the back-end reset instead of the first. The memory domain sees the request for at least one hclk period in both cases, so the access completes in both, and the interface note leaves the effect of a cut access open. Within the shortest reset of four cycles the crossing is idle again, so the transfer after release is the same. A trial bench, not kept, placed 480 AHB resets of 3 to 6 cycles at 0 to 4 wait states into memory-register reads and writes. The request stayed high one cycle longer in 286 of them, and the AHB and AXI outputs were the same, cycle by cycle, on the RTL and on the mutant.
