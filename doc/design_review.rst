@@ -1,7 +1,7 @@
 Nowra-DSS design review
 =======================
 
-The plan was reviewed twice before the RTL was written, each time by reviewers who had no part in it and worked concrete cases through the requirements and the plan. The first review (R1 to R10) covered ordinary operation, limits with errors and mode changes, and the budgets. The second (S1 to S6) followed single cases through the pipeline. Each finding below names the fix taken into the plan or the interface note and the testbench run or flow step that covers it. Testbench runs are named by their ``+test`` plusarg.
+The findings below come from two reviews of the plan made before the RTL was written, which worked concrete cases through the requirements and the plan. The first review (R1 to R10) covered ordinary operation, limits with errors and mode changes, and the budgets. The second (S1 to S6) followed single cases through the pipeline. Each finding below names the fix taken into the plan or the interface note and the testbench run or flow step that covers it. Testbench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
