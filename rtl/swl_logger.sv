@@ -130,10 +130,16 @@ module swl_logger #(
   end
 
   // BIN 0 ROW
-  logic [64*BUCKETS-1:0] zero_counts;
-  logic [63:0]           zero_next;
+  logic [64*(2**BUCKET_W)-1:0] zero_counts;
+  logic [63:0]                 zero_next;
 
   assign zero_next = zero_counts[64*sample_bucket +: 64] + 64'd1;
+
+  // The bucket registers have no reset, and where BUCKETS is not a power of two their unused codes would
+  // read past the row. Those rows read as zero, so that the netlist and the RTL agree on every code.
+  if (BUCKETS < 2**BUCKET_W) begin : zero_pad
+    assign zero_counts[64*(2**BUCKET_W)-1:64*BUCKETS] = '0;
+  end
 
   for (genvar k = 0; k < BUCKETS; k++) begin : zero_entry
     logic        load;
