@@ -18,7 +18,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 HANDOFF = $(BUILD)/handoff
 
-.PHONY: all synth place route gds timing picture ci equivalence test checks checks-bad xcheck xcheck-bad scan-shift \
+.PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift \
   check-floorplan check-floorplan-bad handoff signoff clean FORCE $(STAGES)
 all: gds
 
@@ -50,7 +50,7 @@ synth: $(BUILD)/synth.v
 # LAYOUT STAGES
 define stage
 $(BUILD)/$(1).sig: $(BUILD)/$(2).sig FORCE
-	$$(call write_signature,$(BUILD)/$(2).sig flow/$(1).tcl $(SETTINGS) $(CONSTRAINTS))
+	$$(call write_signature,$(BUILD)/$(2).sig flow/$(1).tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS))
 
 $(BUILD)/$(or $(4),$(1)).odb: $(BUILD)/$(1).sig | $(BUILD)/$(3)
 	STAGE_DIR=$(BUILD) SYNTH_NETLIST=$(BUILD)/synth.v \
@@ -175,21 +175,61 @@ checks-bad: | $(BUILD)
 	@echo "cell mix and clock checks refused their bad cases, as they should"
 	@$(MAKE) --no-print-directory check-floorplan-bad
 
-# HAND-OFF VIEWS
-# The Liberty views are written one corner per session, since with several corners loaded a view takes the
-# slow corner's clock-to-output. They are timed without the port drivers of the constraints.
-$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL).odb
-	mkdir -p $(HANDOFF)
-	grep -v "set_driving_cell" constraints/func.sdc > $(HANDOFF)/views.sdc
-	STAGE_DIR=$(BUILD) VIEW=liberty CORNER=$* VIEW_SDC=$(HANDOFF)/views.sdc SPEF=$(FINAL).spef OUTPUT=$@ \
-	  $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/liberty_$*.log 2>&1 || (tail -20 $(HANDOFF)/liberty_$*.log; exit 1)
+# HOLD REPORT
+# Every hold cell is classed by the path it fixes, at the fast corner with one session per mode. The clock
+# figures are those that make checks writes, and the report fails if they are missing.
+.PHONY: hold-report hold-report-bad
 
-$(HANDOFF)/$(DESIGN).lef: $(FINAL).odb
+$(BUILD)/hold_cells_%.txt: $(FINAL).odb flow/hold_report.tcl $(CONSTRAINTS)
+	STAGE_DIR=$(BUILD) MODE=$* CORNER=fast SPEF=$(FINAL).spef HOLD_FIGURES=$@ \
+	  $(LAYOUT) flow/hold_report.tcl > $(BUILD)/hold_cells_$*.log 2>&1 || { tail -20 $(BUILD)/hold_cells_$*.log; rm -f $@; exit 1; }
+
+$(BUILD)/hold_report.txt: $(BUILD)/hold_cells_func.txt $(BUILD)/hold_cells_shift.txt FORCE
+	python3 scripts/hold_report.py $(BUILD)/hold_cells_func.txt $(BUILD)/hold_cells_shift.txt \
+	  --clocks $(foreach corner,$(CORNERS),$(BUILD)/clocks_$(corner).txt) --settings $(SETTINGS) --report $@ \
+	  || { rm -f $@; exit 1; }
+
+hold-report: $(BUILD)/hold_report.txt
+	@cat $<
+
+$(HANDOFF)/hold_report.txt: $(BUILD)/hold_report.txt
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The bad case lists one hold cell with no path through it and one at a macro pin of no class.
+hold-report-bad: | $(BUILD)
+	@rm -f $(BUILD)/hold_report_bad.txt
+	@if python3 scripts/hold_report.py tests/cases/hold_report_bad.txt \
+	  --clocks $(foreach corner,$(CORNERS),tests/cases/clocks_bad_$(corner).txt) --settings $(SETTINGS) \
+	  --report $(BUILD)/hold_report_bad.txt > $(BUILD)/hold_report_bad.log 2>&1; then \
+	  echo "hold report classed a hold cell that has no class"; exit 1; fi
+	@grep -q "^FAIL unclassed hold cell hold3:" $(BUILD)/hold_report_bad.log \
+	  && grep -q "^FAIL unclassed hold cell hold4:" $(BUILD)/hold_report_bad.log \
+	  && ! grep -q "hold[12]:\|Traceback" $(BUILD)/hold_report_bad.log && [ ! -e $(BUILD)/hold_report_bad.txt ] \
+	  || { cat $(BUILD)/hold_report_bad.log; exit 1; }
+	@echo "hold report refused the cells that have no class, as it should"
+
+# HAND-OFF VIEWS
+# The Liberty views are written one mode and corner per session, since with several corners loaded a view
+# takes the slow corner's clock-to-output. They are timed without the port drivers of the constraints, each
+# from its own copy, so that parallel jobs never share one. A view's stem is MODE_CORNER.
+MODES = func shift
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL).odb flow/write_views.tcl $(CONSTRAINTS)
+	mkdir -p $(HANDOFF)
+	grep -v "set_driving_cell" constraints/$(call view_mode,$*).sdc > $(BUILD)/views_$*.sdc
+	STAGE_DIR=$(BUILD) VIEW=liberty MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) VIEW_SDC=$(BUILD)/views_$*.sdc \
+	  SPEF=$(FINAL).spef OUTPUT=$@ $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/liberty_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/liberty_$*.log; rm -f $@; exit 1)
+
+$(HANDOFF)/$(DESIGN).lef: $(FINAL).odb flow/write_views.tcl
 	mkdir -p $(HANDOFF)
 	STAGE_DIR=$(BUILD) VIEW=lef OUTPUT=$@ $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/lef.log 2>&1 \
-	  || (tail -20 $(HANDOFF)/lef.log; exit 1)
+	  || (tail -20 $(HANDOFF)/lef.log; rm -f $@; exit 1)
 
-$(HANDOFF)/%.sdc: $(FINAL).odb
+$(HANDOFF)/%.sdc: $(FINAL).odb flow/write_views.tcl constraints/%.sdc
 	mkdir -p $(HANDOFF)
 	STAGE_DIR=$(BUILD) VIEW=sdc MODE=$* SPEF=$(FINAL).spef OUTPUT=$@ $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/sdc_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF)/sdc_$*.log; exit 1)
@@ -198,8 +238,9 @@ $(HANDOFF)/$(DESIGN).%: $(FINAL).%
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN).lef \
-  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
+handoff: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib)) \
+  $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
+handoff: $(HANDOFF)/hold_report.txt
 
 # FOUR-STATE RESET CHECK
 # The RTL runs from unknown state with every input known; no control output may stay unknown once the
@@ -219,11 +260,12 @@ xcheck-bad: | $(BUILD)
 	@echo "reset check refused the design that was never reset, as it should"
 
 # SCAN SHIFT
-# Shifts a pattern through all 16 chains of the routed netlist in the order the tree stage left them,
-# then shows that a broken chain fails.
-scan-shift: $(FINAL).odb
-	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --order $(BUILD)/scan_order_cts.txt \
-	  --work build/scan_shift --threads $(THREADS)
+# Shifts a pattern through all 16 chains of the routed netlist, every flop starting unknown, with the chain
+# lengths that the tree stage left. The same run then feeds it the broken chains of the bad cases, and
+# each must be refused.
+scan-shift: $(FINAL).v
+	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --netlist $(FINAL).v \
+	  --order $(BUILD)/scan_order_cts.txt --bad tests/cases/scan_shift_bad.toml --work build/scan_shift
 
 # SIGN-OFF
 # A clean rebuild to GDS, then the whole sign-off run and the own checks, each with its log under build/.
@@ -240,9 +282,14 @@ signoff:
 	grep -h "^FAIL\|^MISS\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
 	exit $$failed
 
+# TOOL BOUNDARY
+boundary:
+	$(CHECK_BOUNDARY)
+
 # TEST
 test:
 	python3 -m pytest -q model
+	$(MAKE) --no-print-directory boundary
 	$(MAKE) --no-print-directory xcheck xcheck-bad
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench
 	$(MAKE) ci
