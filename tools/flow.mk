@@ -1,5 +1,6 @@
 # SYNTHESIS
 SYNTHESIZE = gatesyn --run-record $(BUILD)/synth.record.json tools/synth.tcl
+SYNTH_SUMMARY = grep -h "^Note: \[FLOW-040\]"
 
 # LAYOUT
 # The stage scripts source the hooks for the router's own commands.
