@@ -43,7 +43,7 @@ $(BUILD)/synth.v $(BUILD)/ref.v &: $(BUILD)/synth.sig
 	SYNTH_DIR=$(BUILD) RTL_FILES="$(RTL)" SDC_FILE=constraints/func.sdc \
 	  $(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 	$(REFERENCE) -o $(BUILD)/ref.v $(RTL) > $(BUILD)/ref.log 2>&1 || (tail -20 $(BUILD)/ref.log; exit 1)
-	@grep -h "^Note: \[FLOW-040\]" $(BUILD)/synth.log
+	@$(SYNTH_SUMMARY) $(BUILD)/synth.log
 
 synth: $(BUILD)/synth.v
 
