@@ -15,18 +15,20 @@ proc trial_end {keep} {
   end_trial [expr {$keep ? "-keep" : "-undo"}]
 }
 
-# REPAIR ON THE ROUTES
-# Each round repairs on extracted wires, routes the changed nets again and is kept only if it gains. In
-# shift mode only hold is repaired.
-proc repair_routes {mode} {
-  set margins [list -hold_margin $::routed_hold_margin]
-  if {$mode eq "shift"} {
-    lappend margins -skip_design
-  } else {
-    lappend margins -setup_margin $::setup_margin
-  }
-  repair_routed_timing {*}$margins -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
-    -route_args [list -droute_time_limit 1200]
+# HOLD REPAIR
+# Without -hold_missed_only the repair also pads every end that meets hold by less than its own allowance for
+# coupling and variation, up to 0.6% of the area a call. Sign-off times no coupling, and the padding made
+# 1,452 of the 1,453 cells of one routed repair in which no end missed.
+proc hold_options {} {
+  return [list -hold_missed_only]
+}
+
+# SETUP REPAIR ON THE ROUTES
+# Each round repairs on extracted wires, routes the changed nets again and is kept only if it gains. Hold is
+# left to the hold stages: this repair added 1,464 delay cells where 8 ends missed hold.
+proc repair_routes {} {
+  repair_routed_timing -skip_hold -setup_margin $::setup_margin \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] -route_args [list -droute_time_limit 1200]
 }
 
 # WIRING
