@@ -12,7 +12,7 @@ SLOW_LIBERTY := $(shell echo 'source $(SETTINGS); puts [concat [dict get $$corne
 setting = $(shell echo 'source $(SETTINGS); puts [set $(1)]' | THREADS=1 tclsh)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 STAGES = floorplan scan_swap power_grid place_global scan_stitch place_detail place_shift \
-  cts cts_shift route_global route_detail eco
+  cts cts_shift route_global route_detail eco hold_func hold_shift
 PLACED = $(BUILD)/place_shift
 FINAL = $(BUILD)/final
 CORNERS = slow typical fast
@@ -50,7 +50,7 @@ synth: $(BUILD)/synth.v
 # LAYOUT STAGES
 define stage
 $(BUILD)/$(1).sig: $(BUILD)/$(2).sig FORCE
-	$$(call write_signature,$(BUILD)/$(2).sig flow/$(1).tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS))
+	$$(call write_signature,$(BUILD)/$(2).sig flow/$(1).tcl $(SETTINGS) $(CONSTRAINTS) $$(if $$(shell grep -l LAYOUT_HOOKS flow/$(1).tcl),$(LAYOUT_HOOKS)))
 
 $(BUILD)/$(or $(4),$(1)).odb: $(BUILD)/$(1).sig | $(BUILD)/$(3)
 	STAGE_DIR=$(BUILD) SYNTH_NETLIST=$(BUILD)/synth.v \
@@ -70,10 +70,26 @@ $(eval $(call stage,cts,place_shift,place_shift.odb))
 $(eval $(call stage,cts_shift,cts,cts.odb))
 $(eval $(call stage,route_global,cts_shift,cts_shift.odb))
 $(eval $(call stage,route_detail,route_global,route_global.odb))
-$(eval $(call stage,eco,route_detail,route_detail.odb,final))
+$(eval $(call stage,eco,route_detail,route_detail.odb))
+
+# Hold is repaired on the routes one mode at a time, each in a session of its own; the shift mode's stage
+# writes the final database.
+define hold_stage
+$(BUILD)/hold_$(1).sig: $(BUILD)/$(2).sig FORCE
+	$$(call write_signature,$(BUILD)/$(2).sig flow/eco_hold.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),$(1))
+
+$(BUILD)/$(3).odb: $(BUILD)/hold_$(1).sig | $(BUILD)/$(2).odb
+	STAGE_DIR=$(BUILD) ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3) \
+	  $(LAYOUT) flow/eco_hold.tcl > $(BUILD)/hold_$(1).log 2>&1 || (tail -20 $(BUILD)/hold_$(1).log; exit 1)
+
+hold_$(1): $(BUILD)/$(3).odb
+endef
+
+$(eval $(call hold_stage,func,eco,hold_func))
+$(eval $(call hold_stage,shift,hold_func,final))
 
 place: place_shift
-route: eco
+route: hold_shift
 
 # FINAL VIEWS
 $(FINAL).def $(FINAL).spef: $(FINAL).odb ;

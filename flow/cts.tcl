@@ -244,7 +244,7 @@ report_clock_skew -scenes typical -digits 1
 # about 1.7 times the delay of BUFx2 at the fast corner.
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
 set_dont_use $hold_cells
 detailed_placement
 global_connect

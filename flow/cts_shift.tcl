@@ -73,7 +73,7 @@ detailed_placement
 # HOLD REPAIR
 estimate_parasitics -placement
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
 set_dont_use $hold_cells
 detailed_placement
 global_connect

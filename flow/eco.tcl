@@ -3,52 +3,33 @@ source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
-# DESIGN AND CORNERS
+# DESIGN AT THE SLOW CORNER
+# Setup and the electrical limits are repaired here with the slow corner alone, and hold in the stages after,
+# each mode on its own with the fast corner. With both corners or both modes in one session the routed
+# repair read hold misses of up to 7 ps that a session of one corner and one mode, like sign-off, timed at
+# +2 to +10 ps, and it added about 1,400 delay cells, most of them at scan inputs.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-define_corners {*}$repair_corners
-foreach corner $repair_corners {
-  foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty -corner $corner $lib }
-}
+foreach lib [concat [dict get $corner_libs slow] $macro_libs] { read_liberty $lib }
 read_db $out_dir/route_detail.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# EXTRACTED TIMING
-set rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-report_worst_slack -max
-report_worst_slack -min
+# PORT BUDGETS ON THE ROUTES
+# The constraints take as the reference of each port budget the register nearest the mean clock arrival that
+# they see when read. They are read once the routed parasitics are in, as sign-off reads them: read earlier,
+# they chose another register, and a scan input's hold read 2.4 ps where sign-off read -4.4 ps.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco_routed.spef
+read_spef $out_dir/eco_routed.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
-# REPAIR ON THE ROUTES
-unset_dont_use $hold_cells
-repair_routes func
-
-# Shift mode follows in the same session. Its constraints replace the functional ones, and only hold is
-# repaired there, on the scan ports and on the paths between trees that only shift mode times.
-read_sdc -mode shift constraints/shift.sdc
-repair_routes shift
-set_dont_use $hold_cells
+# SETUP REPAIR ON THE ROUTES
+repair_routes
 global_connect
 
-# CHECKS
-check_placement -verbose
-set antennas [check_antennas -report_file [file normalize $out_dir/eco_antenna.rpt]]
-puts "ECO: $antennas antenna violations"
-drt::check_drc -output_file [file normalize $out_dir/eco_drc.rpt]
-set drc_report [open $out_dir/eco_drc.rpt]
-puts "ECO: [regexp -all {violation type} [read $drc_report]] router violations"
-close $drc_report
-puts "ECO: [wiring_faults] wiring faults"
-
 # CHECKPOINT
-# The database and DEF are written before the last extraction, which would drop the router's patches.
-write_db $out_dir/final.odb
-write_def $out_dir/final.def
-extract_parasitics -ext_model_file $rules
-write_spef $out_dir/final.spef
-report_worst_slack -max
-report_worst_slack -min
+write_db $out_dir/eco.odb
+write_def $out_dir/eco.def

@@ -9,10 +9,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty $lib }
 read_db $out_dir/final.odb
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
 read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
 
 # HOLD CELLS
 # Repair names the buffers it inserts holdN, and the delay cells serve hold alone. Port buffers that repair

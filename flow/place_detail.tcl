@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -45,7 +46,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
 detailed_placement
 optimize_mirroring
 global_connect

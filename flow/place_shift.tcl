@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -19,7 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # HOLD REPAIR
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
 detailed_placement
 global_connect
 

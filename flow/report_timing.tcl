@@ -18,14 +18,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS
 # Placed stages are estimated from the placement, routed ones from the global routes or from the SPEF that
-# extraction wrote.
+# extraction wrote. The timer takes extracted parasitics only from a SPEF, so the detailed route's are
+# written and read back.
 switch $parasitics {
   placement {
     if {$::clock_tree_built} { set_wire_rc -clock -layer $clock_wire_layer }
     estimate_parasitics -placement
   }
   global_routing { estimate_parasitics -global_routing }
-  extract { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+  extract {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/timing_$::env(TIMING_STAGE)_$mode.spef
+    read_spef $out_dir/timing_$::env(TIMING_STAGE)_$mode.spef
+  }
   default { read_spef $parasitics }
 }
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -29,7 +30,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_global_congestion.rpt

@@ -41,7 +41,7 @@ set slvt_limit 35.0                ;# percent of standard cells
 set aspect_ratio 2.0
 set target_utilization 0.52
 set utilization_tolerance 0.01
-set cell_growth 1.20               ;# cell area after routing over that of synthesis with scan flops
+set cell_growth 1.165              ;# cell area after routing over that of synthesis with scan flops
 set core_margin 2.16
 set macro_halo 2.16
 set min_row_length 14.0

@@ -45,9 +45,11 @@ switch $view {
     close $file
   }
   liberty {
+    # The constraints pick each budget's reference register from the clock arrivals they see, so they are
+    # read after the parasitics, as sign-off reads them.
+    read_spef $::env(SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
-    read_spef $::env(SPEF)
     write_timing_model -library_name nowra_dss_$::env(MODE)_$corner $::env(OUTPUT)
 
     # The model's area is the sum of its instances, about half the footprint. It is set to the die area, which
@@ -66,9 +68,9 @@ switch $view {
   }
   sdc {
     # The written constraints hold the reference pins that the port budgets count from, and source nothing.
+    read_spef $::env(SPEF)
     set ::clock_tree_built 1
     read_sdc constraints/$::env(MODE).sdc
-    read_spef $::env(SPEF)
     write_sdc -map_hpins $::env(OUTPUT)
   }
   default { error "unknown view $view" }

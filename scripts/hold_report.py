@@ -201,8 +201,8 @@ def write_report(path, classed, sections, corners, clock_files, clocks, several,
     lines.append("")
     lines.append("There are %d hold cells of %.1f um2, %.2f%% of the %.1f um2 of %d standard cells (limit %g%%)." % (
         len(classed), total_area, 100 * total_area / standard_area, standard_area, count, hold_limit))
-    lines.append("Repair inserted %d of them (%.1f um2, %.2f%%), which is what the cell mix check counts. The other "
-                 "%d are port buffers that repair swapped to delay cells (%.1f um2)." % (
+    lines.append("Repair inserted %d of them (%.1f um2, %.2f%%). The other %d are port buffers that repair "
+                 "swapped to delay cells (%.1f um2). The cell mix check counts both." % (
                      len(inserted), inserted_area, 100 * inserted_area / standard_area, len(classed) - len(inserted),
                      total_area - inserted_area))
     lines.append("")

@@ -1,0 +1,98 @@
+source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
+set_thread_count $thread_count
+set out_dir $::env(STAGE_DIR)
+set mode $::env(ECO_MODE)
+set result $::env(ECO_TO)
+
+# DESIGN AT THE FAST CORNER, ONE MODE
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat [dict get $corner_libs fast] $macro_libs] { read_liberty $lib }
+read_db $out_dir/$::env(ECO_FROM).odb
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PORT BUDGETS ON THE ROUTES
+# The constraints take as the reference of each port budget the register nearest the mean clock arrival that
+# they see when read. They are read once the routed parasitics are in, as sign-off reads them: read earlier,
+# they chose another register, and a scan input's hold read 2.4 ps where sign-off read -4.4 ps.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/${result}_routed.spef
+read_spef $out_dir/${result}_routed.spef
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# HOLD REPAIR ON THE ROUTES
+# Only the ends that miss the margin get delay cells or new sizes. Each net of a new, resized or moved cell
+# loses its wires and is routed again from fresh guides.
+set block [ord::get_db_block]
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# A round's new routes can leave an end under the margin again, so rounds go on until none is, three at most.
+for {set round 1} {$round <= 3} {incr round} {
+  set worst [worst_slack -min]
+  puts [format "Hold %s: round %d starts at %.2f ps" $mode $round $worst]
+  if {$worst >= $routed_hold_margin} break
+
+  remove_fillers
+  set before [cell_states]
+  global_route -start_incremental
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $routed_hold_margin {*}[hold_options]
+  set_dont_use $hold_cells
+  detailed_placement
+
+  set touched [dict create]
+  dict for {name state} [cell_states] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "Hold $mode: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc [file normalize $out_dir/${result}_route_drc.rpt] \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+  filler_placement $fill_cells
+  global_connect
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/${result}_routed.spef
+  read_spef $out_dir/${result}_routed.spef
+}
+
+# CHECKS
+check_placement -verbose
+set antennas [check_antennas -report_file [file normalize $out_dir/${result}_antenna.rpt]]
+puts "Hold $mode: $antennas antenna violations"
+drt::check_drc -output_file [file normalize $out_dir/${result}_drc.rpt]
+set drc_report [open $out_dir/${result}_drc.rpt]
+set violations [regexp -all {violation type} [read $drc_report]]
+close $drc_report
+set faults [wiring_faults]
+puts "Hold $mode: $violations router violations, $faults wiring faults"
+if {$antennas + $violations + $faults > 0} { error "the routes after hold repair are not clean" }
+
+# CHECKPOINT
+# The database and DEF are written before the last extraction, which would drop the router's patches. The
+# timer takes the extracted parasitics only from the SPEF.
+write_db $out_dir/$result.odb
+write_def $out_dir/$result.def
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/$result.spef
+read_spef $out_dir/$result.spef
+report_worst_slack -max
+report_worst_slack -min
