@@ -61,12 +61,88 @@ Between 72 and 80 bins the count rises by about 240 instances a bin, and the hol
 Back to 64 bins
 ---------------
 
-The whole sign-off passed at 76 bins (``runs/signoff-76.rst``), but the equivalence check of the placed netlist with the RTL, which CI runs, did not conclude. It found no relation between the registers within its 15-minute budget, first as configured, then with the three resets named, then also with registers that no reset sets chosen after the reset:
+The whole sign-off passed at 76 bins (``runs/signoff-76.rst``), but the equivalence check of the placed netlist with the RTL, which CI runs, gave no answer within its 15-minute budget, three times: as configured, with the three resets named, and with registers that no reset sets chosen after the reset. The same job proves the 64-bin and 128-bin netlists in under 20 s. A CI that cannot prove the netlist lands nothing, so ``PHASE_BINS`` went back to 64, the planned value, in commit 04463a9, with 45,614 instances, 5% under the plan.
 
-::
+The cause
+---------
 
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 664 s;
-    no-proof no relation between the registers was found
-    diagnosis: points that differ ... (5211): u_swl.u_hist_even.u_ram.we_in, u_swl.u_hist_even.u_ram.ce_in, ...
+The logger reads the bin-0 row as ``zero_counts[64*bucket +: 64]``, with the bucket from a 3-bit register that no reset sets. Where ``BUCKETS`` is not a power of two (7 at 72 bins, 6 at 76 and 80), the codes past ``BUCKETS - 1`` read past the end of the row. After reset the bucket never takes those codes, but the reference gives an unknown there while the netlist gives a value, and the equivalence check, which starts from free register values and lets an unknown of the reference take any value, can then pair neither ``hist_rdata`` nor the registers behind it. Synthesis warned of the read at 72, 76 and 80 bins and not at 64. The bank address ``(bin / 2) * 6 + bucket``, suspected before, is not the cause: it is still there when the check proves. The messages are in ``tools/README.rst``.
 
-The same job proves the 64-bin and 128-bin netlists in under 20 s. We did not find the cause in the time we had. It may lie in the bank address ``(bin / 2) * 6 + bucket`` of the logger, which is a plain shift at powers of two, since the points it reports are the even bank's pins. A CI that cannot prove the netlist lands nothing, so ``PHASE_BINS`` is back at 64, the planned value, from commit 04463a9. At 64 bins the routed database has 45,614 instances, 5% under the planned 48,000. This miss is listed in ``signoff/pending``.
+Commit 0617c4c ties the rows past ``BUCKETS`` to zero, with the equivalence report as its reason. It adds no register, and at 64 bins it changes nothing. Equivalence of the placed netlist (``make THREADS=4 equivalence``, the CI job unchanged, in copies of the working tree at commit 98396a2 with only ``PHASE_BINS`` and the logger changed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHASE_BINS
+     - Logger
+     - Placed instances
+     - Equivalence
+     - Time
+   * - 64
+     - as before
+     - 39,269
+     - proved
+     - 15 s
+   * - 72
+     - as before
+     - 41,393
+     - no answer
+     - 621 s
+   * - 76
+     - as before
+     - 42,016
+     - no answer
+     - 568 s
+   * - 80
+     - as before
+     - 41,951
+     - no answer
+     - 601 s
+   * - 72
+     - rows past BUCKETS tied to zero
+     - 41,314
+     - proved
+     - 12 s
+   * - 76
+     - rows past BUCKETS tied to zero
+     - 41,422
+     - proved
+     - 13 s
+   * - 80
+     - rows past BUCKETS tied to zero
+     - 41,847
+     - proved
+     - 14 s
+
+The logger alone, synthesized at 76 bins, gave no answer after 184 s before the change and proved in 3 s after it. No register was dropped, merged or inverted by synthesis in any of these runs.
+
+80 bins
+-------
+
+The tree and hold work of ``runs/clock-trees.rst`` took about 3,500 hold cells and more than half of the clock buffers (829 to 364) out, so the counts above no longer apply. The routed 64-bin database of that flow (eight threads, growth factor 1.165) has 42,523 instances, 11% under the plan. Routed trials of the same flow with the logger change, at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHASE_BINS
+     - Synthesized cell area
+     - Die
+     - Placed instances
+     - Hold cells
+   * - 64
+     - 5,301 um2
+     - 238.68 x 119.34 um (28,484 um2)
+     - 42,523
+     - 3,368
+   * - 96
+     - 5,937 um2
+     - 244.08 x 122.04 um (29,787 um2)
+     - 48,987
+     - 4,494
+   * - 100
+     - 6,027 um2
+     - 245.16 x 122.58 um (30,052 um2)
+     - 51,242
+     - 5,976
+
+96 bins lands nearest 48,000, but its die at 52% utilization is over the 29,200 um2 that the limits allow for the outline, which was set at 52% of the frozen design. The largest even size whose die stays inside that bound with some room is 80 bins: 5,614 um2 of synthesized cells give a die of about 29,000 um2. ``PHASE_BINS`` is therefore 80, with ``BUCKETS`` 6, a ladder of 5 levels and 40 x 6 = 240 words in each bank. Its routed count is given in the README and in ``signoff/pending``.
