@@ -124,9 +124,9 @@ timing-%: $(BUILD)/%.odb
 
 timing: timing-$(notdir $(PLACED))
 
-picture: $(PLACED).odb
+picture: $(FINAL).odb
 	mkdir -p doc
-	PICTURE_DEF=$(PLACED).def PICTURE=$(BUILD)/layout.ppm \
+	PICTURE_DEF=$(FINAL).def PICTURE=$(BUILD)/layout.ppm \
 	  $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
 	python3 scripts/shrink_picture.py $(BUILD)/layout.ppm doc/layout.png
 
@@ -289,13 +289,14 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml > build/signoff_$(DESIGN).log 2>&1 || failed=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) > build/signoff_$(DESIGN).log 2>&1 || failed=1; \
 	tail -3 build/signoff_$(DESIGN).log; \
 	$(MAKE) --no-print-directory checks > build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory checks-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory hold-report hold-report-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory xcheck xcheck-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory scan-shift >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	grep -h "^FAIL\|^MISS\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
+	grep -h "^FAIL\|^MISS\|^There are\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
 	exit $$failed
 
 # TOOL BOUNDARY
