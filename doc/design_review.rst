@@ -96,7 +96,7 @@ The findings below come from two reviews of the plan made before the RTL was wri
 Surviving mutants
 -----------------
 
-The mutation check of the sign-off command, run on the frozen RTL at ``PHASE_BINS`` 64 with its default draw, catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. The three survivors below have no test. Two of them change no port at all, and the third changes ``READS`` only after 2^31 read bursts. The check simulates each mutant on a flattened netlist that keeps no internal signal names, and the testbench does not reach inside the design, so an internal assertion could not see them there either.
+The mutation check of the sign-off command, run on the frozen RTL with its default draw at ``PHASE_BINS`` 64 and again at 80, catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. The three survivors below have no test. Two of them change no port at all, and the third changes ``READS`` only after 2^31 read bursts. The check simulates each mutant on a flattened netlist that keeps no internal signal names, and the testbench does not reach inside the design, so an internal assertion could not see them there either.
 
 .. list-table::
    :header-rows: 1

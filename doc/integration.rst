@@ -1,7 +1,7 @@
 Nowra-DSS integration notes
 ===========================
 
-Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 236.52 x 118.26 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
+Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 240.84 x 120.42 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
 
 What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. Every figure stands in one of the tables below, which names the database it was taken from.
 
@@ -10,9 +10,9 @@ Clocks
 
 The block takes three functional clocks and a scan clock, each at its own port. ``clk_core`` (1.0 GHz) and ``clk_mem`` (500 MHz) come from the same PLL, and every rising edge of ``clk_mem`` must meet a rising edge of ``clk_core`` at the two ports. The block does not divide ``clk_core`` itself. The paths between the two domains are timed inside the block as ordinary synchronous paths of one core period, with the two ports aligned, so any offset between the ports is taken from the margins in the crossing rows of the table below. ``hclk`` (200 MHz) is asynchronous to both, and every path between hclk and the other domains passes a handshake with a two-flop synchronizer. ``scan_clk`` (100 MHz) is used only in shift.
 
-Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees of clk_core and clk_mem were built from one buffer type to 320 ps at TT, where the cluster's trees are quoted. Because cell delay grows about 1.4 times from TT to SS and falls to about 0.8 times at FF, the insertion holds the 280 to 350 ps window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps.
+Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees are built from SLVT BUFx16f to about 300 ps at TT, where the window of 280 to 350 ps is judged. The measured insertion grows about 1.28 times from TT to SS and falls to about 0.86 times at FF, so it holds the window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps. The seven macros, all on clk_core, are clocked one tree level above their nearest register leaf and are not counted in the register rows.
 
-.. list-table:: Clock figures, routed database of commit 98396a2 (ps)
+.. list-table:: Clock figures, routed database of commit be201fd (ps)
    :header-rows: 1
 
    * - Figure
@@ -20,51 +20,51 @@ Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) an
      - TT
      - FF
    * - clk_core mean insertion
-     - 407.0
-     - 304.2
-     - 246.8
+     - 381.2
+     - 297.6
+     - 255.1
    * - clk_core earliest to latest register
-     - 396.0 to 436.3
-     - 295.7 to 323.7
-     - 239.2 to 260.9
+     - 371.6 to 398.0
+     - 291.5 to 312.9
+     - 248.3 to 270.0
    * - clk_core port registers, furthest from the mean
-     - 21.1
-     - 15.3
-     - 12.2
+     - 8.0
+     - 5.7
+     - 4.8
    * - clk_mem mean insertion
-     - 396.1
-     - 298.3
-     - 243.7
+     - 390.4
+     - 305.0
+     - 261.4
    * - clk_mem earliest to latest register
-     - 388.0 to 407.3
-     - 291.8 to 306.5
-     - 238.5 to 250.2
+     - 384.1 to 394.1
+     - 300.8 to 308.8
+     - 257.4 to 265.3
    * - clk_mem port registers, furthest from the mean
-     - 10.1
-     - 6.9
-     - 4.9
+     - 3.4
+     - 3.6
+     - 3.7
    * - hclk mean insertion
-     - 428.2
-     - 318.8
-     - 257.5
+     - 392.8
+     - 304.5
+     - 259.4
    * - hclk earliest to latest register
-     - 424.7 to 432.0
-     - 316.0 to 321.6
-     - 254.8 to 259.9
+     - 388.6 to 396.2
+     - 300.8 to 307.7
+     - 256.0 to 262.6
    * - hclk port registers, furthest from the mean
-     - 3.9
-     - 2.9
-     - 2.4
+     - 3.4
+     - 3.2
+     - 3.2
    * - clk_core to clk_mem paths, setup / hold slack
-     - 170.2 / 84.0
-     - not timed
-     - 519.5 / 27.1
+     - 383.5 / 36.0
+     - 539.6 / 16.3
+     - 621.3 / 5.1
    * - clk_mem to clk_core paths, setup / hold slack
-     - 191.9 / 139.0
-     - not timed
-     - 518.5 / 79.4
+     - 69.8 / 106.7
+     - 338.6 / 66.1
+     - 482.6 / 41.5
 
-The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. The crossing rows come from flat timing of the hand-off netlist, SPEF and functional SDC at SS and FF. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack.
+The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. The crossing rows come from flat timing of the hand-off netlist, SPEF and functional SDC at SS, TT and FF. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -103,7 +103,7 @@ The block's constraints give every timed port a budget on its clock. Clock uncer
      - 4,000 / 0
      - 4,000 / 0
 
-Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDC each input and output delay names a register clock pin near that mean as its ``-reference_pin``. In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
+Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDC each input and output delay names as its ``-reference_pin`` a clock pin whose arrival lies within 3 ps of that mean at every corner. It is a register's clock pin in the functional file and a pattern macro's in the shift file. In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
 
 The budgets therefore hold at the chip when the cluster's registers at each port see their edge at the block's mean insertion. If a cluster register is clocked later than that mean, the difference is added to the setup margin of the block's outputs and taken from their hold margin, and for the block's inputs the other way round. The block's own port registers lie within the spreads given in the table.
 
@@ -168,15 +168,18 @@ Scan
 
 Every flop of the block is a scan flop, and the 16 chains stay inside one clock domain each. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Every stage inverts, so a chain of odd length delivers the complement of what was shifted in.
 
-.. list-table:: Scan chains, routed database of commit 98396a2
+.. list-table:: Scan chains, routed database of commit be201fd
    :header-rows: 1
 
    * - Chains
      - Domain
      - Length (flops each)
-   * - 0 to 9
+   * - 0, 1, 3, 5, 6, 8
      - clk_core
-     - 515
+     - 540
+   * - 2, 4, 7, 9
+     - clk_core
+     - 541
    * - 10
      - clk_mem
      - 584
@@ -196,9 +199,9 @@ In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through th
 Power
 -----
 
-The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitch of the chip grid. Each M9 strap runs the height of the core (y from 2.151 to 116.109 um) and each M8 strap its width (x from 2.16 to 234.36 um). Positions are strap centres in block coordinates:
+The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitch of the chip grid. Each M9 strap runs the height of the core (y from 2.151 to 118.269 um) and each M8 strap its width (x from 2.16 to 238.68 um). Positions are strap centres in block coordinates:
 
-.. list-table:: Supply pins, LEF view of commit 98396a2
+.. list-table:: Supply pins, LEF view of the routed database of commit be201fd
    :header-rows: 1
 
    * - Layer
@@ -218,19 +221,19 @@ The block expects the chip's M9 and M8 straps to continue its own at these posit
 
 The static drop limit of 3% per rail covers the chip's grid from the bumps to the block's pins and the block's own grid below them, since the two drops add. We share it as 2.0% (14 mV) for the block and 1.0% (7 mV) for the chip's grid from the bumps to the block's pins, each per rail, at the typical corner (0.7 V), where the drop is analysed. The block's own drop was found with its supply held at the M9 pins.
 
-.. list-table:: Power and static drop, whole sign-off of commit 04463a9 (run record Whole sign-off at 64 bins)
+.. list-table:: Power and static drop, routed database of commit be201fd (sign-off power and IR checks, ``signoff run --only power,ir``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Block power on the workload, TT
-     - 42.1 mW
+     - 42.8 mW
    * - Block's own drop on VDD
-     - 1.87% (13.1 mV)
+     - 1.84% (12.9 mV)
    * - Block's own drop on VSS
-     - 1.47%
+     - 1.46% (10.2 mV)
 
-The drop includes 3 mW for each 256x128 macro and 2 mW for each 256x64 macro, as the specification asks, and rests on the macros' typical-only views, so it is an estimate. The block's own sign-off still judges its drop against the whole 3%, so its 2.0% share is held by reading the drop figure against it whenever the views are refreshed.
+The drop includes 3 mW for each 256x128 macro and 2 mW for each 256x64 macro, as the specification asks, and rests on the macros' typical-only views, so it is an estimate. The worst drop on both rails lies at the descriptor macro (``u_bsc.u_desc.u_ram``). The block's own sign-off still judges its drop against the whole 3%, so its 2.0% share is held by reading the drop figure against it whenever the views are refreshed.
 
 Hand-off views
 --------------
@@ -272,4 +275,4 @@ Each Liberty view is written in a session of its own with one corner loaded, fro
 
 All seven memories are fakeram macros with a typical view only, which serves every corner with a 10% derate. Every figure that rests on them is an estimate. These are the minimum periods of the Liberty views, which include the paths through the macros, the block's power and its drop. The port arcs, the insertion and the crossing figures do not pass through a macro. The kit has no layout for the fakerams, so their cells in the GDS are empty, and the chip's GDS merge must accept them as the block's does.
 
-The SDCs name the block's ports, its clocks, the fakeram library cells of the derates and, as reference pins, one register clock pin per clock in the netlist. They serve for timing the block's netlist alone. With the Liberty views the chip writes its own constraints. In the shift views the registers behind clock gates are left out, because with ``scan_en`` held at 1 the timing engine passes no rising edge through a gate. The sign-off times them, and the scan ports' own arcs are complete.
+The SDCs name the block's ports, its clocks, the fakeram library cells of the derates and, as reference pins, one clock pin per clock in the netlist. They serve for timing the block's netlist alone. With the Liberty views the chip writes its own constraints. The shift views time every register, those behind clock gates included, because ``scan_en`` held at 1 opens every gate. Note that some timers pass no rising clock edge through a gate whose enable is held by case analysis. Such a timer, given the netlist and the hand-off shift SDC, leaves 13 of the 16 chain heads untimed.

@@ -141,7 +141,11 @@ Each functional root passes a clock mux (``test_mode`` selects ``scan_clk``) bef
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The statement of work asks for 280 to 350 ps of insertion on clk_core and clk_mem, within 40 ps of each other, and 80 ps of skew per domain. Cell delay scales by about 1.4 from TT to SS and by about 0.55 from TT to FF, so a 320 ps tree at TT reads about 450 ps at SS and 175 ps at FF. The window spans a ratio of only 1.25, so no buffer tree holds it at all three corners. We judge the window at TT, where the cluster's trees are quoted, build both trees from one buffer type and Vt to 320 ps at TT, and match them within 28 ps at TT, so that the match stays within 40 ps at SS (28 x 1.4 = 39). The SS and FF window figures are reported and listed as misses with this cause.
+The statement of work asks for 280 to 350 ps of insertion on clk_core and clk_mem, within 40 ps of each other, and 80 ps of skew per domain. The window spans a ratio of only 1.25 from its low end to its high end, while a routed tree of LVT BUFx12 read 1.34 times its TT insertion at SS and 0.81 times at FF. Of the clock buffers in the Liberty, SLVT BUFx16f has nearly the smallest ratio of SS to FF delay (1.56 against 1.69 for LVT BUFx12, at 30 ps and 30 fF), and a routed tree of it reads 1.28 times TT at SS and 0.86 times at FF. That still spans 1.49, so no buffer tree holds the window at all three corners.
+
+We judge the window at TT, where the cluster's trees are quoted, build both trees from SLVT BUFx16f to about 300 ps at TT, and match them within 28 ps at TT, so that the match stays within 40 ps at SS (28 x 1.28 = 36). The SS and FF window figures are reported and listed as misses with this cause. Three tree attempts, each routed and measured at the three corners, are in ``runs/clock-trees.rst``.
+
+Each macro's clock pin gets a buffer of its own, driven one tree level above the nearest leaf of registers, so that the macro is clocked a little before the registers that drive its pins and their 50 ps hold needs few delay cells.
 
 Port registers are kept within 20 ps of their domain's mean arrival at TT, which scales to 28 ps at SS against sign-off's 30 ps.
 
@@ -198,9 +202,9 @@ Every flop is a scan flop (SDFH, QN only, so the chains invert). Chains stay ins
 Size and RTL freeze
 -------------------
 
-The phase-bin count sets the size. Trial layouts routed at 64, 72, 76, 80, 86 and 128 bins gave 44,061 to 55,819 placed instances (``runs/sizing.rst``), and 76 bins came nearest the planned 48,000. At 76 bins, though, the equivalence check of the placed netlist with the RTL did not conclude, so ``PHASE_BINS`` is 64, the planned value, 5% under the planned size. At 64 bins ``BUCKETS`` is 8, the ladder has 7 levels, and each histogram bank holds 32 x 8 = 256 words.
+The phase-bin count sets the size. Trial layouts routed at 64 to 128 bins are in ``runs/sizing.rst``. At 72, 76 and 80 bins the equivalence check of the placed netlist with the RTL gave no answer until the logger's read of the bin-0 row was kept inside the row (commit 0617c4c). The hold work of ``runs/hold-closure.rst`` then took about 3,600 delay cells out, and 96 bins came nearest the estimated 48,000 instances, but its die at 52% is over the 29,200 um2 that the outline limit allows. ``PHASE_BINS`` is 80, the largest even size whose die stays inside it: ``BUCKETS`` is 6, the ladder has 5 levels, and each histogram bank holds 40 x 6 = 240 words.
 
-The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. One change followed: commit 04463a9 set ``PHASE_BINS`` back to 64 on the equivalence report. The figures of the frozen RTL, from the routed database of commit 04463a9:
+The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. Three changes followed, each on a report: commit 04463a9 set ``PHASE_BINS`` back to 64 on the equivalence report, commit 0617c4c tied the logger's bin-0 rows past ``BUCKETS`` to zero on the same report, and commit be201fd set ``PHASE_BINS`` to 80 on the size report. The figures of the frozen RTL, from the routed database of commit be201fd:
 
 .. list-table::
    :header-rows: 1
@@ -208,25 +212,25 @@ The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason f
    * - Figure
      - Value
    * - Synthesized cells
-     - 31,146, of which 8,302 registers
+     - 33,615, of which 8,556 registers
    * - Placed instances (no fill or decap, macros and taps included)
-     - 45,614, of which 4,516 taps and 5,987 hold buffers
+     - 44,462, of which 4,600 taps and 2,503 hold cells
    * - Standard-cell area, routed (no taps)
-     - 6,237.2 um2
+     - 6,324.8 um2
    * - Macro area
      - 7,724.6 um2 (four 16.72 x 84.0 and three 16.72 x 42.0)
    * - Core
-     - 232.20 x 113.94 um (26,457 um2)
+     - 236.52 x 116.10 um (27,460 um2)
    * - Die
-     - 236.52 x 118.26 um, 2:1 with the long side north
+     - 240.84 x 120.42 um (29,002 um2), 2:1 with the long side north
    * - Utilization (cells with taps and macros over the core)
-     - 53.3%
+     - 51.7%
 
-The core is sized from synthesis so that the routed utilization lands at 52%. The floorplan takes the synthesized cell area, with flops counted at the size of their scan twins, multiplies it by 1.12 for taps, repair and hold buffers and the trees, adds the macros, and divides by 0.52. The die is then 2:1 with a 2.16 um margin round the core.
+The core is sized from synthesis so that the routed utilization lands at 52%. The floorplan takes the synthesized cell area, with flops counted at the size of their scan twins, multiplies it by 1.165 for taps, repair and hold buffers and the trees, adds the macros, and divides by 0.52. The factor is the routed over the synthesized cell area of a layout of the same flow (``runs/clock-trees.rst``). The die is then 2:1 with a 2.16 um margin round the core.
 
 Budgets
 -------
 
-- Hold buffers under 8% of standard-cell area. We expect them at the macro address and write-data pins (about 770 pins, with the macros' 50 ps hold at every corner), at inputs with a 0 ps minimum delay, at the few clk_core and clk_mem crossings, and between scan neighbours.
+- Hold cells under 8% of standard-cell area. We expect them at the macro address and write-data pins (about 770 pins, with the macros' 50 ps hold at every corner), at inputs with a 0 ps minimum delay, at the clk_core and clk_mem crossings, and between scan neighbours. ``make hold-report`` classes each one by the path it fixes, and ``runs/hold-closure.rst`` gives the figures.
 - SLVT under 35% of cells. Synthesis maps LVT first, and SLVT is used only on paths that need it.
 - Placed instances count every instance in the routed database except fill and decap, macros included.

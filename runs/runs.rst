@@ -76,7 +76,7 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 6,447.3
      - ``signoff-76.rst``
-   * - final-signoff
+   * - signoff-64
      - 04463a9, 64 bins
      - whole sign-off, FAIL on clocks (slew at TT)
      - +39.1
@@ -85,4 +85,54 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 0
      - 6,237.2
+     - ``signoff-64.rst``
+   * - tree attempts 1 to 3
+     - ca3aabd, 64 bins, four threads
+     - GDS and own checks
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``clock-trees.rst``
+   * - hold trials F2, F5, F2L0
+     - 666c475 settings, 64 bins
+     - GDS and hold report
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 6,048.8 (F2)
+     - ``hold-closure.rst``
+   * - size trials
+     - 0617c4c with 96 and 100 bins
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``sizing.rst``
+   * - 80 bins, before the hold stages
+     - 0617c4c with 80 bins
+     - GDS, own checks, hold report
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 6,508.0
+     - ``hold-closure.rst``
+   * - be201fd
+     - be201fd, 80 bins, eight threads
+     - whole sign-off, PASS
+     - +53.7
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 6,324.8
      - ``final-signoff.rst``

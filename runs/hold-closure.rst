@@ -1,0 +1,129 @@
+Hold closure
+============
+
+The statement of work asks for hold closure across clock domains, SRAM macros and scan chains, with hold
+cells under 8% of standard-cell area. ``make hold-report`` classes every hold cell by the path that it fixes,
+at the fast corner with the routed parasitics, one session per mode. The figures below come from that report
+on each layout named. Shares are of standard-cell area.
+
+Where the cells went
+--------------------
+
+The first report, on the 64-bin layout of commit 98396a2 (the same layout as 04463a9), found 6,781 hold
+cells, 7.79% of standard-cell area. The cell-mix check had reported 7.03%, since it counted only the cells
+named by hold repair and missed 794 port buffers that repair had resized to delay cells. It now counts
+every delay cell.
+
+Four causes made most of the cells, and each was cut in the flow, without touching the RTL:
+
+- **Padding by the router's hold repair.** Every ``repair_timing -hold`` with a margin of 0 or more also
+  padded the ends that met hold by less than the router's own allowance for coupling and variation, up to
+  0.6% of the area a call, and the flow calls it in six stages. Sign-off times no coupling. In a trial of
+  the 80-bin layout, the first routed hold stage found no end under its margin and still inserted 1,452
+  cells. Every hold repair now takes ``-hold_missed_only`` through the layout hooks.
+- **Routed repair in one session of two corners and two modes.** The routed repair ran with the slow and
+  fast corners loaded and read shift mode after functional mode. It then reacted to eight ends under the
+  margin with 1,464 cells, most of them at scan inputs, where a repair with the fast corner alone added 3
+  and resized 106. Hold is now repaired on the routes one mode at a time, with the fast corner alone,
+  in rounds of repair and incremental routing until no end is under 2 ps.
+- **Macro clock pins behind their registers.** A macro on a leaf of its own arrived up to 25 ps after the
+  registers that drive its write data, whose hold at the macro is 50 ps at every corner. Each macro is now
+  clocked one tree level above its nearest register leaf.
+- **The routed margin.** The routed repair aimed at the 5 ps of the placement stages, though the flow's
+  extraction reads within a few ps of sign-off's. It now aims at 2 ps.
+
+The order in which the constraints are read matters too. ``at_mean_arrival`` takes as the reference of each
+port budget the register nearest the mean clock arrival that it sees when the constraints are read. Read
+before the routed parasitics, it chose another register, and a scan input's hold read +2.4 ps in the flow
+where sign-off read -4.4 ps. The routed stages, the views and the hold report now read the constraints after
+the parasitics.
+
+.. list-table:: Hold cells by class
+   :header-rows: 1
+
+   * - Class
+     - 98396a2, 64 bins
+     - Trial F2, 64 bins
+     - 80 bins, before
+     - be201fd, 80 bins
+   * - clk_core to clk_mem
+     - 438
+     - 542
+     - 508
+     - 461
+   * - hclk to clk_core and clk_mem (shift mode)
+     - 404
+     - 361
+     - 346
+     - 341
+   * - Macro address, write data and control
+     - 792
+     - 227
+     - 345
+     - 147
+   * - Scan shift
+     - 2,340
+     - 631
+     - 3,000
+     - 90
+   * - Input ports
+     - 982
+     - 1,084
+     - 1,377
+     - 1,050
+   * - Output ports
+     - 1,611
+     - 363
+     - 486
+     - 411
+   * - Other inside one domain
+     - 214
+     - 99
+     - 64
+     - 3
+   * - Total
+     - 6,781 (7.79%)
+     - 3,307 (4.47%)
+     - 6,126 (6.65%)
+     - 2,503 (3.45%)
+
+Trial F2 is the SLVT tree with the macros a level up and the 2 ps routed margin (``clock-trees.rst``).
+"80 bins, before" is the 80-bin layout with the routed repair still in two corners and with padding. The
+last column is commit be201fd, with both fixed, built at eight threads; the whole sign-off of
+the design's own layout is in ``final-signoff.rst``.
+
+What each source costs now
+--------------------------
+
+On the last layout, of the three sources that the statement of work names:
+
+- **Clock domains**: 802 cells, 1.12%. The largest group is ``u_mtg.u_write_data.seed_copy``, 461 cells on
+  252 ends, two cells adding about 44 ps each. These registers on clk_mem take the seed from clk_core
+  registers through short paths. clk_core and clk_mem come in on ports of their own, so no part of their
+  trees is common, and the 5% early and late derates act on both whole trees, about 26 ps at FF, with the
+  10 ps hold uncertainty on top. The other 341 cells sit on the bridge data between hclk and the other two
+  trees, which only shift mode times as paths of one clock: there the common path ends at the scan clock's
+  three legs.
+- **SRAM macros**: 147 cells, 0.19%, mostly on the write data of the descriptor macro and the pattern
+  macros, two cells adding about 30 ps.
+- **Scan chains**: 90 cells, 0.09%, one a link.
+
+The largest class is none of these but the input ports: 1,050 cells, 1.47%, of which 608 sit on the AXI
+read data into ``u_mtg.u_read_data.beat_data``, two cells adding 62 ps each. The port budget lets read data
+change right at the mean clock arrival, and the capturing registers' clock is derated late against the
+reference register's early, with the hold uncertainty and the flop's hold time on top. The budget is the
+interface specification's, so these cells stay.
+
+Hold at sign-off
+----------------
+
+Hold stays met at every corner in both modes and the hold cells are well under 8%. The figures of the
+design's layout are in ``final-signoff.rst`` and the README.
+
+Not done
+--------
+
+The placement stages still repair hold on estimated wires with 5 ps of margin, and we did not measure how
+many of their cells a later stage would not have needed. The bridge data cells between hclk and the other
+trees in shift mode were not reworked: a shift-mode path through a flop's data pin is not captured while
+``scan_en`` is high, but the constraints time it, and sign-off times it, so it keeps its hold cells.
