@@ -37,9 +37,14 @@ measured growth of that layout was 6,377 / 5,301 um2 = 1.203.
      - 27,087 um2
      - 239.76 x 119.88 um
      - 51.1%
+   * - be201fd (80 bins, hold stages)
+     - 1.165
+     - 27,433 um2
+     - 240.84 x 120.42 um (29,002 um2)
+     - 51.7%
 
 The SLVT trees and the hold work below took about 300 um2 of cells out, so the factor was measured again on
-trial F2: (0.511 x 27,207 - 7,725) / 5,301 = 1.165. The floorplan check's tolerance is now one point.
+trial F2: (0.511 x 27,207 - 7,725) / 5,301 = 1.165. At 80 bins, with the hold stages that took more delay cells out, the routed utilization came to 51.7%, 0.3 points under the target. The floorplan check's tolerance is now one point.
 
 Clock-pin slew at TT
 --------------------
