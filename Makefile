@@ -132,7 +132,7 @@ picture: $(FINAL).odb
 
 # CHECKS
 check-floorplan: $(PLACED).odb
-	python3 scripts/floorplan_check.py --def $(PLACED).def --settings $(SETTINGS)
+	python3 scripts/floorplan_check.py --def $(PLACED).def --settings $(SETTINGS) --placed
 
 check-floorplan-bad: | $(BUILD)
 	@if python3 scripts/floorplan_check.py --def tests/cases/floorplan_bad.def --settings $(SETTINGS) \

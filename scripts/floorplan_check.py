@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 
 SETTING_NAMES = [
-    "tech_lef", "cell_lefs", "macro_lefs", "aspect_ratio", "target_utilization", "utilization_tolerance",
+    "tech_lef", "cell_lefs", "macro_lefs", "aspect_ratio", "target_utilization", "utilization_tolerance", "utilization_to_come",
     "core_margin", "macro_halo", "min_row_length", "north_south_pin_layers", "east_west_pin_layers",
     "scan_chain_count", "scan_domains", "asynchronous_inputs", "signal_layers", "clock_layers",
 ]
@@ -273,7 +273,7 @@ def follow_to_scan_inputs(netlist, net):
     return reached
 
 
-def check_die_and_utilization(report, design, cells, settings):
+def check_die_and_utilization(report, design, cells, settings, placed):
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width = (x1 - x0) / dbu
@@ -297,10 +297,12 @@ def check_die_and_utilization(report, design, cells, settings):
     utilization = used / core_area
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
+    # Before the trees and the hold repair a placed design may lie under the target by what they will add.
+    low = target - tolerance - (float(settings["utilization_to_come"]) if placed else 0.0)
     problems = []
-    if abs(utilization - target) > tolerance:
-        problems.append("utilization %.1f%% is not within %.1f points of %.1f%%" % (
-            100 * utilization, 100 * tolerance, 100 * target))
+    if not low <= utilization <= target + tolerance:
+        problems.append("utilization %.1f%% is not within %.1f to %.1f%%" % (
+            100 * utilization, 100 * low, 100 * (target + tolerance)))
     report.verdict("utilization %.1f%% of a %.0f um2 core" % (100 * utilization, core_area), problems)
     return margin
 
@@ -578,6 +580,7 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="flow settings in Tcl")
+    parser.add_argument("--placed", action="store_true", help="judge a placed design, before the clock trees")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -587,7 +590,7 @@ def main():
     netlist = Netlist(design, cells)
     report = Report()
 
-    margin = check_die_and_utilization(report, design, cells, settings)
+    margin = check_die_and_utilization(report, design, cells, settings, arguments.placed)
     lanes, boxes, core = check_macros(report, design, cells, settings, margin)
     check_pins(report, design, netlist, settings, lanes, boxes, core)
     check_chains(report, design, netlist, settings)
