@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 0aee4c4. ``make signoff`` ran on a clean clone of that commit, with an empty
+Release 1.0 is commit 400152d. ``make signoff`` ran on a clean clone of that commit, with an empty
 ``build/`` and an empty HOME, at eight threads: synthesis to GDS in about 8 minutes, then the whole sign-off
 and the own checks, about 19 minutes in all. Its routed database is the same, byte for byte, as the one of commit be201fd on which
 ``runs/final-signoff.rst`` was recorded (``final.def`` and ``synth.v`` compared).
@@ -61,9 +61,11 @@ with them listed.
      - 44,462 against the estimated 48,000
      - this run; ``runs/sizing.rst``
 
-Commits after the release
--------------------------
+Runs before the release
+-----------------------
 
-The commit that names this release adds only documents: this record, the README's status and a row of
-the outline table in ``runs/clock-trees.rst``. No file that the build, the tests or the sign-off read
-changed.
+``make signoff`` first passed on a clean clone of commit 0aee4c4, with the same last lines. A CI run on the
+commit after it then failed: the floorplan check of CI, on the placed database, read 50.4% utilization
+against the new one-point tolerance, before the trees and the hold cells that bring it to 51.7%. Commit
+400152d gives the placed check room for them, and ``make signoff`` ran again on it. The commit that names
+this release adds only documents: this record and the README's status.
