@@ -75,7 +75,7 @@ set port_buffer BUFx2_ASAP7_75t_L
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 0
 set hold_margin 5                  ;# ps, on estimated wires
-set routed_hold_margin 2           ;# ps, on extracted wires, which read within 1 ps of sign-off
+set routed_hold_margin 9           ;# ps on extracted wires, which leaves sign-off about 7 ps at FF for timing at the chip level
 
 # ROUTING
 set signal_layers M2-M7            ;# M1 carries the cell pins
