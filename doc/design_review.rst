@@ -50,7 +50,7 @@ The findings below come from two reviews of the plan made before the RTL was wri
    * - R8
      - No buffer tree holds 280 to 350 ps at SS, TT and FF together.
      - high
-     - both trees from one buffer type and Vt to 320 ps at TT, matched within 28 ps at TT; SS and FF window figures reported as misses
+     - both trees from SLVT BUFx16f to about 300 ps at TT, matched within 28 ps at TT; SS and FF window figures reported as misses (``runs/clock-trees.rst``)
      - clock report of the routed database at SS, TT and FF
    * - R9
      - A lane 35 ps after its domain's mean at TT reads about 50 ps at SS.

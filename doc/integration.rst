@@ -3,7 +3,7 @@ Nowra-DSS integration notes
 
 Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 240.84 x 120.42 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
 
-What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. Every figure stands in one of the tables below, which names the database it was taken from.
+What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. Every figure stands in one of the tables below, which names the database it was taken from. The tables were taken from the routed database of commit be201fd. The release database, of commit ef6b69d, differs from it only by 127 more hold delay cells from a larger routed hold margin: its trees, pins, drop and power read the same at sign-off, and its hold slacks are larger.
 
 Clocks
 ------

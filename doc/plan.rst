@@ -204,7 +204,7 @@ Size and RTL freeze
 
 The phase-bin count sets the size. Trial layouts routed at 64 to 128 bins are in ``runs/sizing.rst``. At 72, 76 and 80 bins the equivalence check of the placed netlist with the RTL gave no answer until the logger's read of the bin-0 row was kept inside the row (commit 0617c4c). The hold work of ``runs/hold-closure.rst`` then took about 3,600 delay cells out, and 96 bins came nearest the estimated 48,000 instances, but its die at 52% is over the 29,200 um2 that the outline limit allows. ``PHASE_BINS`` is 80, the largest even size whose die stays inside it: ``BUCKETS`` is 6, the ladder has 5 levels, and each histogram bank holds 40 x 6 = 240 words.
 
-The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. Three changes followed, each on a report: commit 04463a9 set ``PHASE_BINS`` back to 64 on the equivalence report, commit 0617c4c tied the logger's bin-0 rows past ``BUCKETS`` to zero on the same report, and commit be201fd set ``PHASE_BINS`` to 80 on the size report. The figures of the frozen RTL, from the routed database of commit be201fd:
+The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. Three changes followed, each on a report: commit 04463a9 set ``PHASE_BINS`` back to 64 on the equivalence report, commit 0617c4c tied the logger's bin-0 rows past ``BUCKETS`` to zero on the same report, and commit be201fd set ``PHASE_BINS`` to 80 on the size report. The figures of the frozen RTL, from the routed database of commit ef6b69d:
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +214,9 @@ The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason f
    * - Synthesized cells
      - 33,615, of which 8,556 registers
    * - Placed instances (no fill or decap, macros and taps included)
-     - 44,462, of which 4,600 taps and 2,503 hold cells
+     - 44,580, of which 4,600 taps and 2,630 hold cells
    * - Standard-cell area, routed (no taps)
-     - 6,324.8 um2
+     - 6,331.0 um2
    * - Macro area
      - 7,724.6 um2 (four 16.72 x 84.0 and three 16.72 x 42.0)
    * - Core

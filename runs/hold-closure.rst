@@ -29,8 +29,10 @@ Four causes made most of the cells, and each was cut in the flow, without touchi
 - **Macro clock pins behind their registers.** A macro on a leaf of its own arrived up to 25 ps after the
   registers that drive its write data, whose hold at the macro is 50 ps at every corner. Each macro is now
   clocked one tree level above its nearest register leaf.
-- **The routed margin.** The routed repair aimed at the 5 ps of the placement stages, though the flow's
-  extraction reads within a few ps of sign-off's. It now aims at 2 ps.
+- **The routed margin.** The routed repair aimed at the 5 ps of the placement stages. It aimed at 2 ps
+  while the fixes above were made, which left +1.2 ps at sign-off, where sign-off's extraction read 1.4 to
+  3.4 ps tighter than the flow's. It now aims at 9 ps, which cost 121 cells and leaves sign-off about 7 ps
+  at FF as margin for timing at the chip level.
 
 The order in which the constraints are read matters too. ``at_mean_arrival`` takes as the reference of each
 port budget the register nearest the mean clock arrival that it sees when the constraints are read. Read
@@ -46,69 +48,79 @@ the parasitics.
      - Trial F2, 64 bins
      - 80 bins, before
      - be201fd, 80 bins
+     - ef6b69d, 80 bins
    * - clk_core to clk_mem
      - 438
      - 542
      - 508
      - 461
+     - 466
    * - hclk to clk_core and clk_mem (shift mode)
      - 404
      - 361
      - 346
+     - 341
      - 341
    * - Macro address, write data and control
      - 792
      - 227
      - 345
      - 147
+     - 173
    * - Scan shift
      - 2,340
      - 631
      - 3,000
      - 90
+     - 181
    * - Input ports
      - 982
      - 1,084
      - 1,377
      - 1,050
+     - 1,053
    * - Output ports
      - 1,611
      - 363
      - 486
+     - 411
      - 411
    * - Other inside one domain
      - 214
      - 99
      - 64
      - 3
+     - 3
    * - Total
      - 6,781 (7.79%)
      - 3,307 (4.47%)
      - 6,126 (6.65%)
      - 2,503 (3.45%)
+     - 2,630 (3.57%)
 
 Trial F2 is the SLVT tree with the macros a level up and the 2 ps routed margin (``clock-trees.rst``).
 "80 bins, before" is the 80-bin layout with the routed repair still in two corners and with padding. The
-last column is commit be201fd, with both fixed, built at eight threads; the whole sign-off of
+column be201fd has both fixed, with the routed margin at 2 ps, and ef6b69d is the same with it at 9 ps,
+each built at eight threads; the whole sign-off of
 the design's own layout is in ``final-signoff.rst``.
 
 What each source costs now
 --------------------------
 
-On the last layout, of the three sources that the statement of work names:
+On the layout of commit ef6b69d, of the three sources that the statement of work names:
 
-- **Clock domains**: 802 cells, 1.12%. The largest group is ``u_mtg.u_write_data.seed_copy``, 461 cells on
-  252 ends, two cells adding about 44 ps each. These registers on clk_mem take the seed from clk_core
+- **Clock domains**: 809 cells, 1.12%. The largest group is ``u_mtg.u_write_data.seed_copy``, 466 cells on
+  about 250 ends, two cells adding about 44 ps each. These registers on clk_mem take the seed from clk_core
   registers through short paths. clk_core and clk_mem come in on ports of their own, so no part of their
   trees is common, and the 5% early and late derates act on both whole trees, about 26 ps at FF, with the
   10 ps hold uncertainty on top. The other 341 cells sit on the bridge data between hclk and the other two
   trees, which only shift mode times as paths of one clock: there the common path ends at the scan clock's
   three legs.
-- **SRAM macros**: 147 cells, 0.19%, mostly on the write data of the descriptor macro and the pattern
+- **SRAM macros**: 173 cells, 0.21%, mostly on the write data of the descriptor macro and the pattern
   macros, two cells adding about 30 ps.
-- **Scan chains**: 90 cells, 0.09%, one a link.
+- **Scan chains**: 181 cells, 0.18%, one a link.
 
-The largest class is none of these but the input ports: 1,050 cells, 1.47%, of which 608 sit on the AXI
+The largest class is none of these but the input ports: 1,053 cells, 1.47%, of which about 600 sit on the AXI
 read data into ``u_mtg.u_read_data.beat_data``, two cells adding 62 ps each. The port budget lets read data
 change right at the mean clock arrival, and the capturing registers' clock is derated late against the
 reference register's early, with the hold uncertainty and the flop's hold time on top. The budget is the
@@ -117,8 +129,10 @@ interface specification's, so these cells stay.
 Hold at sign-off
 ----------------
 
-Hold stays met at every corner in both modes and the hold cells are well under 8%. The figures of the
-design's layout are in ``final-signoff.rst`` and the README.
+Hold stays met at every corner in both modes and the hold cells are well under 8%. On the layout of commit
+ef6b69d the whole sign-off reads +7.2 ps at FF, +15.9 ps at TT and +27.5 ps at SS, the same in both modes,
+with the worst at FF on a pattern macro's write data (``final-signoff.rst``). At a routed margin of 2 ps
+(commit be201fd) it read +1.2 ps at FF.
 
 Not done
 --------

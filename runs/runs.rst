@@ -136,3 +136,13 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 6,324.8
      - ``final-signoff.rst``
+   * - ef6b69d
+     - ef6b69d, 80 bins, eight threads
+     - whole sign-off, PASS
+     - +53.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 6,331.0
+     - ``final-signoff.rst``
