@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 400152d. ``make signoff`` ran on a clean clone of that commit, with an empty
+Release 1.0 is commit 7a91df2. ``make signoff`` ran on a clean clone of that commit, with an empty
 ``build/`` and an empty HOME, at eight threads: synthesis to GDS in about 8 minutes, then the whole sign-off
-and the own checks, about 19 minutes in all. Its routed database is the same, byte for byte, as the one of commit be201fd on which
+and the own checks, about 19 minutes in all. Its routed database is the same, byte for byte, as the one of commit ef6b69d on which
 ``runs/final-signoff.rst`` was recorded (``final.def`` and ``synth.v`` compared).
 
 The last lines of ``make signoff``::
@@ -18,7 +18,7 @@ The last lines of ``make signoff``::
     all clock checks passed
     cell mix and clock checks refused their bad cases, as they should
     floorplan check refused the bad floorplan, as it should
-    There are 2503 hold cells of 218.4 um2, 3.45% of the 6324.8 um2 of 39855 standard cells (limit 8%).
+    There are 2630 hold cells of 225.9 um2, 3.57% of the 6331.0 um2 of 39973 standard cells (limit 8%).
     hold report refused the cells that have no class, as it should
     reset check refused the design that was never reset, as it should
     bad case order_missing_flop: refused (chain  6: WRONG, expected 539 flops inverted, scan_out shows 540 flops not inverted) in 1 s
@@ -58,14 +58,16 @@ with them listed.
      - clk_core 255.1 ps, clk_mem 261.4 ps, against 280 to 350 ps
      - the same
    * - Placed instances
-     - 44,462 against the estimated 48,000
+     - 44,580 against the estimated 48,000
      - this run; ``runs/sizing.rst``
 
 Runs before the release
 -----------------------
 
-``make signoff`` first passed on a clean clone of commit 0aee4c4, with the same last lines. A CI run on the
-commit after it then failed: the floorplan check of CI, on the placed database, read 50.4% utilization
-against the new one-point tolerance, before the trees and the hold cells that bring it to 51.7%. Commit
-400152d gives the placed check room for them, and ``make signoff`` ran again on it. The commit that names
-this release adds only documents: this record and the README's status.
+``make signoff`` first passed on clean clones of commits 0aee4c4 and 400152d, with the routed hold margin
+at 2 ps and +1.2 ps of hold at FF. Between the two, a CI run failed: the floorplan check of CI, on the
+placed database, read 50.4% utilization against the new one-point tolerance, before the trees and the hold
+cells that bring it to 51.7%, and commit 400152d gave the placed check room for them. Commit ef6b69d then
+raised the routed hold margin to 9 ps, which leaves 7.2 ps at FF, and ``make signoff`` ran again on commit
+7a91df2, which records it. The commit that names this release adds only documents: this record and the
+README's status.
