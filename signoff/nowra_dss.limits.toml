@@ -105,9 +105,10 @@ figure = "bench_droop_to_gate_cycles"        # monitor code to issue gate, clk_c
 max = 8
 
 # OUTLINE
-# 2:1 at 52% utilization: about 14,100 um2 of standard cells, taps and macros at RTL freeze over a
-# 27,100 um2 core with 2.16 um margins gives a 28,650 um2 die; the bounds are 51% and 53%.
+# 2:1 at 52% utilization of the design at the bin count nearest 48,000 placed instances (96 bins in the
+# size trials): about 14,600 um2 of standard cells, taps and macros over a 28,100 um2 core with 2.16 um
+# margins gives a 29,700 um2 die; the bounds are 53% and 51%.
 [[goal]]
 figure = "die_area_um2"
-min = 28100
-max = 29200
+min = 29100
+max = 30250
