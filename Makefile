@@ -18,7 +18,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 HANDOFF = $(BUILD)/handoff
 
-.PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift \
+.PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
   check-floorplan check-floorplan-bad handoff signoff clean FORCE $(STAGES)
 all: gds
 
@@ -283,6 +283,14 @@ scan-shift: $(FINAL).v
 	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --netlist $(FINAL).v \
 	  --order $(BUILD)/scan_order_cts.txt --bad tests/cases/scan_shift_bad.toml --work build/scan_shift
 
+# SCAN ENABLE
+# Proves on a netlist that every flop loads its scan input while scan_en is 1, which the shift constraints rest
+# on where they stop timing the flops' data inputs. The same run must refuse each committed bad case.
+SCAN_ENABLE_NETLIST = $(FINAL).v
+scan-enable: $(SCAN_ENABLE_NETLIST)
+	python3 scripts/scan_enable.py --netlist $(SCAN_ENABLE_NETLIST) --liberty $(SLOW_LIBERTY) \
+	  --bad tests/cases/scan_enable_bad.toml
+
 # SIGN-OFF
 # A clean rebuild to GDS, then the whole sign-off run and the own checks, each with its log under build/.
 signoff:
@@ -296,7 +304,8 @@ signoff:
 	$(MAKE) --no-print-directory hold-report hold-report-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory xcheck xcheck-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory scan-shift >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	grep -h "^FAIL\|^MISS\|^There are\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
+	$(MAKE) --no-print-directory scan-enable >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
 	exit $$failed
 
 # TOOL BOUNDARY
@@ -311,6 +320,7 @@ test:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench
 	$(MAKE) ci
 	$(MAKE) equivalence
+	$(MAKE) scan-enable SCAN_ENABLE_NETLIST=$(BUILD)/placed.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff_early
 
 clean:

@@ -10,6 +10,14 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds the functional clocks low during shift, so only scan_clk reaches the trees.
 set_case_analysis 0 [get_ports {clk_core clk_mem hclk}]
 
+# FLOP DATA INPUTS
+# With scan_en at 1 every flop loads its scan input, whatever its data input does: make scan-enable proves it
+# on the netlist, from the drivers of the flops' SE pins and the flops' next state in Liberty. The flops'
+# Liberty still gives D one setup and one hold check with no 'when' condition, beside the two that ask for SE
+# at 0, so the timer would time D against scan_clk in this mode although no flop captures it.
+set flop_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+set_false_path -to $flop_data_pins
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_mem hclk scan_clk}]
