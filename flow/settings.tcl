@@ -40,9 +40,9 @@ set slvt_limit 35.0                ;# percent of standard cells
 # FLOORPLAN
 set aspect_ratio 2.0
 set target_utilization 0.52
-set utilization_tolerance 0.01
+set utilization_tolerance 0.005
 set utilization_to_come 0.02        ;# the trees and hold repair added 1.3 points after placement at 80 bins
-set cell_growth 1.165              ;# cell area after routing over that of synthesis with scan flops
+set cell_growth 1.142              ;# cell area after routing over that of synthesis with scan flops, measured at 102 bins
 set core_margin 2.16
 set macro_halo 2.16
 set min_row_length 14.0

@@ -1,6 +1,6 @@
 // Top level of the Nowra-DSS di/dt stress sequencer.
 module nowra_dss #(
-  parameter int PHASE_BINS = 80
+  parameter int PHASE_BINS = 102
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_core,

@@ -146,3 +146,83 @@ The tree and hold work of ``runs/clock-trees.rst`` took about 3,500 hold cells a
      - 5,976
 
 96 bins lands nearest 48,000, but its die at 52% utilization is over the 29,200 um2 that the limits allow for the outline, which was set at 52% of the frozen design. The largest even size whose die stays inside that bound with some room is 80 bins: 5,614 um2 of synthesized cells give a die of about 29,000 um2. ``PHASE_BINS`` is therefore 80, with ``BUCKETS`` 6, a ladder of 5 levels and 40 x 6 = 240 words in each bank. Its routed count is given in the README and in ``signoff/pending``.
+
+102 bins
+--------
+
+The limits now bound the die to 29,100 to 30,250 um2, the 2:1 outline at 52% of the design at the bin count nearest 48,000, so the outline follows the bin count. The 96-bin trial above came before the hold stages of ``runs/hold-closure.rst`` and no longer stands. We routed again with ``make gds`` at eight threads unless the table says otherwise, each run in a copy of the working tree with only ``PHASE_BINS`` changed, and counted ``final.def`` as above. The flows are:
+
+- **released**: the flow of release 1.0 (commit 7ce5f4f, which changes only the locked limits), growth factor 1.165;
+- **shift D**: the same with the shift constraints that no longer time the flops' data inputs (``runs/hold-closure.rst``);
+- **growth 1.147** and **growth 1.142**: shift D with the growth factor measured on the 100-bin and the 102-bin layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - PHASE_BINS
+     - Synthesized cells
+     - Die
+     - Routed utilization
+     - Placed instances
+     - Hold cells
+   * - released
+     - 96
+     - 5,937 um2
+     - 244.08 x 122.04 um (29,788 um2)
+     - 51.3%
+     - 46,982
+     - 2,364
+   * - released
+     - 100
+     - 6,027 um2
+     - 245.16 x 122.58 um (30,052 um2)
+     - 51.5%
+     - 48,476
+     - 2,902
+   * - shift D (four threads)
+     - 98
+     - 5,975 um2
+     - 245.16 x 122.58 um
+     - 51.2%
+     - 47,373
+     - 2,418
+   * - shift D
+     - 100
+     - 6,027 um2
+     - 245.16 x 122.58 um
+     - 51.4%
+     - 48,021
+     - 2,453
+   * - shift D
+     - 102
+     - 6,080 um2
+     - 245.16 x 122.58 um
+     - 51.5%
+     - 48,375
+     - 2,382
+   * - growth 1.147
+     - 100
+     - 6,027 um2
+     - 244.08 x 122.04 um
+     - 51.7%
+     - 47,436
+     - 1,915
+   * - growth 1.147 (four threads)
+     - 104
+     - 6,073 um2
+     - 245.16 x 122.58 um
+     - 51.3%
+     - 48,110
+     - 2,289
+   * - growth 1.142
+     - 102
+     - 6,080 um2
+     - 244.08 x 122.04 um
+     - 51.8%
+     - 47,713
+     - 1,975
+
+The 100-bin run of the released flow gave the same count at six threads as at eight. The die grows in steps of two rows, about half a point of utilization, so sizes near a step's edge land on one of two dies. The hold cells follow the die more than the size: at 100 bins they were 2,453 on the larger die and 1,915 on the smaller, more than the 300 to 650 instances that two bins add. We therefore chose by the routed count at the measured growth factor rather than by interpolation.
+
+At 104 bins ``BUCKETS`` falls from 5 to 4, so every bin would lose a histogram bucket and the ladder a level. We did not take it, and its trial also missed the utilization window. Of the sizes that keep five buckets, 102 bins comes nearest: 47,713 placed instances, 0.6% under the estimate, against 47,436 at 100 bins on the same die. ``PHASE_BINS`` is therefore 102, with ``BUCKETS`` 5, a ladder of 4 levels and 51 x 5 = 255 words in each bank of 256. The growth factor measured on that layout is 1.142, which gives the 244.08 x 122.04 um die (29,788 um2) at 51.8% routed utilization. The equivalence check of the placed netlist proved in 12 s.
