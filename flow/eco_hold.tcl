@@ -24,6 +24,11 @@ read_spef $out_dir/${result}_routed.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
+# A delay cell that hold repair swaps in at FF can drive a long net that SS then reads over the Liberty slew
+# limit: a scan input's port buffer, made an HB1xp67, read 340 ps at SS against 320. The repair here is held
+# to a slew limit that keeps its nets under the limit at SS.
+set_max_transition $routed_hold_slew_limit [current_design]
+
 # HOLD REPAIR ON THE ROUTES
 # Only the ends that miss the margin get delay cells or new sizes. Each net of a new, resized or moved cell
 # loses its wires and is routed again from fresh guides.

@@ -76,6 +76,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set setup_margin 0
 set hold_margin 5                  ;# ps, on estimated wires
 set routed_hold_margin 9           ;# ps on extracted wires, which leaves sign-off about 7 ps at FF for timing at the chip level
+set routed_hold_slew_limit 150      ;# ps at FF, where slews are about half those at SS, under the 320 ps Liberty limit
 
 # ROUTING
 set signal_layers M2-M7            ;# M1 carries the cell pins
