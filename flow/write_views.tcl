@@ -50,6 +50,12 @@ switch $view {
     read_spef $::env(SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
+
+    # The model leaves out exceptions given with -to, so the shift view would time the data inputs of the
+    # flops that the shift constraints set false. Their check arcs are disabled for the model instead.
+    if {$::env(MODE) eq "shift"} {
+      set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ SDFH*" *]
+    }
     write_timing_model -library_name nowra_dss_$::env(MODE)_$corner $::env(OUTPUT)
 
     # The model's area is the sum of its instances, about half the footprint. It is set to the die area, which
