@@ -202,9 +202,9 @@ Every flop is a scan flop (SDFH, QN only, so the chains invert). Chains stay ins
 Size and RTL freeze
 -------------------
 
-The phase-bin count sets the size. Trial layouts routed at 64 to 128 bins are in ``runs/sizing.rst``. At 72, 76 and 80 bins the equivalence check of the placed netlist with the RTL gave no answer until the logger's read of the bin-0 row was kept inside the row (commit 0617c4c). The hold work of ``runs/hold-closure.rst`` then took about 3,600 delay cells out, and 96 bins came nearest the estimated 48,000 instances, but its die at 52% is over the 29,200 um2 that the outline limit allows. ``PHASE_BINS`` is 80, the largest even size whose die stays inside it: ``BUCKETS`` is 6, the ladder has 5 levels, and each histogram bank holds 40 x 6 = 240 words.
+The phase-bin count sets the size. Trial layouts routed at 64 to 128 bins are in ``runs/sizing.rst``. At 72, 76 and 80 bins the equivalence check of the placed netlist with the RTL gave no answer until the logger's read of the bin-0 row was kept inside the row (commit 0617c4c). The hold work of ``runs/hold-closure.rst`` then took about 3,600 delay cells out, and the outline limit was set for the design at the bin count nearest the estimated 48,000 instances. Routed trials at 96 to 104 bins put 102 bins nearest, with 47,720 placed instances. ``PHASE_BINS`` is 102: ``BUCKETS`` is 5, the ladder has 4 levels, and each histogram bank holds 51 x 5 = 255 words of its 256. At 104 bins ``BUCKETS`` would fall to 4.
 
-The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. Three changes followed, each on a report: commit 04463a9 set ``PHASE_BINS`` back to 64 on the equivalence report, commit 0617c4c tied the logger's bin-0 rows past ``BUCKETS`` to zero on the same report, and commit be201fd set ``PHASE_BINS`` to 80 on the size report. The figures of the frozen RTL, from the routed database of commit ef6b69d:
+The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. Four changes followed, each on a report: commit 04463a9 set ``PHASE_BINS`` back to 64 on the equivalence report, commit 0617c4c tied the logger's bin-0 rows past ``BUCKETS`` to zero on the same report, and commits be201fd and 86e75d5 set ``PHASE_BINS`` to 80 and then 102 on the size reports. The figures of the frozen RTL, from the routed database of commit 792d903:
 
 .. list-table::
    :header-rows: 1
@@ -212,21 +212,21 @@ The RTL is frozen at commit 9ab427d. From then on an RTL change needs a reason f
    * - Figure
      - Value
    * - Synthesized cells
-     - 33,615, of which 8,556 registers
+     - 37,231, of which 8,984 registers
    * - Placed instances (no fill or decap, macros and taps included)
-     - 44,580, of which 4,600 taps and 2,630 hold cells
+     - 47,720, of which 4,661 taps and 1,976 hold cells
    * - Standard-cell area, routed (no taps)
-     - 6,331.0 um2
+     - 6,749.3 um2
    * - Macro area
      - 7,724.6 um2 (four 16.72 x 84.0 and three 16.72 x 42.0)
    * - Core
-     - 236.52 x 116.10 um (27,460 um2)
+     - 239.76 x 117.72 um (28,225 um2)
    * - Die
-     - 240.84 x 120.42 um (29,002 um2), 2:1 with the long side north
+     - 244.08 x 122.04 um (29,788 um2), 2:1 with the long side north
    * - Utilization (cells with taps and macros over the core)
-     - 51.7%
+     - 51.8%
 
-The core is sized from synthesis so that the routed utilization lands at 52%. The floorplan takes the synthesized cell area, with flops counted at the size of their scan twins, multiplies it by 1.165 for taps, repair and hold buffers and the trees, adds the macros, and divides by 0.52. The factor is the routed over the synthesized cell area of a layout of the same flow (``runs/clock-trees.rst``). The die is then 2:1 with a 2.16 um margin round the core.
+The core is sized from synthesis so that the routed utilization lands at 52%. The floorplan takes the synthesized cell area, with flops counted at the size of their scan twins, multiplies it by 1.142 for taps, repair and hold buffers and the trees, adds the macros, and divides by 0.52. The factor is the routed over the synthesized cell area of a layout of the same flow at the same size (``runs/sizing.rst``). The die is then 2:1 with a 2.16 um margin round the core.
 
 Budgets
 -------

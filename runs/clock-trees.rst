@@ -172,4 +172,8 @@ short. Long resistive wires in the trunk were not tried.
 The third attempt is the design's tree. The misses at SS and FF stay listed in ``signoff/pending`` with its
 figures in the final layout.
 
+At 102 bins (commit 792d903, release 1.1) the same tree reads 304.6 / 299.8 ps at TT, 390.3 / 382.3 ps at
+SS and 260.9 / 257.6 ps at FF, with clk_core and clk_mem within 8.0 ps of each other at every corner. The
+SS and FF figures stay misses for the same cause, and ``signoff/pending`` gives them.
+
 The hold cells that the trees and the repair stages cost are in ``hold-closure.rst``.

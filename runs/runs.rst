@@ -146,3 +146,63 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 6,331.0
      - ``final-signoff.rst``
+   * - size-96
+     - 7ce5f4f, 96 bins
+     - GDS, instance count
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``sizing.rst``
+   * - size-100
+     - 7ce5f4f, 100 bins
+     - GDS, instance count, hold report
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 6,812.1
+     - ``sizing.rst``, ``hold-closure.rst``
+   * - size-98, size-100, size-102 (shift D)
+     - 837da6b, 98, 100 and 102 bins
+     - GDS, instance count; hold report at 100 bins
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 6,770.5 (100 bins)
+     - ``sizing.rst``, ``hold-closure.rst``
+   * - size-100, size-104 (growth 1.147)
+     - 837da6b, 100 and 104 bins, growth 1.147
+     - GDS, instance count; own checks at 100 bins
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 6,719.4 (100 bins)
+     - ``sizing.rst``
+   * - size-102 (growth 1.142)
+     - 86e75d5
+     - whole sign-off, FAIL (slew at SS, bench cases still at 100 bins)
+     - +70.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - -
+     - ``final-signoff.rst``
+   * - 792d903
+     - 792d903, 102 bins, eight threads
+     - whole sign-off, PASS apart from the record, then PASS with ``--record``
+     - +70.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,749.3
+     - ``final-signoff.rst``

@@ -225,4 +225,4 @@ The limits now bound the die to 29,100 to 30,250 um2, the 2:1 outline at 52% of 
 
 The 100-bin run of the released flow gave the same count at six threads as at eight. The die grows in steps of two rows, about half a point of utilization, so sizes near a step's edge land on one of two dies. The hold cells follow the die more than the size: at 100 bins they were 2,453 on the larger die and 1,915 on the smaller, more than the 300 to 650 instances that two bins add. We therefore chose by the routed count at the measured growth factor rather than by interpolation.
 
-At 104 bins ``BUCKETS`` falls from 5 to 4, so every bin would lose a histogram bucket and the ladder a level. We did not take it, and its trial also missed the utilization window. Of the sizes that keep five buckets, 102 bins comes nearest: 47,713 placed instances, 0.6% under the estimate, against 47,436 at 100 bins on the same die. ``PHASE_BINS`` is therefore 102, with ``BUCKETS`` 5, a ladder of 4 levels and 51 x 5 = 255 words in each bank of 256. The growth factor measured on that layout is 1.142, which gives the 244.08 x 122.04 um die (29,788 um2) at 51.8% routed utilization. The equivalence check of the placed netlist proved in 12 s.
+At 104 bins ``BUCKETS`` falls from 5 to 4, so every bin would lose a histogram bucket and the ladder a level. We did not take it, and its trial also missed the utilization window. Of the sizes that keep five buckets, 102 bins comes nearest: 47,713 placed instances, 0.6% under the estimate, against 47,436 at 100 bins on the same die. ``PHASE_BINS`` is therefore 102, with ``BUCKETS`` 5, a ladder of 4 levels and 51 x 5 = 255 words in each bank of 256. The growth factor measured on that layout is 1.142, which gives the 244.08 x 122.04 um die (29,788 um2) at 51.8% routed utilization. The equivalence check of the placed netlist proved in 12 s. The layout of release 1.1, whose routed hold repair also keeps a slew limit (commit a9a20eb), has 47,720 placed instances.
