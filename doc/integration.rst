@@ -1,9 +1,9 @@
 Nowra-DSS integration notes
 ===========================
 
-Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 240.84 x 120.42 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
+Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 244.08 x 122.04 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
 
-What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. Every figure stands in one of the tables below, which names the database it was taken from. The tables were taken from the routed database of commit be201fd. The release database, of commit ef6b69d, differs from it only by 127 more hold delay cells from a larger routed hold margin: its trees, pins, drop and power read the same at sign-off, and its hold slacks are larger.
+What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. Every figure stands in one of the tables below, which names the database it was taken from.
 
 Clocks
 ------
@@ -12,7 +12,7 @@ The block takes three functional clocks and a scan clock, each at its own port. 
 
 Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees are built from SLVT BUFx16f to about 300 ps at TT, where the window of 280 to 350 ps is judged. The measured insertion grows about 1.28 times from TT to SS and falls to about 0.86 times at FF, so it holds the window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps. The seven macros, all on clk_core, are clocked one tree level above their nearest register leaf and are not counted in the register rows.
 
-.. list-table:: Clock figures, routed database of commit be201fd (ps)
+.. list-table:: Clock figures, routed database of commit 792d903 (ps)
    :header-rows: 1
 
    * - Figure
@@ -20,51 +20,51 @@ Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) an
      - TT
      - FF
    * - clk_core mean insertion
-     - 381.2
-     - 297.6
-     - 255.1
+     - 390.3
+     - 304.6
+     - 260.9
    * - clk_core earliest to latest register
-     - 371.6 to 398.0
-     - 291.5 to 312.9
-     - 248.3 to 270.0
+     - 377.1 to 403.3
+     - 293.2 to 315.3
+     - 250.4 to 270.6
    * - clk_core port registers, furthest from the mean
-     - 8.0
-     - 5.7
-     - 4.8
+     - 7.0
+     - 6.4
+     - 6.9
    * - clk_mem mean insertion
-     - 390.4
-     - 305.0
-     - 261.4
+     - 382.3
+     - 299.8
+     - 257.6
    * - clk_mem earliest to latest register
-     - 384.1 to 394.1
-     - 300.8 to 308.8
-     - 257.4 to 265.3
+     - 377.4 to 387.3
+     - 295.6 to 304.0
+     - 253.1 to 261.9
    * - clk_mem port registers, furthest from the mean
-     - 3.4
-     - 3.6
-     - 3.7
+     - 2.5
+     - 2.9
+     - 3.3
    * - hclk mean insertion
-     - 392.8
-     - 304.5
-     - 259.4
+     - 397.3
+     - 307.5
+     - 261.5
    * - hclk earliest to latest register
-     - 388.6 to 396.2
-     - 300.8 to 307.7
-     - 256.0 to 262.6
+     - 394.4 to 400.3
+     - 305.0 to 310.1
+     - 259.2 to 263.9
    * - hclk port registers, furthest from the mean
-     - 3.4
-     - 3.2
-     - 3.2
+     - 3.0
+     - 2.1
+     - 2.3
    * - clk_core to clk_mem paths, setup / hold slack
-     - 383.5 / 36.0
-     - 539.6 / 16.3
-     - 621.3 / 5.1
+     - 305.0 / 50.7
+     - 498.0 / 26.7
+     - 601.1 / 9.7
    * - clk_mem to clk_core paths, setup / hold slack
-     - 69.8 / 106.7
-     - 338.6 / 66.1
-     - 482.6 / 41.5
+     - 144.8 / 104.3
+     - 387.6 / 65.8
+     - 514.9 / 39.9
 
-The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. The crossing rows come from flat timing of the hand-off netlist, SPEF and functional SDC at SS, TT and FF. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack.
+The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. They include the delay of the clock port's driver in the block's constraints (a BUFx4), which the Liberty views leave out. Without it the means are about 5 ps lower at SS and 1 ps lower at FF, so a cluster register clocked at the mean of the table, behind a port with a sharp edge, sees its edge that much after the block's registers (see Port budgets below for the effect on the margins). The crossing rows come from flat timing of the hand-off netlist, SPEF and functional SDC, one corner per session. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -103,7 +103,7 @@ The block's constraints give every timed port a budget on its clock. Clock uncer
      - 4,000 / 0
      - 4,000 / 0
 
-Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDC each input and output delay names as its ``-reference_pin`` a clock pin whose arrival lies within 3 ps of that mean at every corner. It is a register's clock pin in the functional file and a pattern macro's in the shift file. In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
+Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDC of either mode, each input and output delay names as its ``-reference_pin`` the clock pin of a register whose arrival lies within 1.5 ps of that mean at every corner. In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
 
 The budgets therefore hold at the chip when the cluster's registers at each port see their edge at the block's mean insertion. If a cluster register is clocked later than that mean, the difference is added to the setup margin of the block's outputs and taken from their hold margin, and for the block's inputs the other way round. The block's own port registers lie within the spreads given in the table.
 
@@ -168,18 +168,18 @@ Scan
 
 Every flop of the block is a scan flop, and the 16 chains stay inside one clock domain each. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Every stage inverts, so a chain of odd length delivers the complement of what was shifted in.
 
-.. list-table:: Scan chains, routed database of commit be201fd
+.. list-table:: Scan chains, routed database of commit 792d903
    :header-rows: 1
 
    * - Chains
      - Domain
      - Length (flops each)
-   * - 0, 1, 3, 5, 6, 8
+   * - 0 to 3, 5 to 8
      - clk_core
-     - 540
-   * - 2, 4, 7, 9
+     - 583
+   * - 4, 9
      - clk_core
-     - 541
+     - 584
    * - 10
      - clk_mem
      - 584
@@ -199,9 +199,9 @@ In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through th
 Power
 -----
 
-The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitch of the chip grid. Each M9 strap runs the height of the core (y from 2.151 to 118.269 um) and each M8 strap its width (x from 2.16 to 238.68 um). Positions are strap centres in block coordinates:
+The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitch of the chip grid. Each M9 strap runs the height of the core (y from 2.151 to 119.889 um) and each M8 strap its width (x from 2.16 to 241.92 um). Positions are strap centres in block coordinates:
 
-.. list-table:: Supply pins, LEF view of the routed database of commit be201fd
+.. list-table:: Supply pins, LEF view of the routed database of commit 792d903
    :header-rows: 1
 
    * - Layer
@@ -221,13 +221,13 @@ The block expects the chip's M9 and M8 straps to continue its own at these posit
 
 The static drop limit of 3% per rail covers the chip's grid from the bumps to the block's pins and the block's own grid below them, since the two drops add. We share it as 2.0% (14 mV) for the block and 1.0% (7 mV) for the chip's grid from the bumps to the block's pins, each per rail, at the typical corner (0.7 V), where the drop is analysed. The block's own drop was found with its supply held at the M9 pins.
 
-.. list-table:: Power and static drop, routed database of commit be201fd (sign-off power and IR checks, ``signoff run --only power,ir``)
+.. list-table:: Power and static drop, routed database of commit 792d903 (sign-off power and IR checks, ``signoff run --only power,ir``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Block power on the workload, TT
-     - 42.8 mW
+     - 43.4 mW
    * - Block's own drop on VDD
      - 1.84% (12.9 mV)
    * - Block's own drop on VSS
@@ -240,7 +240,7 @@ Hand-off views
 
 ``make handoff`` writes the views of the routed database into ``build/nowra_dss/handoff``.
 
-.. list-table::
+.. list-table:: Hand-off views, routed database of commit 792d903
    :header-rows: 1
 
    * - File
@@ -271,8 +271,10 @@ Hand-off views
      - hold cells classed by the path they fix, with the clock figures
      - both modes, FF
 
-Each Liberty view is written in a session of its own with one corner loaded, from the mode's constraints without their port drivers, so the chip's own drivers and loads apply. The arcs already hold the block's 5% OCV and the 10% derate of the macros, so the chip should not derate the block's arcs again. A view's cell area is the die area. The views carry no power figures.
+Each Liberty view is written in a session of its own with one corner loaded, from the mode's constraints without their port drivers, so the chip's own drivers and loads apply. The setup and hold arcs and the minimum periods hold the block's 5% OCV and the 10% derate of the macros, so the chip must not derate them again. The clock-to-output arcs and the clock-tree arcs of this release do not hold the OCV (Hand-off views read for integration, section Faults found on the database of commit 792d903). Until the views are written again, the chip must derate the block's delay arcs by 5% early and late itself. A view's cell area is the die area. The views carry no power figures.
 
 All seven memories are fakeram macros with a typical view only, which serves every corner with a 10% derate. Every figure that rests on them is an estimate. These are the minimum periods of the Liberty views, which include the paths through the macros, the block's power and its drop. The port arcs, the insertion and the crossing figures do not pass through a macro. The kit has no layout for the fakerams, so their cells in the GDS are empty, and the chip's GDS merge must accept them as the block's does.
 
-The SDCs name the block's ports, its clocks, the fakeram library cells of the derates and, as reference pins, one clock pin per clock in the netlist. They serve for timing the block's netlist alone. With the Liberty views the chip writes its own constraints. The shift views time every register, those behind clock gates included, because ``scan_en`` held at 1 opens every gate. Note that some timers pass no rising clock edge through a gate whose enable is held by case analysis. Such a timer, given the netlist and the hand-off shift SDC, leaves 13 of the 16 chain heads untimed.
+The SDCs name the block's ports, its clocks, the fakeram library cells of the derates and, as reference pins, one clock pin per clock in the netlist. They serve for timing the block's netlist alone. With the Liberty views the chip writes its own constraints. The shift views time every register, those behind clock gates included, because ``scan_en`` held at 1 opens every gate. Note that some timers pass no rising clock edge through a gate whose enable is held by case analysis. Such a timer, given the netlist and the hand-off shift SDC, leaves 10 of the 16 chain heads untimed.
+
+In the shift views only the 16 ``scan_in`` pins and the eight functional inputs with real paths in shift carry setup and hold arcs, the latter all into clock-gate enables: ``ahb_hready``, ``ahb_hsel``, ``ahb_htrans[1]``, ``axi_arready``, ``axi_awready``, ``axi_rvalid``, ``axi_wready`` and ``vec_ready``. The paths into the flops' data inputs, which the shift constraints set false, are left out of the views by disabling the flops' data-input checks when the views are written.
