@@ -1,7 +1,25 @@
 Nowra-DSS interface
 ===================
 
-Nowra-DSS sits in one core cluster. It reads sixteen droop monitors, opens an issue gate that sends bursts of high-toggle operand pairs to the vector port, starts AXI4 write and read bursts with each burst edge, and logs the droop that follows. Software sets it up and reads the results over AHB-Lite. This note gives everything that is seen at the ports and registers. The parameter ``PHASE_BINS`` (even, 32 to 128) is read from the ``ID`` register, and ``BUCKETS`` is ``floor(512 / PHASE_BINS)``.
+Nowra-DSS sits in one core cluster. It reads sixteen droop monitors, opens an issue gate that sends bursts of high-toggle operand pairs to the vector port, starts AXI4 write and read bursts with each burst edge, and logs the droop that follows. Software sets it up and reads the results over AHB-Lite. This note gives everything that is seen at the ports and registers. The parameter ``PHASE_BINS`` (even, 32 to 128) is read from the ``ID`` register, and ``BUCKETS`` is ``floor(512 / PHASE_BINS)``. The figures below are given by formula. At the released size they are:
+
+.. list-table:: Figures at ``PHASE_BINS`` 102
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``ID`` after reset
+     - 0x4E44_0066
+   * - ``BUCKETS``, ladder levels
+     - 5, 4 (bytes 0 to 3 of ``LADDER0``)
+   * - Bins per window
+     - 102, bin ``b`` in cycle ``s + b`` after a burst edge in cycle ``s``
+   * - ``BIN[b]``
+     - 0x0200 to 0x0394
+   * - Histogram entries
+     - 510, at 0x8000 to 0x8FE8
+   * - Highest histogram bank address
+     - 254 of 0 to 255
 
 Clocks and resets
 -----------------
