@@ -78,7 +78,7 @@ the phase detector. The worst hold at FF, +8.5 ps in both modes, runs from
 ``u_mtg.u_read_data.beat_data[157]`` to ``u_mtg.u_write_data.slot[3].slot_len[1]``. The mutation check
 caught 29 of 30 and 18 of 20 control mutants, with the three survivors of ``doc/design_review.rst``.
 
-Three figures are worse than in release 1.0:
+Four figures are worse than in release 1.0:
 
 - **Hold at SS in functional mode**, +15.7 ps against +27.5, on ``mon_code[107]`` into
   ``u_mfe.port_code[13][3]``. The monitor codes have a minimum input delay of 30 ps from the reference
@@ -90,6 +90,10 @@ Three figures are worse than in release 1.0:
   80 bins. It swapped about 2,200 cells to SLVT, and its last recovery step, which at 80 bins took most of
   them back, was taken back at 102 bins (4,105 SLVT cells after placement against 1,913).
 - **Power**, 43.4 mW against 42.8, from 428 more registers and the logic of 22 more bins.
+- **Insertion misses**: clk_core at SS reads 390.3 ps against 381.2, and clk_mem at FF 257.6 ps against
+  261.4. The trees are built to the same estimated target, and on the new placement they came out at
+  304.6 and 299.8 ps at TT against 297.6 and 305.0. The SS and FF figures follow the TT figures at the same
+  ratios of about 1.28 and 0.86, so each miss moved with its tree's TT insertion.
 
 The own checks on the same database (``make checks``, ``make hold-report``, ``make scan-enable``,
 ``make scan-shift``) passed: hold cells 2.47%, SLVT 9.36%, die 244.08 x 122.04 um at 51.8% utilization,
