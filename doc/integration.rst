@@ -192,7 +192,7 @@ Every flop of the block is a scan flop, and the 16 chains stay inside one clock 
 
 The lengths are those of the scan stitching report, in the order that the clock tree stage left them. The longest chain sets the shift time of one pattern at 100 MHz.
 
-In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through the clock muxes, and ``scan_en`` is 1, so every flop takes its scan input and every clock gate is open. The tester must hold ``clk_core``, ``clk_mem`` and ``hclk`` low meanwhile. The scan ports are timed on scan_clk with the budgets of the shift row above. In functional mode the chip holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in functional mode.
+In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through the clock muxes, and ``scan_en`` is 1, so every flop takes its scan input and every clock gate is open. The tester must hold ``clk_core``, ``clk_mem`` and ``hclk`` low meanwhile. The scan ports are timed on scan_clk with the budgets of the shift row above, each input behind the BUFx2 driver that the block's constraints assume. The hold of the scan inputs at the chip rests on that driver: with a sharp edge at the pin, ``scan_in[5]`` into the head of chain 5 has -0.5 ps of hold at FF, against +12.3 ps behind the BUFx2 (Hand-off views read for integration, section Liberty). The chip must drive each scan input through at least the delay of a BUFx2. In functional mode the chip holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in functional mode.
 
 ``test_mode`` and ``scan_en`` are held constant by case analysis in both modes, so the block times no path from either of them. Note that the clock mux is a plain mux and that ``scan_en`` reaches every flop and clock gate through a buffer tree. Both may therefore change only while all four clocks are stopped low. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode of the block.
 
