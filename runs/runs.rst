@@ -206,3 +206,13 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 6,749.3
      - ``final-signoff.rst``
+   * - release-1.1
+     - 8a7cc97, clean clone, eight threads
+     - ``make signoff``, SIGNOFF PASS, own checks pass
+     - +70.0
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,749.3
+     - ``release-1.1.rst``
