@@ -1,7 +1,7 @@
 Nowra-DSS interface
 ===================
 
-Nowra-DSS sits in one core cluster. It reads sixteen droop monitors, opens an issue gate that sends bursts of high-toggle operand pairs to the vector port, starts AXI4 write and read bursts with each burst edge, and logs the droop that follows. Software sets it up and reads the results over AHB-Lite. This note gives everything that is seen at the ports and registers. The parameter ``PHASE_BINS`` (even, 32 to 128) is read from the ``ID`` register, and ``BUCKETS`` is ``floor(512 / PHASE_BINS)``. The figures below are given by formula. At the released size they are:
+Nowra-DSS sits in one core cluster. It reads sixteen droop monitors, opens an issue gate that sends bursts of high-toggle operand pairs to the vector port, starts AXI4 write and read bursts with each burst edge, and logs the droop that follows. Software sets it up and reads the results over AHB-Lite. This note gives everything that is seen at the ports and registers. It describes release 1.2, which adds the monitor mask (``MON_MASK``) by ECO 1; release 1.1 is the same without it, and answers an access to ``MON_MASK``'s address with ERROR. The parameter ``PHASE_BINS`` (even, 32 to 128) is read from the ``ID`` register, and ``BUCKETS`` is ``floor(512 / PHASE_BINS)``. The figures below are given by formula. At the released size they are:
 
 .. list-table:: Figures at ``PHASE_BINS`` 102
    :header-rows: 1
@@ -67,6 +67,14 @@ Droop monitors
 --------------
 
 ``mon_code[127:0]`` carries sixteen 8-bit codes, monitor ``m`` on bits ``[8m+7:8m]``. A code is proportional to the local supply, so a lower code means a deeper droop. Every code is registered on every ``clk_core`` edge. The block subtracts the monitor's offset (saturating at 0), takes the minimum over the sixteen monitors, and works with the droop value ``droop = 255 - minimum``.
+
+Monitor mask (added by ECO 1). Bit ``m`` of ``MON_MASK`` leaves monitor ``m`` out, so that a monitor that fails in the field (a stuck or noisy code) can no longer steer the phase or trip the gate. The minimum is taken over a compare key of 9 bits, the mask bit above the offset-removed code:
+
+- A masked monitor never wins the minimum against an unmasked one, at any codes. Among the unmasked monitors the lowest offset-removed code wins, and a tie keeps the lower monitor, as without the mask. The sample's droop, its bucket and the monitor that ``STATUS.TRIP_MONITOR`` names therefore come from the unmasked monitors alone, and a masked monitor never causes a trip.
+- With every monitor masked, a sample has droop 0 and no monitor. It belongs to its bin as every sample does: it adds 0 to the bin's accumulator, votes with weight 0 where its bin votes, and updates the histogram entry of its bin and of the bucket that droop 0 reaches, which is bucket 0 (a ladder level of 0 is reached by every sample, masked or not; the ladder is meant to start above 0). It never trips, whatever ``TRIP_LEVEL`` holds, and leaves ``STATUS.TRIP_MONITOR`` unchanged.
+- With ``MON_MASK`` at 0, the block behaves exactly as release 1.1.
+
+A write to ``MON_MASK`` is stored at the ``clk_core`` edge at which the core domain performs it, call it edge ``W``: the same edge at which a write to any other core configuration register, such as ``OFFSET0``, would be stored. A code whose port register is loaded at edge ``W`` or later (the code presented on ``mon_code`` in the cycle that ends with edge ``W``, and every code after it) is compared with the new mask. A code loaded at edge ``W - 1`` or earlier reaches edge 2 no later than edge ``W``, and keeps the old mask through edges 3 and 4. Edge ``W`` lies between the AHB write's address phase and its OKAY: every code presented after the write's OKAY uses the new mask, and every code presented before its address phase uses the old one. A core reset clears ``MON_MASK`` to 0, as it resets every core register.
 
 Bins and the burst edge
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +180,7 @@ The phase accumulator (24 bits) adds ``STEP`` on every ``clk_core`` edge. A carr
 The droop loop
 ~~~~~~~~~~~~~~
 
-A code reaches the gate in at most 8 ``clk_core`` cycles. Counting the port register's edge as edge 1:
+A code reaches the gate in at most 8 ``clk_core`` cycles. The monitor mask adds no stage. Counting the port register's edge as edge 1:
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +190,11 @@ A code reaches the gate in at most 8 ``clk_core`` cycles. Counting the port regi
    * - 1
      - port register, with the bin attached
    * - 2
-     - offset subtracted
+     - offset subtracted; mask bit registered beside the code
    * - 3
-     - minimum of 16 down to 4
+     - minimum of 16 down to 4, masked monitors losing
    * - 4
-     - minimum of 4, with the monitor index
+     - minimum of 4, with the monitor index; 255 if every monitor is masked
    * - 5
      - vote, bin accumulators, trip compare, histogram bucket
    * - 6
@@ -200,7 +208,7 @@ A code presented in cycle ``c`` can therefore start a burst in cycle ``c + 8`` a
 
 Steering. A sample votes when ``CTRL.STEER_EN`` is set, its bin ``b`` is within ``STEER.SPAN`` of ``STEER.TARGET`` and ``b`` is not ``TARGET`` itself. A bin before the target votes early, one after it votes late. The vote's weight is ``droop << STEER.GAIN``. An early vote adds the weight to ``STEP`` and a late one subtracts it. The result is held between ``STEP_MIN`` and ``STEP_MAX``, and ``STEP_MAX`` wins if the two limits cross. Every vote clamps, one of zero weight too, so a ``STEP`` written outside the limits is pulled inside by the first vote. Only bins within the span vote, so that equal numbers of bins lie on both sides of the target. Software must keep ``SPAN`` at most ``TARGET`` and at most ``P - 1 - TARGET``, where ``P`` is the burst period in cycles, or the nearer side has fewer voting bins and the step drifts.
 
-Trip. When ``CTRL.TRIP_EN`` is set and a sample's droop is at least ``TRIP_LEVEL``, ``STATUS.TRIPPED`` is set. Every sample is compared, in a window or not. ``TRIPPED`` closes the gate: the running burst ends at once (its remaining pairs are not issued) and no carry opens the gate until software clears ``TRIPPED``. A cleared trip lets the run go on with the next burst of the sequence.
+Trip. When ``CTRL.TRIP_EN`` is set and a sample's droop is at least ``TRIP_LEVEL``, ``STATUS.TRIPPED`` is set. Every sample is compared, in a window or not, except a sample whose monitors are all masked, which never trips. ``TRIPPED`` closes the gate: the running burst ends at once (its remaining pairs are not issued) and no carry opens the gate until software clears ``TRIPPED``. A cleared trip lets the run go on with the next burst of the sequence.
 
 Bin accumulators. Each bin has a 16-bit accumulator that adds the droop of every sample in that bin. When any accumulator reaches 32768, all of them are halved at the next edge, so their order is kept over a run of any length. A sample that arrives at that edge is added after the halving, at full weight. ``CLEAR`` bit 1 wins over a sample in the same cycle. ``DEEPEST`` gives the bin with the largest accumulator (the lower bin on a tie) and its value, updated every cycle with a latency of at most 10 cycles.
 
@@ -381,6 +389,12 @@ Register map
      - RW
      - 0
      - level ``k`` (0 to ``BUCKETS - 2``) in bits ``[8(k mod 4)+7:8(k mod 4)]`` of ``LADDER(k/4)``; other bytes read 0
+   * - 0x00A0
+     - ``MON_MASK``
+     - core
+     - RW
+     - 0
+     - [15:0] bit ``m`` masks monitor ``m``; [31:16] read 0. Added by ECO 1 (release 1.2); release 1.1 answers ERROR here
    * - 0x0100
      - ``TRAFFIC``
      - mem
@@ -510,6 +524,10 @@ Where requests meet
      - not ordered; either value may be read
    * - Requests over 255 waiting
      - dropped and counted in ``DROPPED``
+   * - AHB write to ``MON_MASK`` while codes arrive
+     - codes loaded into the port register at the edge that stores the write or later use the new mask; codes already at or past edge 2 keep the old one, through the trip compare
+   * - Masked and unmasked monitors with equal codes
+     - the lowest unmasked monitor wins; a masked monitor wins only when every monitor is masked, and then the sample has droop 0, no monitor and no trip
 
 Reset of one domain
 -------------------
@@ -521,7 +539,7 @@ Reset of one domain
      - During
      - First cycle after
    * - ``core_rst_n``
-     - ``vec_valid`` low, all core registers and the bin 0 row reset, bins and counters cleared. Waiting AXI requests are dropped; the traffic generator finishes the bursts it has already started, with its own copy of the seed, and starts no new one. AHB access to core registers and tables ends with ERROR. The memories keep their contents.
+     - ``vec_valid`` low, all core registers and the bin 0 row reset (``MON_MASK`` back to 0), bins and counters cleared. Waiting AXI requests are dropped; the traffic generator finishes the bursts it has already started, with its own copy of the seed, and starts no new one. AHB access to core registers and tables ends with ERROR. The memories keep their contents.
      - ``vec_valid`` stays low; nothing runs until software sets ``RUN``. An AHB access ends with ERROR until ``DOMAINS`` bit 0 reads 1, which takes at most 4 ``hclk`` cycles after the core domain leaves reset.
    * - ``mem_rst_n``
      - All AXI valids and readies low, the generator's counters and signatures reset, waiting requests dropped. The slave must be reset by the same signal. Requests made by the core domain while the memory domain is in reset are dropped without counting. AHB access to memory registers ends with ERROR.
