@@ -19,6 +19,7 @@ CORNERS = slow typical fast
 HANDOFF = $(BUILD)/handoff
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
+  eco-src eco-synth \
   check-floorplan check-floorplan-bad handoff signoff clean FORCE $(STAGES)
 all: gds
 
@@ -307,6 +308,49 @@ signoff:
 	$(MAKE) --no-print-directory scan-enable >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
 	exit $$failed
+
+# ECO 1: MONITOR MASK
+# The ECO's RTL, bench, model and case changes are patches in eco/monitor_mask/, applied to a copy of the
+# released rtl/, tb/, model/, tests/ and design.json under $(ECO). The copy is rebuilt only when the content of
+# a patch or of a released file changes, and make writes the copy's design description beside it.
+ECO_NAME = nowra_dss_eco1
+ECO = build/$(ECO_NAME)
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/monitor_mask/*.patch))
+ECO_BASE = design.json $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
+
+$(ECO):
+	mkdir -p $@
+
+$(ECO)/src.sig: FORCE | $(ECO)
+	$(call write_signature,$(ECO_PATCHES) $(ECO_BASE) scripts/eco_design.py,$(ECO_PATCHES))
+
+$(ECO)/design.json: $(ECO)/src.sig
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --copy $(ECO_SRC) --output $@
+
+eco-src: $(ECO)/design.json
+
+# The patched RTL is synthesized with the released synthesis script, and its reference for equivalence is
+# written in the same step.
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
+$(ECO)/synth.sig: $(ECO)/src.sig FORCE
+	$(call write_signature,$(ECO)/src.sig tools/synth.tcl $(SETTINGS) constraints/func.sdc,$(SYNTH_EFFORT))
+
+$(ECO)/synth.v $(ECO)/ref.v &: BUILD = $(ECO)
+$(ECO)/synth.v $(ECO)/ref.v &: $(ECO)/synth.sig | $(ECO)/design.json
+	SYNTH_DIR=$(ECO) RTL_FILES="$(ECO_RTL)" SDC_FILE=constraints/func.sdc \
+	  $(SYNTHESIZE) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
+	$(REFERENCE) -o $(ECO)/ref.v $(ECO_RTL) > $(ECO)/ref.log 2>&1 || (tail -20 $(ECO)/ref.log; exit 1)
+	@$(SYNTH_SUMMARY) $(ECO)/synth.log
+
+eco-synth: $(ECO)/synth.v
 
 # TOOL BOUNDARY
 boundary:
