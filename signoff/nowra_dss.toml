@@ -1,10 +1,5 @@
-include = "signoff/nowra_dss.limits.toml"
+include = ["signoff/nowra_dss.limits.toml", "signoff/nowra_dss.common.toml"]
 design = "design.json"
-patience = 3
-
-# clk_mem comes from the same PLL as clk_core at half the rate with aligned edges, and paths between
-# them are timed as ordinary synchronous paths of one core period.
-related_clocks = [["clk_core", "clk_mem"]]
 
 [vars]
 layout = "build/nowra_dss"
@@ -14,67 +9,7 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched by location after global placement"
-
 # POWER
 [power]
 workload = "test=workload"
 
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
-         "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
-reason = "bursts are aligned to the 32-byte beat, so the low address bits are always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] is read"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "mem_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets at the port, each into a two-flop synchronizer of its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctl_ahb.u_core_bridge.req", "u_ctl_ahb.u_mem_bridge.req", "u_ctl_core.u_bridge.ack", "u_ctl_core.u_bridge.up",
-        "u_ctl_mem.u_bridge.ack", "u_ctl_mem.u_bridge.up"]
-reason = "request, acknowledge and ready levels of the two hclk bridges, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctl_ahb.u_core_bridge.req_addr", "u_ctl_ahb.u_core_bridge.req_wdata", "u_ctl_ahb.u_core_bridge.req_write",
-        "u_ctl_ahb.u_mem_bridge.req_addr", "u_ctl_ahb.u_mem_bridge.req_wdata", "u_ctl_ahb.u_mem_bridge.req_write"]
-reason = "held stable while the request is high and captured by the destination only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctl_core.u_bridge.ack_rdata", "u_ctl_core.u_bridge.ack_error", "u_ctl_mem.u_bridge.ack_rdata"]
-reason = "held stable while the acknowledge is high and captured by hclk only after the synchronized acknowledge"
