@@ -234,3 +234,52 @@ Budgets
 - Hold cells under 8% of standard-cell area. We expect them at the macro address and write-data pins (about 770 pins, with the macros' 50 ps hold at every corner), at inputs with a 0 ps minimum delay, at the clk_core and clk_mem crossings, and between scan neighbours. ``make hold-report`` classes each one by the path it fixes, and ``runs/hold-closure.rst`` gives the figures.
 - SLVT under 35% of cells. Synthesis maps LVT first, and SLVT is used only on paths that need it.
 - Placed instances count every instance in the routed database except fill and decap, macros included.
+
+ECO 1: monitor mask
+-------------------
+
+The first change after release 1.1 adds ``MON_MASK`` (interface note, "Monitor mask"), so that software can leave a failed droop monitor out of the minimum. It is made as an ECO on release 1.1's routed database, which make still rebuilds byte for byte from the released RTL, bench, constraints and flow.
+
+The change
+~~~~~~~~~~
+
+- ``MON_MASK`` is a core configuration register at word address 0x28, built like the others: 16 flops behind a clock gate of its own (``u_ctl_core.u_mon_mask``), loaded by a register write and read back through the core read mux. The hclk decode accepts the address as a core register.
+- At edge 2 each monitor's mask bit is registered beside its offset-removed code (16 new flops). Edges 3 and 4 compare 9-bit keys, the mask bit on top, so a masked monitor loses to every unmasked one and ties still keep the lower monitor (4 new flops at edge 3, one at edge 4). With every monitor masked, edge 4 sends code 255 and a flag that all were masked.
+- The trip compare at edge 5 ignores a sample whose monitors are all masked. No stage is added, so the droop loop stays at 8 cycles.
+
+Method
+~~~~~~
+
+The RTL change is a patch in ``eco/monitor_mask/``, with the bench, model and case changes beside it, which make applies to a copy under ``build/``. The copy is synthesized with the released script, and ``scripts/eco_patch.py`` finds the netlist patch against the released routed netlist:
+
+- Both netlists are simulated with the same random values on every port, register and macro output. Each register, clock-gate enable, macro input and output port whose next value differs is a changed point. Points that agree on random values but whose cones hold a net that those values seldom set (an address decode, say) go to an SMT solver, which proves each equal or finds it changed.
+- For each changed or new point, the cone of the new netlist is copied back until it meets a net of the released design that carries the same function, again proved by the solver where random values seldom reach. The released cells that then drive nothing are removed. Registers keep their names.
+
+``eco/monitor_mask/patch.tcl`` puts the patch into the released database. Every released cell is locked first. New cells start at the mean place of the cells they connect to and are legalized among the locked ones. New flops are SDFH scan flops. Each hangs on the nearest clk_core leaf that clocks no port register and joins the chain of the released flop beside it on that leaf, directly after it. The new clock gate hangs the same way, which keeps it off every leaf of the monitor port registers (finding E1 of the design review). The changed nets are routed incrementally. The released repair stages then run on the result as they do in the release, so that the whole design is repaired and not only the changed paths (E4): setup at SS, then hold at FF in the functional and then the shift mode, each in a session of its own with the release's margins.
+
+Estimate
+~~~~~~~~
+
+The estimate was taken from the patch finder on the netlists of release 1.1 and of the patched RTL, before the database was first patched. It found 80 changed points (23 in the front end's edges 3 and 4, 5 at the trip compare, 16 register read bits, 2 clock-gate enables and 5 registers of the hclk decode) and 38 new ones (37 flops and the clock gate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Basis
+   * - Cells added
+     - 600 at most
+     - 519 from the patch (481 logic cells, 37 flops, one clock gate), and up to 80 hold cells for the new flops' scan links and the changed paths
+   * - Cells removed
+     - 400 at most
+     - 376 released cells that drive nothing once the patch is in
+   * - Cells moved
+     - 0
+     - every released cell is locked
+   * - Cells resized
+     - 40 at most
+     - setup and hold repair on the released cells near the changed paths
+   * - Nets rerouted
+     - set from the first routed trial
+     - the router also moves neighbouring wires, which no netlist figure predicts
