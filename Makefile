@@ -16,10 +16,10 @@ STAGES = floorplan scan_swap power_grid place_global scan_stitch place_detail pl
 PLACED = $(BUILD)/place_shift
 FINAL = $(BUILD)/final
 CORNERS = slow typical fast
-HANDOFF = $(BUILD)/handoff
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  eco-src eco-synth \
+  eco-src eco-synth eco-patch eco-route eco-gds eco-checks eco-hold-report eco-xcheck eco-scan-shift eco-scan-enable \
+  eco-equivalence eco-handoff \
   check-floorplan check-floorplan-bad handoff signoff clean FORCE $(STAGES)
 all: gds
 
@@ -93,20 +93,25 @@ place: place_shift
 route: hold_shift
 
 # FINAL VIEWS
-$(FINAL).def $(FINAL).spef: $(FINAL).odb ;
+# The netlist and GDS of a routed database, for the release's folder and the ECO's alike. KLayout streams the
+# routed DEF with the platform's layer map and merges the kit's cell layouts. The fakerams have no layout in
+# the kit and stay empty.
+define final_views
+$(1)/final.def $(1)/final.spef: $(1)/final.odb ;
 
-$(FINAL).v: $(FINAL).odb flow/write_netlist.tcl
-	STAGE_DIR=$(BUILD) NETLIST_STAGE=final NETLIST=$@ \
-	  $(LAYOUT) flow/write_netlist.tcl > $(BUILD)/final_netlist.log 2>&1 || (tail -20 $(BUILD)/final_netlist.log; exit 1)
+$(1)/final.v: $(1)/final.odb flow/write_netlist.tcl
+	STAGE_DIR=$(1) NETLIST_STAGE=final NETLIST=$$@ \
+	  $$(LAYOUT) flow/write_netlist.tcl > $(1)/final_netlist.log 2>&1 || (tail -20 $(1)/final_netlist.log; exit 1)
 
-# KLayout streams the routed DEF with the platform's layer map and merges the kit's cell layouts. The
-# fakerams have no layout in the kit and stay empty.
-$(FINAL).gds: $(FINAL).odb flow/stream_gds.py
-	klayout -zz -r flow/stream_gds.py -rd top=$(DESIGN) -rd def_file=$(FINAL).def -rd gds_file=$@ \
-	  -rd tech_file=$(call setting,layer_map) \
-	  -rd lef_files="$(call setting,tech_lef) $(call setting,cell_lefs) $(call setting,macro_lefs)" \
-	  -rd cell_gds_files="$(call setting,cell_gds)" -rd allow_empty='fakeram.*' \
-	  > $(BUILD)/stream.log 2>&1 || (tail -20 $(BUILD)/stream.log; exit 1)
+$(1)/final.gds: $(1)/final.odb flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd top=$$(DESIGN) -rd def_file=$(1)/final.def -rd gds_file=$$@ \
+	  -rd tech_file=$$(call setting,layer_map) \
+	  -rd lef_files="$$(call setting,tech_lef) $$(call setting,cell_lefs) $$(call setting,macro_lefs)" \
+	  -rd cell_gds_files="$$(call setting,cell_gds)" -rd allow_empty='fakeram.*' \
+	  > $(1)/stream.log 2>&1 || (tail -20 $(1)/stream.log; exit 1)
+endef
+
+$(eval $(call final_views,$(BUILD)))
 
 gds: $(FINAL).gds $(FINAL).v
 
@@ -164,19 +169,23 @@ equivalence: $(BUILD)/placed.v $(BUILD)/ref.v
 # OWN CHECKS ON THE ROUTED DATABASE
 # Every check runs, and the target fails at the end if any of them failed. The clock figures come from one
 # session per corner, on the extracted parasitics.
-checks: $(FINAL).odb
+define own_checks
 	@failed=0; \
-	python3 scripts/cell_mix_check.py --def $(FINAL).def --settings $(SETTINGS) --figures $(BUILD)/cell_mix.json \
+	python3 scripts/cell_mix_check.py --def $(1)/final.def --settings $(SETTINGS) --figures $(1)/cell_mix.json \
 	  || failed=1; \
-	python3 scripts/floorplan_check.py --def $(FINAL).def --settings $(SETTINGS) || failed=1; \
+	python3 scripts/floorplan_check.py --def $(1)/final.def --settings $(SETTINGS) || failed=1; \
 	for corner in $(CORNERS); do \
-	  STAGE_DIR=$(BUILD) CLOCK_STAGE=final CORNER=$$corner SPEF=$(FINAL).spef CLOCK_FIGURES=$(BUILD)/clocks_$$corner.txt \
-	    $(LAYOUT) flow/clock_report.tcl > $(BUILD)/clocks_$$corner.log 2>&1 \
-	    || { tail -5 $(BUILD)/clocks_$$corner.log; rm -f $(BUILD)/clocks_$$corner.txt; failed=1; }; \
+	  STAGE_DIR=$(1) CLOCK_STAGE=final CORNER=$$corner SPEF=$(1)/final.spef CLOCK_FIGURES=$(1)/clocks_$$corner.txt \
+	    $(LAYOUT) flow/clock_report.tcl > $(1)/clocks_$$corner.log 2>&1 \
+	    || { tail -5 $(1)/clocks_$$corner.log; rm -f $(1)/clocks_$$corner.txt; failed=1; }; \
 	done; \
-	python3 scripts/clock_check.py $(foreach corner,$(CORNERS),$(BUILD)/clocks_$(corner).txt) --settings $(SETTINGS) \
-	  --cell-figures $(BUILD)/cell_mix.json --handoff $(BUILD)/handoff.txt || failed=1; \
+	python3 scripts/clock_check.py $(foreach corner,$(CORNERS),$(1)/clocks_$(corner).txt) --settings $(SETTINGS) \
+	  --cell-figures $(1)/cell_mix.json --handoff $(1)/handoff.txt || failed=1; \
 	exit $$failed
+endef
+
+checks: $(FINAL).odb
+	$(call own_checks,$(BUILD))
 
 # Each check must refuse its committed bad case, and fail on the figures, not on a crash.
 checks-bad: | $(BUILD)
@@ -197,21 +206,25 @@ checks-bad: | $(BUILD)
 # figures are those that make checks writes, and the report fails if they are missing.
 .PHONY: hold-report hold-report-bad
 
-$(BUILD)/hold_cells_%.txt: $(FINAL).odb flow/hold_report.tcl $(CONSTRAINTS)
-	STAGE_DIR=$(BUILD) MODE=$* CORNER=fast SPEF=$(FINAL).spef HOLD_FIGURES=$@ \
-	  $(LAYOUT) flow/hold_report.tcl > $(BUILD)/hold_cells_$*.log 2>&1 || { tail -20 $(BUILD)/hold_cells_$*.log; rm -f $@; exit 1; }
+define hold_report_rules
+$(1)/hold_cells_%.txt: $(1)/final.odb flow/hold_report.tcl $$(CONSTRAINTS)
+	STAGE_DIR=$(1) MODE=$$* CORNER=fast SPEF=$(1)/final.spef HOLD_FIGURES=$$@ \
+	  $$(LAYOUT) flow/hold_report.tcl > $(1)/hold_cells_$$*.log 2>&1 || { tail -20 $(1)/hold_cells_$$*.log; rm -f $$@; exit 1; }
 
-$(BUILD)/hold_report.txt: $(BUILD)/hold_cells_func.txt $(BUILD)/hold_cells_shift.txt FORCE
-	python3 scripts/hold_report.py $(BUILD)/hold_cells_func.txt $(BUILD)/hold_cells_shift.txt \
-	  --clocks $(foreach corner,$(CORNERS),$(BUILD)/clocks_$(corner).txt) --settings $(SETTINGS) --report $@ \
-	  || { rm -f $@; exit 1; }
+$(1)/hold_report.txt: $(1)/hold_cells_func.txt $(1)/hold_cells_shift.txt FORCE
+	python3 scripts/hold_report.py $(1)/hold_cells_func.txt $(1)/hold_cells_shift.txt \
+	  --clocks $$(foreach corner,$$(CORNERS),$(1)/clocks_$$(corner).txt) --settings $$(SETTINGS) --report $$@ \
+	  || { rm -f $$@; exit 1; }
+
+$(1)/handoff/hold_report.txt: $(1)/hold_report.txt
+	mkdir -p $(1)/handoff
+	cp $$< $$@
+endef
+
+$(eval $(call hold_report_rules,$(BUILD)))
 
 hold-report: $(BUILD)/hold_report.txt
 	@cat $<
-
-$(HANDOFF)/hold_report.txt: $(BUILD)/hold_report.txt
-	mkdir -p $(HANDOFF)
-	cp $< $@
 
 # The bad case lists one hold cell with no path through it and one at a macro pin of no class.
 hold-report-bad: | $(BUILD)
@@ -234,63 +247,85 @@ MODES = func shift
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL).odb flow/write_views.tcl $(CONSTRAINTS)
-	mkdir -p $(HANDOFF)
-	grep -v "set_driving_cell" constraints/$(call view_mode,$*).sdc > $(BUILD)/views_$*.sdc
-	STAGE_DIR=$(BUILD) VIEW=liberty MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) VIEW_SDC=$(BUILD)/views_$*.sdc \
-	  SPEF=$(FINAL).spef OUTPUT=$@ $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/liberty_$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF)/liberty_$*.log; rm -f $@; exit 1)
+define handoff_rules
+$(1)/handoff/$$(DESIGN)_%.lib: $(1)/final.odb flow/write_views.tcl $$(CONSTRAINTS)
+	mkdir -p $(1)/handoff
+	grep -v "set_driving_cell" constraints/$$(call view_mode,$$*).sdc > $(1)/views_$$*.sdc
+	STAGE_DIR=$(1) VIEW=liberty MODE=$$(call view_mode,$$*) CORNER=$$(call view_corner,$$*) VIEW_SDC=$(1)/views_$$*.sdc \
+	  SPEF=$(1)/final.spef OUTPUT=$$@ $$(LAYOUT) flow/write_views.tcl > $(1)/handoff/liberty_$$*.log 2>&1 \
+	  || (tail -20 $(1)/handoff/liberty_$$*.log; rm -f $$@; exit 1)
 
-$(HANDOFF)/$(DESIGN).lef: $(FINAL).odb flow/write_views.tcl
-	mkdir -p $(HANDOFF)
-	STAGE_DIR=$(BUILD) VIEW=lef OUTPUT=$@ $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/lef.log 2>&1 \
-	  || (tail -20 $(HANDOFF)/lef.log; rm -f $@; exit 1)
+$(1)/handoff/$$(DESIGN).lef: $(1)/final.odb flow/write_views.tcl
+	mkdir -p $(1)/handoff
+	STAGE_DIR=$(1) VIEW=lef OUTPUT=$$@ $$(LAYOUT) flow/write_views.tcl > $(1)/handoff/lef.log 2>&1 \
+	  || (tail -20 $(1)/handoff/lef.log; rm -f $$@; exit 1)
 
-$(HANDOFF)/%.sdc: $(FINAL).odb flow/write_views.tcl constraints/%.sdc
-	mkdir -p $(HANDOFF)
-	STAGE_DIR=$(BUILD) VIEW=sdc MODE=$* SPEF=$(FINAL).spef OUTPUT=$@ $(LAYOUT) flow/write_views.tcl > $(HANDOFF)/sdc_$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF)/sdc_$*.log; exit 1)
+$(1)/handoff/%.sdc: $(1)/final.odb flow/write_views.tcl constraints/%.sdc
+	mkdir -p $(1)/handoff
+	STAGE_DIR=$(1) VIEW=sdc MODE=$$* SPEF=$(1)/final.spef OUTPUT=$$@ $$(LAYOUT) flow/write_views.tcl > $(1)/handoff/sdc_$$*.log 2>&1 \
+	  || (tail -20 $(1)/handoff/sdc_$$*.log; exit 1)
 
-$(HANDOFF)/$(DESIGN).%: $(FINAL).%
-	mkdir -p $(HANDOFF)
-	cp $< $@
+$(1)/handoff/$$(DESIGN).%: $(1)/final.%
+	mkdir -p $(1)/handoff
+	cp $$< $$@
+endef
 
-handoff: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib)) \
-  $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef
-handoff: $(HANDOFF)/hold_report.txt
+$(eval $(call handoff_rules,$(BUILD)))
+
+handoff_views = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/handoff/$(DESIGN)_$(mode)_$(corner).lib)) \
+  $(1)/handoff/$(DESIGN).lef $(1)/handoff/func.sdc $(1)/handoff/shift.sdc $(1)/handoff/$(DESIGN).gds \
+  $(1)/handoff/$(DESIGN).v $(1)/handoff/$(DESIGN).spef $(1)/handoff/hold_report.txt
+
+handoff: $(call handoff_views,$(BUILD))
 
 # FOUR-STATE RESET CHECK
 # The RTL runs from unknown state with every input known; no control output may stay unknown once the
-# resets have acted. With +no_reset the resets never assert, and the check must refuse that.
+# resets have acted. With +no_reset the resets never assert, and the check must refuse that. $(1) is the
+# folder of the logs, $(2) the files.
 XCHECK_FILES = $(shell grep -v '^\#' rtl/files.f) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
   tb/xcheck/icg_model.sv tb/xcheck/reset_xcheck_tb.sv
 
+define four_state_check
+	$(SIMULATE_FOUR_STATE) --top reset_xcheck_tb $(2) > $(1)/xcheck.log 2>&1 \
+	  || { tail -5 $(1)/xcheck.log; exit 1; }
+	@grep "^XCHECK PASS" $(1)/xcheck.log
+endef
+
+define four_state_check_bad
+	@if $(SIMULATE_FOUR_STATE) --top reset_xcheck_tb $(2) +no_reset > $(1)/xcheck_bad.log 2>&1; then \
+	  echo "reset check passed a design that was never reset"; exit 1; fi
+	@grep -q "had an unknown control output" $(1)/xcheck_bad.log || { tail -5 $(1)/xcheck_bad.log; exit 1; }
+	@echo "reset check refused the design that was never reset, as it should"
+endef
+
 xcheck: | $(BUILD)
-	$(SIMULATE_FOUR_STATE) --top reset_xcheck_tb $(XCHECK_FILES) > $(BUILD)/xcheck.log 2>&1 \
-	  || { tail -5 $(BUILD)/xcheck.log; exit 1; }
-	@grep "^XCHECK PASS" $(BUILD)/xcheck.log
+	$(call four_state_check,$(BUILD),$(XCHECK_FILES))
 
 xcheck-bad: | $(BUILD)
-	@if $(SIMULATE_FOUR_STATE) --top reset_xcheck_tb $(XCHECK_FILES) +no_reset > $(BUILD)/xcheck_bad.log 2>&1; then \
-	  echo "reset check passed a design that was never reset"; exit 1; fi
-	@grep -q "had an unknown control output" $(BUILD)/xcheck_bad.log || { tail -5 $(BUILD)/xcheck_bad.log; exit 1; }
-	@echo "reset check refused the design that was never reset, as it should"
+	$(call four_state_check_bad,$(BUILD),$(XCHECK_FILES))
 
 # SCAN SHIFT
 # Shifts a pattern through all 16 chains of the routed netlist, every flop starting unknown, with the chain
 # lengths that the tree stage left. The same run then feeds it the broken chains of the bad cases, and
-# each must be refused.
+# each must be refused. $(1) is the routed folder, $(2) the simulator's work folder.
+define scan_shift_check
+	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --netlist $(1)/final.v \
+	  --order $(1)/scan_order_cts.txt --bad tests/cases/scan_shift_bad.toml --work $(2)
+endef
+
 scan-shift: $(FINAL).v
-	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --netlist $(FINAL).v \
-	  --order $(BUILD)/scan_order_cts.txt --bad tests/cases/scan_shift_bad.toml --work build/scan_shift
+	$(call scan_shift_check,$(BUILD),build/scan_shift)
 
 # SCAN ENABLE
 # Proves on a netlist that every flop loads its scan input while scan_en is 1, which the shift constraints rest
 # on where they stop timing the flops' data inputs. The same run must refuse each committed bad case.
 SCAN_ENABLE_NETLIST = $(FINAL).v
+define scan_enable_check
+	python3 scripts/scan_enable.py --netlist $(1) --liberty $(SLOW_LIBERTY) --bad tests/cases/scan_enable_bad.toml
+endef
+
 scan-enable: $(SCAN_ENABLE_NETLIST)
-	python3 scripts/scan_enable.py --netlist $(SCAN_ENABLE_NETLIST) --liberty $(SLOW_LIBERTY) \
-	  --bad tests/cases/scan_enable_bad.toml
+	$(call scan_enable_check,$(SCAN_ENABLE_NETLIST))
 
 # SIGN-OFF
 # A clean rebuild to GDS, then the whole sign-off run and the own checks, each with its log under build/.
@@ -340,17 +375,83 @@ eco-src: $(ECO)/design.json
 # written in the same step.
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
-$(ECO)/synth.sig: $(ECO)/src.sig FORCE
-	$(call write_signature,$(ECO)/src.sig tools/synth.tcl $(SETTINGS) constraints/func.sdc,$(SYNTH_EFFORT))
+$(ECO)/synth.sig: FORCE | $(ECO)
+	$(call write_signature,eco/monitor_mask/rtl.patch $(RTL) tools/synth.tcl $(SETTINGS) constraints/func.sdc,$(SYNTH_EFFORT))
 
 $(ECO)/synth.v $(ECO)/ref.v &: BUILD = $(ECO)
-$(ECO)/synth.v $(ECO)/ref.v &: $(ECO)/synth.sig | $(ECO)/design.json
+$(ECO)/synth.v $(ECO)/ref.v &: $(ECO)/synth.sig $(ECO)/design.json
 	SYNTH_DIR=$(ECO) RTL_FILES="$(ECO_RTL)" SDC_FILE=constraints/func.sdc \
 	  $(SYNTHESIZE) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
 	$(REFERENCE) -o $(ECO)/ref.v $(ECO_RTL) > $(ECO)/ref.log 2>&1 || (tail -20 $(ECO)/ref.log; exit 1)
 	@$(SYNTH_SUMMARY) $(ECO)/synth.log
 
 eco-synth: $(ECO)/synth.v
+
+# The patch is found from the released routed netlist and the patched RTL's netlist, and put into the
+# released database by eco/monitor_mask/patch.tcl. The released repair stages then run on the result in the
+# ECO's folder: setup at the slow corner, and hold at the fast corner one mode at a time.
+$(ECO)/patch.json: $(FINAL).v $(ECO)/synth.v scripts/eco_patch.py scripts/scan_enable.py
+	python3 scripts/eco_patch.py --old $(FINAL).v --new $(ECO)/synth.v --liberty $(SLOW_LIBERTY) \
+	  --scan-map "$(call setting,scan_flop_map)" --output $@ --frozen $(ECO)/frozen_changes.txt \
+	  > $(ECO)/patch.log 2>&1 || { cat $(ECO)/patch.log; exit 1; }
+	@grep "^ECO PATCH" $(ECO)/patch.log
+
+$(ECO)/patch.sig: $(ECO)/patch.json $(BUILD)/hold_shift.sig FORCE
+	$(call write_signature,$(ECO)/patch.txt $(BUILD)/hold_shift.sig eco/monitor_mask/patch.tcl $(SETTINGS) $(LAYOUT_HOOKS))
+
+$(ECO)/route_detail.odb: $(ECO)/patch.sig | $(FINAL).odb
+	STAGE_DIR=$(ECO) ECO_START=$(FINAL).odb ECO_PATCH=$(ECO)/patch.txt ECO_ORDER_IN=$(BUILD)/scan_order_cts.txt \
+	  $(LAYOUT) eco/monitor_mask/patch.tcl > $(ECO)/patch_layout.log 2>&1 || (tail -20 $(ECO)/patch_layout.log; exit 1)
+
+$(ECO)/eco.sig: $(ECO)/patch.sig FORCE
+	$(call write_signature,$(ECO)/patch.sig flow/eco.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS))
+
+$(ECO)/eco.odb: $(ECO)/eco.sig | $(ECO)/route_detail.odb
+	STAGE_DIR=$(ECO) $(LAYOUT) flow/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; exit 1)
+
+define eco_hold_stage
+$(ECO)/hold_$(1).sig: $(ECO)/$(2).sig FORCE
+	$$(call write_signature,$(ECO)/$(2).sig flow/eco_hold.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),$(1))
+
+$(ECO)/$(3).odb: $(ECO)/hold_$(1).sig | $(ECO)/$(2).odb
+	STAGE_DIR=$(ECO) ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3) \
+	  $(LAYOUT) flow/eco_hold.tcl > $(ECO)/hold_$(1).log 2>&1 || (tail -20 $(ECO)/hold_$(1).log; exit 1)
+endef
+
+$(eval $(call eco_hold_stage,func,eco,hold_func))
+$(eval $(call eco_hold_stage,shift,hold_func,final))
+
+eco-patch: $(ECO)/route_detail.odb
+eco-route: $(ECO)/final.odb
+
+# The ECO's views, own checks and hand-off come from the rules of the release, run on the ECO's folder. The
+# four-state check runs on the patched RTL, and equivalence proves the ECO's routed netlist equal to it.
+$(eval $(call final_views,$(ECO)))
+$(eval $(call hold_report_rules,$(ECO)))
+$(eval $(call handoff_rules,$(ECO)))
+
+eco-gds: $(ECO)/final.gds $(ECO)/final.v
+
+eco-checks: $(ECO)/final.odb
+	$(call own_checks,$(ECO))
+
+eco-hold-report: $(ECO)/hold_report.txt
+	@cat $<
+
+eco-xcheck: $(ECO)/design.json
+	$(call four_state_check,$(ECO),$(addprefix $(ECO_SRC)/,$(XCHECK_FILES)))
+	$(call four_state_check_bad,$(ECO),$(addprefix $(ECO_SRC)/,$(XCHECK_FILES)))
+
+eco-scan-shift: $(ECO)/final.v
+	$(call scan_shift_check,$(ECO),build/scan_shift_$(ECO_NAME))
+
+eco-scan-enable: $(ECO)/final.v
+	$(call scan_enable_check,$(ECO)/final.v)
+
+eco-equivalence: $(ECO)/final.v $(ECO)/ref.v
+	$(EQUIVALENCE) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
+
+eco-handoff: $(call handoff_views,$(ECO))
 
 # TOOL BOUNDARY
 boundary:
