@@ -15,6 +15,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # The reference leaves out the scan outputs, which the RTL ties low and the layout drives from the chains.
 REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out
 EQUIVALENCE = tools/equivalence.sh
+EQUIVALENCE_PAIRED = tools/equivalence_paired.sh
 
 # FOUR-STATE SIMULATION
 SIMULATE_FOUR_STATE = poppy sim --seed 1 --threads 4
