@@ -19,7 +19,7 @@ CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
   eco-src eco-synth eco-patch eco-route eco-gds eco-checks eco-hold-report eco-xcheck eco-scan-shift eco-scan-enable \
-  eco-equivalence eco-handoff \
+  eco-equivalence eco-handoff eco-test \
   check-floorplan check-floorplan-bad handoff signoff clean FORCE $(STAGES)
 all: gds
 
@@ -328,10 +328,12 @@ scan-enable: $(SCAN_ENABLE_NETLIST)
 	$(call scan_enable_check,$(SCAN_ENABLE_NETLIST))
 
 # SIGN-OFF
-# A clean rebuild to GDS, then the whole sign-off run and the own checks, each with its log under build/.
+# A clean rebuild to GDS of the release and then of ECO 1 on the release's database, then the whole sign-off
+# run of each and their own checks, each with its log under build/.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 	$(MAKE) gds
+	$(MAKE) eco-gds
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) > build/signoff_$(DESIGN).log 2>&1 || failed=1; \
 	tail -3 build/signoff_$(DESIGN).log; \
@@ -342,6 +344,15 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory scan-enable >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
+	signoff run signoff/$(ECO_NAME).toml -j $(THREADS) > build/signoff_$(ECO_NAME).log 2>&1 || failed=1; \
+	tail -3 build/signoff_$(ECO_NAME).log; \
+	$(MAKE) --no-print-directory eco-checks > build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory eco-hold-report >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory eco-xcheck >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory eco-scan-shift >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory eco-scan-enable >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory eco-equivalence >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
+	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^XCHECK\|Verdict\|passed\|failed\|refused" build/checks_$(ECO_NAME).log; \
 	exit $$failed
 
 # ECO 1: MONITOR MASK
@@ -425,7 +436,8 @@ eco-patch: $(ECO)/route_detail.odb
 eco-route: $(ECO)/final.odb
 
 # The ECO's views, own checks and hand-off come from the rules of the release, run on the ECO's folder. The
-# four-state check runs on the patched RTL, and equivalence proves the ECO's routed netlist equal to it.
+# four-state check runs on the patched RTL, and equivalence proves the ECO's routed netlist equal to the patched
+# RTL's netlist, register by register.
 $(eval $(call final_views,$(ECO)))
 $(eval $(call hold_report_rules,$(ECO)))
 $(eval $(call handoff_rules,$(ECO)))
@@ -448,8 +460,8 @@ eco-scan-shift: $(ECO)/final.v
 eco-scan-enable: $(ECO)/final.v
 	$(call scan_enable_check,$(ECO)/final.v)
 
-eco-equivalence: $(ECO)/final.v $(ECO)/ref.v
-	$(EQUIVALENCE) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
+eco-equivalence: $(ECO)/final.v $(ECO)/synth.v
+	$(EQUIVALENCE_PAIRED) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
 
 eco-handoff: $(call handoff_views,$(ECO))
 
@@ -467,6 +479,14 @@ test:
 	$(MAKE) equivalence
 	$(MAKE) scan-enable SCAN_ENABLE_NETLIST=$(BUILD)/placed.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff_early
+	$(MAKE) --no-print-directory eco-test
+
+# The ECO's model, cases, four-state check and bench checks, on the patched copy.
+eco-test: $(ECO)/design.json
+	python3 -m pytest -q $(ECO_SRC)/model
+	cd $(ECO_SRC) && python3 model/gen_cases.py --check
+	$(MAKE) --no-print-directory eco-xcheck
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_eco_bench
 
 clean:
 	rm -rf $(BUILD)

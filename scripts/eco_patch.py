@@ -120,6 +120,11 @@ def compile_function(expression):
 
 
 # NETLISTS
+def direction(cell, pin):
+    """A pin's direction, a bit of a bus pin taking that of its bus."""
+    return cell["pins"].get(pin) or cell["pins"].get(pin.split("[")[0])
+
+
 def clean(name):
     """The database's name for a netlist name: an escaped identifier keeps its brackets escaped."""
     if name is None:
@@ -133,7 +138,7 @@ def clean(name):
 class Netlist:
     def __init__(self, path, cells):
         text = Path(path).read_text()
-        instances, inputs, assigns = read_netlist(text)
+        instances, inputs, assigns = read_netlist(text, buses=True)
         self.inputs = {clean(name) for name in inputs}
         self.outputs = set()
         for match in re.finditer(r"^\s*output\s+(\[(\d+):(\d+)\])?\s*([^;]+);", text, re.M):
@@ -153,13 +158,21 @@ class Netlist:
             if master not in cells:
                 raise Refused("%s: cell %s of %s has no Liberty" % (path, master, name))
             cell = cells[master]
-            connections = {pin: clean(net) for pin, net in pins.items() if net is not None}
+            connections = {}
+            for pin, net in pins.items():
+                if isinstance(net, list):
+                    # A bus pin of a macro, joined to a concatenation: one connection a bit.
+                    width = len(net)
+                    for position, bit in enumerate(net):
+                        connections["%s[%d]" % (pin, width - 1 - position)] = clean(bit)
+                elif net is not None:
+                    connections[pin] = clean(net)
             self.instances[name] = (master, connections)
             for pin, net in connections.items():
-                direction = cell["pins"].get(pin)
-                if direction is None:
+                way = direction(cell, pin)
+                if way is None:
                     raise Refused("%s: %s has no pin %s" % (path, master, pin))
-                if direction == "output":
+                if way == "output":
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
@@ -214,7 +227,7 @@ class Simulation:
         ready = []
         for name, (master, connections) in netlist.instances.items():
             kind = netlist.kind(name, cells)
-            outputs = [pin for pin in connections if cells[master]["pins"].get(pin) == "output"]
+            outputs = [pin for pin in connections if direction(cells[master], pin) == "output"]
             if kind == "flop":
                 state = self.source("state:" + name)
                 for pin in outputs:
@@ -229,7 +242,7 @@ class Simulation:
                     values[connections[pin]] = self.source("clock:" + name)
                     self.clock_nets.add(connections[pin])
             else:
-                inputs = [connections[pin] for pin in connections if cells[master]["pins"].get(pin) != "output"]
+                inputs = [connections[pin] for pin in connections if direction(cells[master], pin) != "output"]
                 pending[name] = len(inputs)
                 for net in inputs:
                     waiting[net].append(name)
@@ -241,21 +254,17 @@ class Simulation:
                 pending[name] -= 1
                 if pending[name] == 0:
                     ready.append(name)
-        # Nets that nothing drives read 0.
         undriven = [net for net in list(waiting) if net not in netlist.driver and net not in values]
-        for net in undriven:
-            values[net] = 0
-            for name in waiting.pop(net):
-                pending[name] -= 1
-                if pending[name] == 0:
-                    ready.append(name)
+        if undriven:
+            raise Refused("%d nets have loads and no driver that the netlist shows, such as %s"
+                          % (len(undriven), sorted(undriven)[0]))
         while ready:
             name = ready.pop()
             master, connections = netlist.instances[name]
             inputs = {pin: values[net] for pin, net in connections.items()
-                      if cells[master]["pins"].get(pin) != "output"}
+                      if direction(cells[master], pin) != "output"}
             for pin, net in connections.items():
-                if cells[master]["pins"].get(pin) != "output":
+                if direction(cells[master], pin) != "output":
                     continue
                 values[net] = self.compiled(master, pin)(inputs, self.mask)
                 for load in waiting.pop(net, []):
@@ -322,7 +331,7 @@ class Cones:
                 sources.add(text)
             else:
                 pins = {other: self.symbol(other_net, sources) for other, other_net in connections.items()
-                        if self.cells[master]["pins"].get(other) != "output"}
+                        if direction(self.cells[master], other) != "output"}
                 text = "|%s:%s|" % (self.tag, net)
                 self.lines.append("(define-fun %s () Bool %s)" % (text, smt_text(self.tree(master, pin), pins)))
         self.symbols[net] = text
@@ -341,7 +350,7 @@ class Cones:
                 self.rare[current] = False
                 continue
             master, connections = self.netlist.instances[driver[0]]
-            inputs = [n for p, n in connections.items() if self.cells[master]["pins"].get(p) != "output"]
+            inputs = [n for p, n in connections.items() if direction(self.cells[master], p) != "output"]
             waiting = [n for n in inputs if n not in self.rare]
             if waiting:
                 stack.append(current)
@@ -395,7 +404,7 @@ def points(netlist, cells):
             found["gate " + name] = connections.get("ENA")
         elif kind == "macro":
             for pin, net in connections.items():
-                if cells[master]["pins"].get(pin) == "input":
+                if direction(cells[master], pin) == "input":
                     found["macro %s/%s" % (name, pin)] = net
     for port in netlist.outputs:
         if not SKIPPED_OUTPUTS.match(port):
@@ -431,7 +440,7 @@ class Patch:
         held = set()
         for name, (master, connections) in self.old.instances.items():
             for pin, net in connections.items():
-                if pin in ("CLK", "SE") and self.cells[master]["pins"].get(pin) == "input":
+                if pin in ("CLK", "SE") and direction(self.cells[master], pin) == "input":
                     held.add(net)
         frontier = list(held)
         while frontier:
@@ -502,7 +511,7 @@ class Patch:
         self.nets.append(patched)
         pins = {}
         for other_pin, other_net in connections.items():
-            if self.cells[master]["pins"].get(other_pin) == "output":
+            if direction(self.cells[master], other_pin) == "output":
                 pins[other_pin] = patched if other_pin == pin else None
             else:
                 pins[other_pin] = self.net_for(other_net)
@@ -545,12 +554,12 @@ def sweep(old, cells, disconnected, kept):
         master, connections = old.instances[name]
         if old.kind(name, cells) != "logic" or name in removed:
             continue
-        outputs = [n for p, n in connections.items() if cells[master]["pins"].get(p) == "output"]
+        outputs = [n for p, n in connections.items() if direction(cells[master], p) == "output"]
         if any(loads.get(n, 0) > 0 or n in old.outputs or n in kept for n in outputs):
             continue
         removed.append(name)
         for pin, input_net in connections.items():
-            if cells[master]["pins"].get(pin) != "output":
+            if direction(cells[master], pin) != "output":
                 loads[input_net] -= 1
                 frontier.append(input_net)
     return removed

@@ -168,8 +168,25 @@ def single_input_polarity(cell_name, cell, output):
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 
 
-def read_netlist(text):
-    """Instances with their pin connections, input ports, and simple assigns, of one flat module."""
+def concatenation(pieces):
+    """The nets of a concatenation's inside, split at its commas; None if one of them is not a plain net."""
+    nets = []
+    current = []
+    for piece in pieces + [","]:
+        if piece != ",":
+            current.append(piece)
+            continue
+        if len(current) == 1 or (len(current) == 4 and current[1] == "["):
+            nets.append("".join(current).strip())
+        else:
+            return None
+        current = []
+    return nets
+
+
+def read_netlist(text, buses=False):
+    """Instances with their pin connections, input ports, and simple assigns, of one flat module. With buses, a
+    pin joined to a concatenation of plain nets gets their list, most significant bit first."""
     tokens = [token for token in TOKEN.findall(text) if not token.startswith(("//", "/*"))]
     position = 0
     instances = []
@@ -233,6 +250,8 @@ def read_netlist(text):
                 pieces = tokens[start:end]
                 if len(pieces) == 1 or (len(pieces) == 4 and pieces[1] == "["):
                     pins[pin] = "".join(pieces).strip()
+                elif buses and pieces[0] == "{" and pieces[-1] == "}":
+                    pins[pin] = concatenation(pieces[1:-1])
                 elif pieces:
                     pins[pin] = None          # a concatenation or expression: never followed
                 position = end + 1
