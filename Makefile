@@ -437,7 +437,7 @@ eco-route: $(ECO)/final.odb
 
 # The ECO's views, own checks and hand-off come from the rules of the release, run on the ECO's folder. The
 # four-state check runs on the patched RTL, and equivalence proves the ECO's routed netlist equal to the patched
-# RTL's netlist, register by register.
+# RTL's reference, and to its synthesized netlist register by register.
 $(eval $(call final_views,$(ECO)))
 $(eval $(call hold_report_rules,$(ECO)))
 $(eval $(call handoff_rules,$(ECO)))
@@ -460,7 +460,8 @@ eco-scan-shift: $(ECO)/final.v
 eco-scan-enable: $(ECO)/final.v
 	$(call scan_enable_check,$(ECO)/final.v)
 
-eco-equivalence: $(ECO)/final.v $(ECO)/synth.v
+eco-equivalence: $(ECO)/final.v $(ECO)/synth.v $(ECO)/ref.v
+	$(EQUIVALENCE) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
 	$(EQUIVALENCE_PAIRED) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
 
 eco-handoff: $(call handoff_views,$(ECO))
