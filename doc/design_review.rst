@@ -93,6 +93,46 @@ The findings below come from two reviews of the plan made before the RTL was wri
      - all accumulators halve when any reaches 32768
      - ``halving``
 
+ECO 1: monitor mask
+-------------------
+
+The plan of ECO 1 (Nowra-DSS plan, section ECO 1) was reviewed once before the ECO was made. Each finding below names the fix taken into the plan and the run that covers it. The ``mask`` run is the ECO's own testbench run, added by the bench patch in ``eco/monitor_mask/``. Sign-off runs named ``nowra_dss_eco1`` use the ECO's configuration, which judges the patched copy of the RTL and bench that make writes under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every core configuration register loads through its own clock gate. Hung on a plain leaf, the mask flops load write data every cycle. Hung on an ``OFFSET`` register's gate, a write to 0x00A0 does nothing and the next ``OFFSET`` write lands in the mask.
+     - high
+     - ``MON_MASK`` is built like the other configuration registers. Its gate and enable logic are copied from the patched RTL's netlist, and the gate hangs on the nearest clk_core leaf that drives clock gates alone and clocks no port register (``clknet_leaf_16``), with a branch buffer like the released gates. The frozen table lists the gate, the buffer and the flops as clock-tree additions.
+     - equivalence of the ECO's routed netlist with the patched RTL's netlist and with the RTL (sign-off ``equiv`` and ``rtl`` of ``nowra_dss_eco1``, and ``make eco-equivalence``); ``mask`` (writes to ``OFFSET0`` to ``OFFSET3`` and ``MON_MASK`` in turn, all five read back after every write)
+   * - E2
+     - With only the netlist changed, the ECO's sign-off would compare the ECO netlist with the released RTL, which has no mask, and run the released bench, which expects ERROR at 0x00A0.
+     - medium
+     - make writes a design description of the patched copy, and ``signoff/nowra_dss_eco1.toml`` names it. The release's modes, macros, scan, structure and crossings stand in an include that both configurations share, and the ECO's configuration repeats the power settings.
+     - whole sign-off of ``nowra_dss_eco1``: ``rtl``, ``bench``, ``coverage`` and ``mutants`` on the patched design
+   * - E3
+     - With the mask forced to 255 at edge 2, mask 0x0001, ``TRIP_LEVEL`` 0, offsets 0 and every code 0xFF, monitor 0 ties with the others, wins on the lower index, trips and is named in ``TRIP_MONITOR``. With every monitor masked a sample trips with no monitor.
+     - medium
+     - the mask bit is the top bit of the compare key through edges 3 and 4; a sample with every monitor masked has droop 0 and no monitor and never trips
+     - ``mask``: the tie case above (the trip names monitor 1); every monitor masked at ``TRIP_LEVEL`` 0 (no trip, ``TRIP_MONITOR`` unchanged, bucket 0 only); the deepest monitor masked in mid-window with ``BIN[b]``, ``DEEPEST``, the histogram and ``TRIP_MONITOR`` against the model
+   * - E4
+     - Incremental routing also moves neighbouring wires and clock trunks, and the ECO's cells land beside the monitor port registers, where ``mon_code[107]`` into ``u_mfe.port_code[13][3]`` already has the worst functional hold at SS.
+     - medium
+     - after the patch is routed, the release's own repair stages run on the whole design: setup at SS, then hold at FF in each mode in a session of its own, with the release's margins. The trial route's count of rerouted nets bounds the ECO's goal.
+     - whole sign-off of ``nowra_dss_eco1`` (setup and hold at every corner in both modes); ECO run record (``runs/eco1.rst``) with the paths that moved
+   * - E5
+     - A frozen table that kept only ports, pins, pin order and outline, which the ECO does not change, while its except list named removed cells and new sinks, would fail on names that match nothing.
+     - low
+     - the table keeps placement and clock tree too, and its except list holds exactly what those report: the 377 released cells that the patch removes, and the 39 clock-tree additions. The patch finder writes the list (``scripts/eco_patch.py --frozen``).
+     - ``frozen`` in the whole sign-off of ``nowra_dss_eco1``
+
 Surviving mutants
 -----------------
 
