@@ -136,7 +136,7 @@ The plan of ECO 1 (Nowra-DSS plan, section ECO 1) was reviewed once before the E
 Surviving mutants
 -----------------
 
-The mutation check of the sign-off command was run with its default draw at ``PHASE_BINS`` 64 and 80, and again at 102. At each size it catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. At 102 bins two mutants of the draw were replaced by new ones. Mutant 6 (the ``answer`` condition of the memory bridge's target) was proved to change no output, and mutant 2 (``fetch_zero`` stuck at 0 in the logger) was set aside without proof, by the command's rule for a change that reaches only a RAM's pins or reads that no output uses. Both replacements (mutants 30 and 31) are caught. The survivors at 102 bins are the same three as at 80, and they have no test. Two of them change no port at all, and the third changes ``READS`` only after 2^31 read bursts. The check simulates each mutant on a flattened netlist that keeps no internal signal names, and the testbench does not reach inside the design, so an internal assertion could not see them there either.
+The mutation check of the sign-off command was run with its default draw at ``PHASE_BINS`` 64 and 80, and again at 102. At each size it catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. At 102 bins two mutants of the draw were replaced by new ones. Mutant 6 (the ``answer`` condition of the memory bridge's target) was proved to change no output, and mutant 2 (``fetch_zero`` stuck at 0 in the logger) was set aside without proof, by the command's rule for a change that reaches only a RAM's pins or reads that no output uses. Both replacements (mutants 30 and 31) are caught. The survivors at 102 bins are the same three as at 80, and they have no test. On ECO 1's patched design (sign-off of ``nowra_dss_eco1``) the draw again catches 29 of 30 and 18 of 20, with the same three survivors, and the two mutants drawn in the changed front end are caught (first by the ``steer`` and ``trip`` runs). Two of them change no port at all, and the third changes ``READS`` only after 2^31 read bursts. The check simulates each mutant on a flattened netlist that keeps no internal signal names, and the testbench does not reach inside the design, so an internal assertion could not see them there either.
 
 .. list-table::
    :header-rows: 1

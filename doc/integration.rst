@@ -278,3 +278,34 @@ All seven memories are fakeram macros with a typical view only, which serves eve
 The SDCs name the block's ports, its clocks, the fakeram library cells of the derates and, as reference pins, one clock pin per clock in the netlist. They serve for timing the block's netlist alone. With the Liberty views the chip writes its own constraints. The shift views time every register, those behind clock gates included, because ``scan_en`` held at 1 opens every gate. Note that some timers pass no rising clock edge through a gate whose enable is held by case analysis. Such a timer, given the netlist and the hand-off shift SDC, leaves 10 of the 16 chain heads untimed.
 
 In the shift views only the 16 ``scan_in`` pins and the eight functional inputs with real paths in shift carry setup and hold arcs, the latter all into clock-gate enables: ``ahb_hready``, ``ahb_hsel``, ``ahb_htrans[1]``, ``axi_arready``, ``axi_awready``, ``axi_rvalid``, ``axi_wready`` and ``vec_ready``. The paths into the flops' data inputs, which the shift constraints set false, are left out of the views by disabling the flops' data-input checks when the views are written.
+
+ECO 1: monitor mask (release 1.2)
+---------------------------------
+
+Release 1.2 adds the register ``MON_MASK`` at 0x00A0 in the core domain (RW, reset 0), by ECO 1 on the routed database of release 1.1 (Nowra-DSS interface, section Droop monitors). Setting bit ``m`` leaves monitor ``m`` out of the minimum, so a monitor that is stuck or noisy in the field no longer steers the phase or trips the gate. A write applies to every code presented after its OKAY. A core reset clears the mask, so software writes it again after each core reset, as it does the offsets. With the mask at 0 the block behaves as release 1.1, and release 1.1 answers an access to 0x00A0 with ERROR.
+
+The ports, pins and outline are those of release 1.1, and the LEF view of the ECO's database is the same file, byte for byte, as release 1.1's. The cluster's floorplan and routing need no change. The Liberty views, netlist, SPEF, GDS and SDCs of the ECO's database replace those of release 1.1: ``make eco-handoff`` writes them and the ECO's hold report into ``build/nowra_dss_eco1/handoff``, in the same way and with the same fault as the release's (the clock-to-output and clock-tree arcs carry no OCV derate, so the chip derates them itself). The Liberty views of both releases have the same 1,895 pins in every mode and corner.
+
+.. list-table:: clk_core figures, hold cells and chain lengths, routed databases of release 1.1 (commit 792d903) and of ECO 1 (ps unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ECO 1
+   * - clk_core insertion at SS, TT, FF
+     - 390.3, 304.6, 260.9
+     - 390.4, 304.7, 261.0
+   * - clk_core skew at SS, TT, FF
+     - 26.2, 22.1, 20.3
+     - 26.2, 22.1, 20.3 (unchanged)
+   * - clk_core port registers from the mean at SS, TT, FF
+     - 7.0, 6.4, 6.9
+     - 7.1, 6.4, 6.8
+   * - Hold cells
+     - 1,976
+     - 1,987
+   * - Scan chains 0 to 9 (clk_core)
+     - 583 flops each, 584 for chains 4 and 9
+     - 586 flops for chain 0, 587 for chains 1 to 9
+
+The 37 new flops (the mask, and the mask bits of the compare keys at edges 2 to 4) are all on clk_core and joined the shortest clk_core chains, so the clk_core chains grew by three or four flops and the longest chain, which sets the shift time of a pattern, has 587 flops. The clk_mem and hclk chains and clock figures are unchanged, and so are the port budgets of the constraints.

@@ -216,3 +216,23 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 6,749.3
      - ``release-1.1.rst``
+   * - eco1-trials
+     - work from 1e22149 to 952f183 on release 1.1's database
+     - ECO 1 patched, routed and repaired; own checks or partial sign-off
+     - -
+     - -
+     - +9.2 (flow)
+     - -
+     - 0
+     - -
+     - ``eco1.rst`` (trials 1 to 5)
+   * - eco1
+     - 952f183
+     - ECO 1, whole sign-off of ``nowra_dss_eco1``: every check but ``power``, ``ir`` and ``record`` passed
+     - +70.1
+     - 0
+     - +8.5
+     - -
+     - 0
+     - 6,773.6
+     - ``eco1.rst`` (trial 6)

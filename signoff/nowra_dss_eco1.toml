@@ -12,8 +12,9 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # POWER
+# The sign-off names each run after its plusargs, and every run of the ECO's bench also names the copy's cases.
 [power]
-workload = "test=workload"
+workload = "test=workload,cases="
 
 # FROZEN
 [frozen]
@@ -97,3 +98,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 40
+
+# The trial route of the ECO, whose frozen check counted 1,580 nets rerouted, sets this bound with a tenth
+# to spare.
+[[goal]]
+figure = "nets_rerouted"
+max = 1740
