@@ -100,7 +100,9 @@ Every trial built the ECO on the same released database. Those that decided some
 6. **Final.** 521 cells from the patch, the same 377 removed. ``make eco-equivalence`` proves the routed
    netlist equal to the patched RTL's netlist register by register (3 s) and to its reference (12 s). The
    whole sign-off passed every check but ``power`` and ``ir``, whose workload named the release's run, and
-   ``record``, which had no row yet.
+   ``record``, which had no row yet. With the workload named after the ECO's run, the whole sign-off with
+   ``--record`` gave SIGNOFF PASS on 29 checks (record not compared, as it wrote ``runs/signoff.csv``), with
+   IR drop 1.84% and power 43.4 mW, as in the release.
 
 Timing before and after
 -----------------------

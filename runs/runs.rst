@@ -228,7 +228,7 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - ``eco1.rst`` (trials 1 to 5)
    * - eco1
      - 952f183
-     - ECO 1, whole sign-off of ``nowra_dss_eco1``: every check but ``power``, ``ir`` and ``record`` passed
+     - ECO 1, whole sign-off of ``nowra_dss_eco1`` with ``--record``: SIGNOFF PASS on 29 checks
      - +70.1
      - 0
      - +8.5

@@ -19,3 +19,23 @@ nowra_dss,setup_slack_ns,0.070013
 nowra_dss,synth_cells,37224
 nowra_dss,timed_endpoints,31660
 nowra_dss,wire_length_um,404415
+nowra_dss_eco1,bench_axi_read_beats_per_cycle,1
+nowra_dss_eco1,bench_axi_write_beats_per_cycle,1
+nowra_dss_eco1,bench_droop_to_gate_cycles,8
+nowra_dss_eco1,bench_hist_updates_per_cycle,1
+nowra_dss_eco1,bench_issue_pairs_per_cycle,1
+nowra_dss_eco1,bench_workload_end_ns,17432
+nowra_dss_eco1,bench_workload_start_ns,13393
+nowra_dss_eco1,cell_area_um2,6773.63
+nowra_dss_eco1,core_area_um2,28224.5
+nowra_dss_eco1,die_area_um2,29787.5
+nowra_dss_eco1,excepted_endpoints,9353
+nowra_dss_eco1,exceptions,19
+nowra_dss_eco1,hold_slack_ns,0.008471
+nowra_dss_eco1,max_delays_ns,8
+nowra_dss_eco1,period_ns,1
+nowra_dss_eco1,power_mw,43.4206
+nowra_dss_eco1,setup_slack_ns,0.070081
+nowra_dss_eco1,synth_cells,37195
+nowra_dss_eco1,timed_endpoints,31773
+nowra_dss_eco1,wire_length_um,409119
