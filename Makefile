@@ -1,5 +1,7 @@
 DESIGN = nowra_dss
 BUILD = build/$(DESIGN)
+ECO_NAME = nowra_dss_eco1
+ECO = build/$(ECO_NAME)
 THREADS ?= 8
 SYNTH_EFFORT ?= medium
 export THREADS SYNTH_EFFORT
@@ -276,7 +278,7 @@ handoff_views = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/handoff
   $(1)/handoff/$(DESIGN).lef $(1)/handoff/func.sdc $(1)/handoff/shift.sdc $(1)/handoff/$(DESIGN).gds \
   $(1)/handoff/$(DESIGN).v $(1)/handoff/$(DESIGN).spef $(1)/handoff/hold_report.txt
 
-handoff: $(call handoff_views,$(BUILD))
+handoff: $(call handoff_views,$(BUILD)) $(call handoff_views,$(ECO))
 
 # FOUR-STATE RESET CHECK
 # The RTL runs from unknown state with every input known; no control output may stay unknown once the
@@ -359,8 +361,6 @@ signoff:
 # The ECO's RTL, bench, model and case changes are patches in eco/monitor_mask/, applied to a copy of the
 # released rtl/, tb/, model/, tests/ and design.json under $(ECO). The copy is rebuilt only when the content of
 # a patch or of a released file changes, and make writes the copy's design description beside it.
-ECO_NAME = nowra_dss_eco1
-ECO = build/$(ECO_NAME)
 ECO_SRC = $(ECO)/src
 ECO_PATCHES = $(sort $(wildcard eco/monitor_mask/*.patch))
 ECO_BASE = design.json $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
