@@ -20,7 +20,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_enable import Refused, read_liberty, read_netlist  # noqa: E402
+from scan_enable import Refused, parse_function, read_liberty, read_netlist  # noqa: E402
 
 sys.setrecursionlimit(100000)
 HELD_LOW = ("scan_en", "test_mode")
@@ -30,67 +30,6 @@ PREFIX = "eco1_"
 
 
 # LIBERTY FUNCTIONS
-def parse_function(expression):
-    """The tree of a Liberty Boolean expression: ('not', x), ('and', a, b), ('or', a, b), ('xor', a, b), a pin
-    name, or 0 and 1."""
-    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!'*&+|^()]|[01]", expression)
-    if "".join(tokens) != re.sub(r"\s+", "", expression):
-        raise Refused("can't read the expression '%s'" % expression)
-    position = 0
-
-    def peek():
-        return tokens[position] if position < len(tokens) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def primary():
-        token = take()
-        if token == "!":
-            tree = ("not", primary())
-        elif token == "(":
-            tree = either()
-            if take() != ")":
-                raise Refused("unbalanced '%s'" % expression)
-        elif token in ("0", "1"):
-            tree = int(token)
-        else:
-            tree = token
-        while peek() == "'":
-            take()
-            tree = ("not", tree)
-        return tree
-
-    def exclusive():
-        tree = primary()
-        while peek() == "^":
-            take()
-            tree = ("xor", tree, primary())
-        return tree
-
-    def both():
-        tree = exclusive()
-        while peek() is not None and peek() not in ("+", "|", ")"):
-            if peek() in ("*", "&"):
-                take()
-            tree = ("and", tree, exclusive())
-        return tree
-
-    def either():
-        tree = both()
-        while peek() in ("+", "|"):
-            take()
-            tree = ("or", tree, both())
-        return tree
-
-    tree = either()
-    if position != len(tokens):
-        raise Refused("trailing tokens in '%s'" % expression)
-    return tree
-
-
 def python_text(tree):
     if tree == 0:
         return "0"

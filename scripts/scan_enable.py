@@ -77,8 +77,9 @@ def read_liberty(paths):
     return cells
 
 
-def evaluate(expression, values):
-    """Value of a Liberty Boolean expression (! ' * & + | ^ and parentheses, adjacency as AND) for known pins."""
+def parse_function(expression):
+    """The tree of a Liberty Boolean expression: ('not', x), ('and', a, b), ('or', a, b), ('xor', a, b), a pin
+    name, or 0 and 1."""
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!'*&+|^()]|[01]", expression)
     if "".join(tokens) != re.sub(r"\s+", "", expression):
         raise Refused("can't read the expression '%s'" % expression)
@@ -95,42 +96,63 @@ def evaluate(expression, values):
     def primary():
         token = take()
         if token == "!":
-            return not primary()
-        if token == "(":
-            value = either()
+            tree = ("not", primary())
+        elif token == "(":
+            tree = either()
             if take() != ")":
                 raise Refused("unbalanced '%s'" % expression)
         elif token in ("0", "1"):
-            value = token == "1"
-        elif token in values:
-            value = values[token]
+            tree = int(token)
         else:
-            raise Refused("the expression '%s' names %s, which has no value here" % (expression, token))
+            tree = token
         while peek() == "'":
             take()
-            value = not value
-        return value
+            tree = ("not", tree)
+        return tree
+
+    def exclusive():
+        tree = primary()
+        while peek() == "^":
+            take()
+            tree = ("xor", tree, primary())
+        return tree
 
     def both():
-        value = primary()
-        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+        tree = exclusive()
+        while peek() is not None and peek() not in ("+", "|", ")"):
             if peek() in ("*", "&"):
                 take()
-            value = primary() and value
-        return value
+            tree = ("and", tree, exclusive())
+        return tree
 
     def either():
-        value = both()
-        while peek() in ("+", "|", "^"):
-            operator = take()
-            other = both()
-            value = (value != other) if operator == "^" else (value or other)
-        return value
+        tree = both()
+        while peek() in ("+", "|"):
+            take()
+            tree = ("or", tree, both())
+        return tree
 
-    value = either()
+    tree = either()
     if position != len(tokens):
         raise Refused("trailing tokens in '%s'" % expression)
-    return value
+    return tree
+
+
+def evaluate(expression, values):
+    """Value of a Liberty Boolean expression for known pins."""
+    def value_of(tree):
+        if tree in (0, 1):
+            return bool(tree)
+        if isinstance(tree, str):
+            if tree not in values:
+                raise Refused("the expression '%s' names %s, which has no value here" % (expression, tree))
+            return values[tree]
+        if tree[0] == "not":
+            return not value_of(tree[1])
+        left, right = value_of(tree[1]), value_of(tree[2])
+        return {"and": left and right, "or": left or right, "xor": left != right}[tree[0]]
+
+    return value_of(parse_function(expression))
 
 
 def loads_scan_input(cell_name, cell):
