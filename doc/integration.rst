@@ -286,7 +286,7 @@ Release 1.2 adds the register ``MON_MASK`` at 0x00A0 in the core domain (RW, res
 
 The ports, pins and outline are those of release 1.1, and the LEF view of the ECO's database is the same file, byte for byte, as release 1.1's. The cluster's floorplan and routing need no change. The Liberty views, netlist, SPEF, GDS and SDCs of the ECO's database replace those of release 1.1: ``make eco-handoff`` writes them and the ECO's hold report into ``build/nowra_dss_eco1/handoff``, in the same way and with the same fault as the release's (the clock-to-output and clock-tree arcs carry no OCV derate, so the chip derates them itself). The Liberty views of both releases have the same 1,895 pins in every mode and corner.
 
-.. list-table:: clk_core figures, hold cells and chain lengths, routed databases of release 1.1 (commit 792d903) and of ECO 1 (ps unless stated)
+.. list-table:: clk_core figures, hold cells and chain lengths, routed databases of release 1.1 (commit 792d903) and of release 1.2 (commit db2b61a, ECO 1) (ps unless stated)
    :header-rows: 1
 
    * - Figure

@@ -236,3 +236,13 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 6,773.6
      - ``eco1.rst`` (trial 6)
+   * - release-1.2
+     - db2b61a, clean clone, eight threads
+     - ``make signoff``: SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_eco1``, own checks pass
+     - +70.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,773.6
+     - ``release-1.2.rst``
