@@ -99,7 +99,8 @@
       "+test=sweep",
       "+test=steer",
       "+test=trip",
-      "+test=halving"
+      "+test=halving",
+      "+test=mask"
     ]
   },
   "spec": "doc/interface.rst",

@@ -31,6 +31,8 @@ MEMORY = 10
 ERROR_ACCESS = 11
 READY_PLAN = 12
 WALK = 13
+CODE_STREAM = 14
+STEPS = 15
 
 # PARAMETER KEYS
 P_STEP = 1
@@ -63,6 +65,10 @@ P_EARLY_TABLE = 28
 P_KEEP_HISTOGRAM = 29
 P_SNAPSHOT_FROM = 30          # and 32, 34: cycle after the first edge from which the bins hold still
 P_SNAPSHOT_TO = 31            # and 33, 35: cycle at which they move again
+P_MASK = 40
+P_MASK_FROM = 41
+P_MASK_TO = 42
+P_EXPECT_STATUS = 43
 
 # READY PLAN MODES
 READY_ALWAYS = 0
@@ -349,6 +355,7 @@ def core_reset_values(phase_bins):
                (m.DROPPED, FULL, 0)]
     triples += [(m.OFFSET0 + 4 * row, FULL, 0) for row in range(4)]
     triples += [(m.LADDER0 + 4 * row, FULL, 0) for row in range(4)]
+    triples += [(m.MON_MASK, FULL, 0)]
     triples += [(m.BIN0 + 4 * bin_index, FULL, 0) for bin_index in (0, 1, 2, 31, phase_bins - 1)]
     triples += [(m.histogram_address(0, bucket, buckets) + half, FULL, 0) for bucket in range(buckets)
                 for half in (0, 4)]
@@ -379,7 +386,7 @@ def reset_core(name, description):
 
     pairs = m.pair_sequence(table, 0, patterns)
     summary = run_summary(pairs)
-    case.writes(2, [(m.START, 0)], "run that the reset cuts")
+    case.writes(2, [(m.START, 0), (m.MON_MASK, description["mask"])], "run that the reset cuts, with a mask set")
     case.params(2, {P_STEP: step, P_CTRL: m.CTRL_RUN | m.CTRL_TRAFFIC_EN, P_SPACING: description["spacing"],
                     P_RESET_AFTER: description["reset_after_bursts"], **summary, **traffic_params(traffic)})
     case.pairs(2, pairs)
@@ -498,6 +505,7 @@ def ahb_rules(name, description):
     ones = [(m.STEP_MIN, FULL), (m.STEP_MAX, FULL), (m.STEER, FULL), (m.TRIP_LEVEL, FULL), (m.START, FULL),
             (m.TRAFFIC, FULL), (m.WBASE, FULL), (m.RBASE, FULL), (m.REGION, FULL), (m.PHASE, FULL)]
     ones += [(m.OFFSET0 + 4 * row, FULL) for row in range(4)] + [(m.LADDER0 + 4 * row, FULL) for row in range(4)]
+    ones += [(m.MON_MASK, FULL)]
     ladder_bytes = [0, 0, 0, 0]
     for level in range(buckets - 1):
         ladder_bytes[level // 4] |= 0xFF << (8 * (level % 4))
@@ -505,18 +513,19 @@ def ahb_rules(name, description):
               m.TRAFFIC: 0xFF, m.WBASE: 0xFFFF_F000, m.RBASE: 0xFFFF_F000, m.REGION: FULL, m.PHASE: m.MASK24}
     fields.update({m.OFFSET0 + 4 * row: FULL for row in range(4)})
     fields.update({m.LADDER0 + 4 * row: ladder_bytes[row] for row in range(4)})
+    fields[m.MON_MASK] = 0xFFFF
     case.writes(2, ones, "all ones into every writable register")
     case.expect(2, [(address, FULL, fields[address]) for address, _ in ones], "reserved bits read 0")
     restore = [(m.STEP, 0), (m.PHASE, 0), (m.STEP_MIN, 0), (m.STEP_MAX, m.MASK24), (m.STEER, 0), (m.TRIP_LEVEL, 0xFF),
                (m.START, 0), (m.TRAFFIC, 0), (m.WBASE, 0), (m.RBASE, 0), (m.REGION, 0)]
-    restore += offset_writes([0] * 16) + ladder_writes(description["ladder"])
+    restore += offset_writes([0] * 16) + ladder_writes(description["ladder"]) + [(m.MON_MASK, 0)]
     case.writes(3, restore, "registers back to their set-up values")
     # STEP last and alone, because a nonzero step moves PHASE.
     case.writes(7, [(m.STEP, FULL)], "all ones into STEP")
     case.expect(7, [(m.STEP, FULL, m.MASK24)], "STEP holds 24 bits")
 
     errors = []
-    unmapped = [0x0008, 0x003C, 0x007C, 0x00A0, 0x00FC, 0x0144, 0x01FC, m.BIN0 + 4 * phase_bins, 0x0FFC, 0x1800,
+    unmapped = [0x0008, 0x003C, 0x007C, 0x00A4, 0x00FC, 0x0144, 0x01FC, m.BIN0 + 4 * phase_bins, 0x0FFC, 0x1800,
                 0x2000, 0x3FFC, m.HISTOGRAM0 + 8 * phase_bins * buckets, 0xC000, 0xFFFC]
     errors += [(address, 0) for address in unmapped] + [(address, 1) for address in unmapped]
     read_only = [m.ID, m.DOMAINS, m.DEEPEST, m.BURSTS, m.MISSED, m.PAIRS, m.DROPPED, m.WRITES, m.READS, m.ERRORS,
@@ -800,9 +809,213 @@ def halving(name, description):
     return case
 
 
+# MONITOR MASK
+
+def code_words(codes):
+    word = m.word_of(codes)
+    return [(word >> (32 * part)) & FULL for part in range(4)]
+
+
+def held_codes(step):
+    codes = [step["code"]] * 16
+    for monitor, code in step.get("set", []):
+        codes[monitor] = code
+    return codes
+
+
+def shaped_codes(deep, second, other, droops):
+    """Codes in which the deep and the second monitor carry their droops and every other monitor `other`."""
+    codes = [255 - other] * 16
+    codes[deep] = 255 - droops[0]
+    codes[second] = 255 - droops[1]
+    return codes
+
+
+def status_word(tripped, monitor):
+    return (m.STATUS_TRIPPED if tripped else 0) | monitor << 8
+
+
+def mask(name, description):
+    case, patterns, table = start_case(name, description)
+    phase_bins = case.phase_bins
+    buckets = case.buckets
+    ladder = description["ladder"]
+    offsets = [0] * 16
+    level = description["trip_level"]
+    deep = description["deep_monitor"]
+    second = description["second_monitor"]
+    traffic = traffic_of(description["traffic"])
+    case.writes(0, traffic.writes(), "traffic registers")
+
+    # OFFSETS AND MASK WRITTEN IN TURN
+    interleave = description["interleave"]
+    values = {m.OFFSET0 + 4 * row: 0 for row in range(4)}
+    values[m.MON_MASK] = 0
+    writes = []
+    for number, word in enumerate(interleave["mask"]):
+        writes.append((m.MON_MASK, word))
+        if number < 4:
+            writes.append((m.OFFSET0 + 4 * number, interleave["offsets"][number]))
+    writes += offset_writes([0] * 16) + [(m.MON_MASK, 0)]
+    triples = []
+    for address, word in writes:
+        values[address] = word & (0xFFFF if address == m.MON_MASK else FULL)
+        triples += [(address, FULL, value) for address, value in sorted(values.items())]
+    case.writes(1, writes, "offsets and mask written in turn")
+    case.expect(1, triples, "all five registers after each write")
+
+    # SETTLED SAMPLES
+    # Each step holds its codes, then writes MON_MASK and TRIP_LEVEL, so TRIP_MONITOR also follows the samples
+    # between the writes.
+    state = {"mask": 0, "level": 0xFF, "monitor": 0}
+    words = []
+    for settled in description["step"]:
+        codes = held_codes(settled)
+        tripped = None
+        for current_mask, current_level in ((state["mask"], state["level"]), (settled["mask"], state["level"]),
+                                            (settled["mask"], settled["trip_level"])):
+            tripped = m.trip_of(codes, offsets, current_mask, current_level)
+            if tripped is not None:
+                state["monitor"] = tripped
+        state["mask"], state["level"] = settled["mask"], settled["trip_level"]
+        words += code_words(codes) + [settled["mask"], settled["trip_level"],
+                                      status_word(tripped is not None, state["monitor"])]
+    case.add(STEPS, 3, words, "codes, MON_MASK, TRIP_LEVEL and STATUS after TRIPPED is cleared, by step")
+    case.writes(3, [(m.CTRL, m.CTRL_TRIP_EN)], "trip on")
+
+    # EVERY MONITOR MASKED IN A LOGGING RUN
+    every = description["all_masked"]
+    spacing = phase_bins
+    step = m.step_for_spacing(spacing)
+    codes = [every["code"]] * 16
+    pairs = m.pair_sequence(table, every["start"], patterns)
+    summary = run_summary(pairs)
+    edges = m.edge_offsets(step, summary[P_BURSTS])
+    accumulators, histogram = m.replay_windows([m.droop_of(codes, offsets, 0xFFFF)] * (edges[-1] + phase_bins + 1),
+                                               edges, phase_bins, ladder)
+    unmasked = m.bucket_of(m.droop_of(codes, offsets), ladder)
+    if m.trip_of(codes, offsets, 0, 0) is None or unmasked == 0:
+        raise ValueError("the codes of the masked run must trip and reach a higher bucket when unmasked")
+    triples = []
+    for bin_index in range(phase_bins):
+        for bucket in sorted({0, unmasked}):
+            key = m.histogram_entry(bin_index, bucket, buckets)
+            triples.append((m.HISTOGRAM0 + 8 * key, FULL, histogram.counts.get(key, 0)))
+        triples.append((m.BIN0 + 4 * bin_index, FULL, accumulators.values[bin_index]))
+    triples += [(m.DEEPEST, FULL, 0), (m.STATUS, m.STATUS_TRIPPED, 0)]
+    case.writes(4, [(m.MON_MASK, 0xFFFF), (m.TRIP_LEVEL, 0), (m.START, every["start"])],
+                "every monitor masked at TRIP_LEVEL 0")
+    case.params(4, {P_STEP: step, P_CTRL: m.CTRL_RUN | m.CTRL_LOG_EN | m.CTRL_TRIP_EN, P_SPACING: spacing,
+                    P_EXACT: 1, **summary})
+    case.add(CODE_STREAM, 4, code_words(codes), "codes held through the run")
+    case.add(EDGES, 4, edges, "burst edges after the first")
+    case.pairs(4, pairs)
+    case.expect(4, triples, "droop 0 in bucket 0 of every bin, no trip")
+
+    # DEEPEST MONITOR MASKED IN MID-WINDOW
+    window = description["mid_window"]
+    pairs = m.pair_sequence(table, window["start"], patterns)
+    summary = run_summary(pairs)
+    edges = m.edge_offsets(step, summary[P_BURSTS])
+    cycles = edges[-1] + phase_bins + 1
+    bins = m.bins_of(edges, cycles, phase_bins)
+    first, last = window["mask_from"], window["mask_from"] + window["span"]
+    if last >= edges[-1]:
+        raise ValueError("the mask write must end before the last window")
+    old_mask, new_mask = 0, 1 << deep
+    other = window["other_droop"]
+    neutral = shaped_codes(deep, second, other, (0, other))
+    stream = []
+    droops = []
+    monitor = None
+    for cycle in range(cycles):
+        bin_index = bins[cycle]
+        if cycle == 0 or bin_index is None:
+            codes = neutral
+        else:
+            shape = (60 + (bin_index * 7) % 80, 10 + (bin_index * 5) % 45)
+            if cycle >= edges[-1] and bin_index == window["trip_bin"]:
+                shape = (220, level + 10)
+            codes = shaped_codes(deep, second, other, (0 if first <= cycle < last else shape[0], shape[1]))
+        current = old_mask if cycle < last else new_mask
+        sample = m.sample_of(codes, offsets, current)
+        if first <= cycle < last and sample != m.sample_of(codes, offsets, new_mask):
+            raise ValueError(f"cycle {cycle} depends on when the mask lands")
+        tripped = m.trip_of(codes, offsets, current, level)
+        if tripped is not None:
+            if cycle < edges[-1] + (table[window["start"]].length + 1) + 8:
+                raise ValueError("a trip may only follow the last burst")
+            monitor = tripped
+        stream.append(codes)
+        droops.append(sample[0])
+    if monitor != second:
+        raise ValueError("the trip after the mask must name the second monitor")
+    accumulators, histogram = m.replay_windows(droops, edges, phase_bins, ladder)
+    unmasked = m.replay_windows([m.droop_of(codes, offsets) for codes in stream], edges, phase_bins, ladder)[1]
+    triples = []
+    for key in sorted(set(histogram.counts) | set(unmasked.counts)):
+        triples.append((m.HISTOGRAM0 + 8 * key, FULL, histogram.counts.get(key, 0)))
+    triples += [(m.BIN0 + 4 * bin_index, FULL, value) for bin_index, value in enumerate(accumulators.values)]
+    deepest_bin, deepest_value = accumulators.deepest()
+    triples += [(m.DEEPEST, FULL, deepest_bin | deepest_value << 16),
+                (m.STATUS, m.STATUS_TRIPPED | 0xF00, status_word(True, monitor))]
+    case.writes(5, [(m.MON_MASK, old_mask), (m.TRIP_LEVEL, level), (m.START, window["start"])],
+                "run in whose windows the deepest monitor is masked")
+    case.params(5, {P_STEP: step, P_CTRL: m.CTRL_RUN | m.CTRL_LOG_EN | m.CTRL_TRIP_EN, P_SPACING: spacing,
+                    P_EXACT: 1, P_MASK: new_mask, P_MASK_FROM: first, P_MASK_TO: last, **summary})
+    case.add(CODE_STREAM, 5, [word for codes in stream for word in code_words(codes)],
+             "codes by cycle after the first edge")
+    case.add(EDGES, 5, edges, "burst edges after the first")
+    case.pairs(5, pairs)
+    case.expect(5, triples, "histogram, bins and trip monitor with the mask landing in mid-window")
+
+    # MASK WRITTEN IN MID-TRAFFIC
+    # The code just before the write's address phase must use the old mask and the code just after its OKAY the
+    # new one. The codes in between give the same sample with either mask.
+    traffic_case = description["mid_traffic"]
+    pairs = m.pair_sequence(table, traffic_case["start"], patterns)
+    neutral = shaped_codes(deep, second, traffic_case["neutral_droop"], (0, traffic_case["neutral_droop"]))
+    before = shaped_codes(deep, second, traffic_case["neutral_droop"],
+                          (traffic_case["before_droop"], traffic_case["neutral_droop"]))
+    after = shaped_codes(deep, second, traffic_case["neutral_droop"], (255, level + 5))
+    if m.sample_of(neutral, offsets, old_mask) != m.sample_of(neutral, offsets, new_mask):
+        raise ValueError("the neutral codes must not depend on the mask")
+    if m.trip_of(before, offsets, old_mask, level) is not None or m.trip_of(after, offsets, new_mask, level) != second:
+        raise ValueError("only the code after the write may trip, on the second monitor")
+    case.writes(6, [(m.MON_MASK, old_mask), (m.TRIP_LEVEL, level), (m.START, traffic_case["start"])],
+                "run during which the mask is written")
+    case.params(6, {P_STEP: m.step_for_spacing(description["spacing"]),
+                    P_CTRL: m.CTRL_RUN | m.CTRL_LOG_EN | m.CTRL_TRIP_EN, P_SPACING: description["spacing"],
+                    P_MASK: new_mask, P_EXPECT_STATUS: status_word(True, second), **run_summary(pairs)})
+    case.add(CODE_STREAM, 6, code_words(neutral) + code_words(before) + code_words(after),
+             "codes between, before and after the write")
+    case.pairs(6, pairs)
+
+    # CORE RESET WITH THE MASK SET
+    reset = description["reset"]
+    pairs = m.pair_sequence(table, reset["start"], patterns)
+    held = shaped_codes(deep, second, 5, (level + 20, 40))
+    if m.trip_of(held, offsets, new_mask, level) is not None or m.trip_of(held, offsets, 0, level) != deep:
+        raise ValueError("the held codes must trip on the deep monitor only when it is not masked")
+    case.writes(7, traffic.writes() + [(m.MON_MASK, new_mask), (m.TRIP_LEVEL, level), (m.START, reset["start"])],
+                "run that a core reset cuts, with the deep monitor masked")
+    case.params(7, {P_STEP: m.step_for_spacing(description["spacing"]),
+                    P_CTRL: m.CTRL_RUN | m.CTRL_TRIP_EN | m.CTRL_TRAFFIC_EN, P_SPACING: description["spacing"],
+                    P_RESET_AFTER: reset["reset_after_bursts"], P_MASK: new_mask, **run_summary(pairs),
+                    **traffic_params(traffic)})
+    case.add(CODE_STREAM, 7, code_words(held), "codes held through the run and the reset")
+    case.pairs(7, pairs)
+    case.seed(7, m.seed_of(pairs[0]))
+    case.expect(7, core_reset_values(phase_bins), "core registers after the reset, MON_MASK at 0")
+    case.writes(8, [(m.TRIP_LEVEL, level), (m.CTRL, m.CTRL_TRIP_EN)], "trip on after the reset")
+    case.expect(8, [(m.STATUS, m.STATUS_TRIPPED | 0xF00, status_word(True, deep))],
+                "the monitor that was masked trips again")
+    return case
+
+
 BUILDERS = {"workload": workload, "backpressure": backpressure, "reset_core": reset_core, "reset_mem": reset_mem,
             "reset_ahb": reset_ahb, "axi": axi, "ahb_rules": ahb_rules, "sweep": sweep, "steer": steer,
-            "trip": trip, "halving": halving}
+            "trip": trip, "halving": halving, "mask": mask}
 
 
 def load(name, phase_bins=None):

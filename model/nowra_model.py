@@ -31,6 +31,7 @@ PAIRS = 0x0074
 DROPPED = 0x0078
 OFFSET0 = 0x0080
 LADDER0 = 0x0090
+MON_MASK = 0x00A0
 TRAFFIC = 0x0100
 WBASE = 0x0104
 RBASE = 0x0108
@@ -294,8 +295,37 @@ def memory_traffic(traffic, seed, write_bursts, read_bursts, first_write=0, firs
 
 # DROOP, BINS AND BUCKETS
 
-def droop_of(codes, offsets):
-    return 255 - min(max(code - offset, 0) for code, offset in zip(codes, offsets))
+def sample_of(codes, offsets, mask=0):
+    """Droop and monitor of one sample; the monitor is None when every monitor is masked.
+
+    The key of each monitor is its mask bit above its offset-removed code, so a masked monitor loses to every
+    unmasked one and a tie keeps the lower monitor.
+    """
+    keys = [((mask >> monitor) & 1, max(code - offset, 0), monitor)
+            for monitor, (code, offset) in enumerate(zip(codes, offsets))]
+    masked, lowest, monitor = min(keys)
+    if masked:
+        return 0, None
+    return 255 - lowest, monitor
+
+
+def droop_of(codes, offsets, mask=0):
+    return sample_of(codes, offsets, mask)[0]
+
+
+def trip_of(codes, offsets, mask, trip_level):
+    """Monitor that a sample trips with, or None; a sample with every monitor masked never trips."""
+    droop, monitor = sample_of(codes, offsets, mask)
+    return monitor if monitor is not None and droop >= trip_level else None
+
+
+def codes_of(word):
+    """Sixteen codes from the 128-bit mon_code value."""
+    return [(word >> (8 * monitor)) & MASK8 for monitor in range(16)]
+
+
+def word_of(codes):
+    return sum((code & MASK8) << (8 * monitor) for monitor, code in enumerate(codes))
 
 
 def bucket_of(droop, ladder):

@@ -1,4 +1,5 @@
 import math
+import random
 
 import pytest
 
@@ -100,6 +101,60 @@ def test_droop_saturates_at_zero():
     assert m.droop_of(codes, offsets) == 255
     codes[5], offsets[5] = 200, 20
     assert m.droop_of(codes, offsets) == 75
+
+
+def test_mask_zero_keeps_the_old_results():
+    generator = random.Random(11)
+    for _ in range(500):
+        codes = [generator.randrange(256) for _ in range(16)]
+        offsets = [generator.choice([0, 0, 5, 40]) for _ in range(16)]
+        lowest = min(max(code - offset, 0) for code, offset in zip(codes, offsets))
+        monitor = [max(code - offset, 0) for code, offset in zip(codes, offsets)].index(lowest)
+        assert m.droop_of(codes, offsets) == 255 - lowest
+        assert m.sample_of(codes, offsets, 0) == (255 - lowest, monitor)
+
+
+def test_masked_monitor_never_wins_at_any_code():
+    offsets = [0] * 16
+    for masked in range(16):
+        for code in (0, 1, 127, 255):
+            codes = [255] * 16
+            codes[masked] = code
+            droop, monitor = m.sample_of(codes, offsets, 1 << masked)
+            assert droop == 0
+            assert monitor == (1 if masked == 0 else 0)
+
+
+def test_tie_keeps_the_lower_unmasked_monitor():
+    codes = [255] * 16
+    assert m.sample_of(codes, [0] * 16, 0x0001) == (0, 1)
+    assert m.trip_of(codes, [0] * 16, 0x0001, 0) == 1
+    codes[8] = codes[9] = 0x40
+    assert m.sample_of(codes, [0] * 16, 0x0100) == (0xBF, 9)
+    assert m.sample_of(codes, [0] * 16, 0x7FFF) == (0, 15)
+
+
+def test_offset_applies_before_the_mask():
+    codes = [200] * 16
+    offsets = [0] * 16
+    offsets[3] = 250
+    assert m.sample_of(codes, offsets, 0) == (255, 3)
+    assert m.sample_of(codes, offsets, 0x0008) == (55, 0)
+
+
+@pytest.mark.parametrize("codes", [[255] * 16, [0] * 16, list(range(0, 256, 16))])
+def test_every_monitor_masked_is_droop_zero_and_never_trips(codes):
+    assert m.sample_of(codes, [0] * 16, 0xFFFF) == (0, None)
+    assert all(m.trip_of(codes, [0] * 16, 0xFFFF, level) is None for level in range(256))
+    histogram = m.Histogram(64, [20, 50, 80, 110, 140, 170, 200])
+    histogram.add(7, m.droop_of(codes, [0] * 16, 0xFFFF))
+    assert histogram.counts == {m.histogram_entry(7, 0, 8): 1}
+
+
+def test_code_words_round_trip():
+    codes = list(range(16))
+    assert m.codes_of(m.word_of(codes)) == codes
+    assert m.word_of([0xFF] + [0] * 15) == 0xFF
 
 
 def test_bucket_counts_levels_reached():

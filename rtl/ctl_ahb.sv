@@ -101,6 +101,7 @@ module ctl_ahb
   always_comb begin
     is_local = word == REG_ID || word == REG_DOMAINS;
     is_core = (word >= REG_CTRL && word <= REG_DROPPED) || (word >= REG_OFFSET0 && word <= REG_LADDER0 + 14'd3)
+              || word == REG_MON_MASK
               || in_bins || word[13:9] == WIN_DESC[13:9] || word[13:12] == WIN_PATTERN[13:12] || in_hist;
     is_mem = word >= REG_TRAFFIC && word <= REG_SIG_CLEAR;
     read_only = is_local || word == REG_DEEPEST || (word >= REG_BURSTS && word <= REG_DROPPED) || in_bins

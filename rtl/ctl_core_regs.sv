@@ -34,6 +34,7 @@ module ctl_core_regs
   output logic [3:0]          gain,
   output logic [7:0]          trip_level,
   output logic [127:0]        offset,
+  output logic [15:0]         mon_mask,
   output logic [8*LEVELS-1:0] ladder,
 
   // WRITE STROBES
@@ -238,6 +239,18 @@ module ctl_core_regs
     );
   end
 
+  // MONITOR MASK
+  ctl_config_register #(
+    .WIDTH (16)
+  ) u_mon_mask (
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .load    (store && word == REG_MON_MASK),
+    .d       (wdata[15:0]),
+    .q       (mon_mask)
+  );
+
   // LADDER REGISTERS
   // Each register keeps only the bytes that hold a level, and the others read 0.
   logic [31:0] ladder_word [4];
@@ -336,6 +349,7 @@ module ctl_core_regs
       REG_LADDER0 + 14'd1: register_value = ladder_word[1];
       REG_LADDER0 + 14'd2: register_value = ladder_word[2];
       REG_LADDER0 + 14'd3: register_value = ladder_word[3];
+      REG_MON_MASK: register_value = {16'd0, mon_mask};
       default: register_value = '0;
     endcase
   end

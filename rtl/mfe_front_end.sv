@@ -1,4 +1,5 @@
-// Monitor front end that removes the offsets and finds the lowest of sixteen droop codes.
+// Monitor front end that removes the offsets and finds the lowest of sixteen droop codes, leaving out the
+// masked monitors.
 module mfe_front_end #(
   parameter  int PHASE_BINS = 64,
   localparam int TAG_W      = nowra_pkg::tag_width(PHASE_BINS)
@@ -8,8 +9,10 @@ module mfe_front_end #(
   input  logic [127:0]     mon_code,
   input  logic [TAG_W-1:0] tag_count,
   input  logic [127:0]     offset,
+  input  logic [15:0]      mon_mask,
   output logic [7:0]       min_code,
   output logic [3:0]       min_index,
+  output logic             min_masked,
   output logic [TAG_W-1:0] min_tag
 );
 
@@ -25,60 +28,82 @@ module mfe_front_end #(
     end
   end
 
-  // EDGE 2: OFFSET REMOVED
+  // EDGE 2: OFFSET REMOVED AND MASK APPLIED
+  // The mask bit is the top bit of each monitor's compare key from here to the minimum, so a masked monitor
+  // loses to every unmasked one.
   logic [7:0]       level_code [16];
+  logic             level_masked [16];
   logic [TAG_W-1:0] level_tag;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 16; m++) begin
       level_code[m] <= (port_code[m] > offset[8*m +: 8]) ? port_code[m] - offset[8*m +: 8] : 8'd0;
+      level_masked[m] <= mon_mask[m];
     end
   end
 
   // EDGE 3: LOWEST OF EACH GROUP OF FOUR
   logic [7:0]       group_code [4];
   logic [1:0]       group_index [4];
+  logic             group_masked [4];
   logic [TAG_W-1:0] group_tag;
 
   for (genvar g = 0; g < 4; g++) begin : group
+    logic [8:0] key [4];
     logic       pick_second;
     logic       pick_fourth;
-    logic [7:0] first_pair;
-    logic [7:0] second_pair;
+    logic [8:0] first_pair;
+    logic [8:0] second_pair;
     logic       pick_second_pair;
+    logic [8:0] lowest;
 
-    // Each compare takes the upper code only when it is strictly lower, so ties keep the lower monitor.
-    assign pick_second = level_code[4*g+1] < level_code[4*g];
-    assign pick_fourth = level_code[4*g+3] < level_code[4*g+2];
-    assign first_pair = pick_second ? level_code[4*g+1] : level_code[4*g];
-    assign second_pair = pick_fourth ? level_code[4*g+3] : level_code[4*g+2];
+    for (genvar j = 0; j < 4; j++) begin : keys
+      assign key[j] = {level_masked[4*g+j], level_code[4*g+j]};
+    end
+
+    // Each compare takes the upper key only when it is strictly lower, so ties keep the lower monitor.
+    assign pick_second = key[1] < key[0];
+    assign pick_fourth = key[3] < key[2];
+    assign first_pair = pick_second ? key[1] : key[0];
+    assign second_pair = pick_fourth ? key[3] : key[2];
     assign pick_second_pair = second_pair < first_pair;
+    assign lowest = pick_second_pair ? second_pair : first_pair;
 
     always_ff @(posedge clk) begin
-      group_code[g] <= pick_second_pair ? second_pair : first_pair;
+      group_code[g] <= lowest[7:0];
+      group_masked[g] <= lowest[8];
       group_index[g] <= pick_second_pair ? {1'b1, pick_fourth} : {1'b0, pick_second};
     end
   end
 
   // EDGE 4: LOWEST OF ALL
+  // With every monitor masked the sample carries the highest code, which is a droop of 0.
+  logic [8:0] group_key [4];
   logic       pick_group_1;
   logic       pick_group_3;
-  logic [7:0] lower_half;
-  logic [7:0] upper_half;
+  logic [8:0] lower_half;
+  logic [8:0] upper_half;
   logic       pick_upper_half;
   logic [1:0] lower_index;
   logic [1:0] upper_index;
+  logic [8:0] lowest_key;
 
-  assign pick_group_1 = group_code[1] < group_code[0];
-  assign pick_group_3 = group_code[3] < group_code[2];
-  assign lower_half = pick_group_1 ? group_code[1] : group_code[0];
-  assign upper_half = pick_group_3 ? group_code[3] : group_code[2];
+  for (genvar g = 0; g < 4; g++) begin : group_keys
+    assign group_key[g] = {group_masked[g], group_code[g]};
+  end
+
+  assign pick_group_1 = group_key[1] < group_key[0];
+  assign pick_group_3 = group_key[3] < group_key[2];
+  assign lower_half = pick_group_1 ? group_key[1] : group_key[0];
+  assign upper_half = pick_group_3 ? group_key[3] : group_key[2];
   assign lower_index = pick_group_1 ? group_index[1] : group_index[0];
   assign upper_index = pick_group_3 ? group_index[3] : group_index[2];
   assign pick_upper_half = upper_half < lower_half;
+  assign lowest_key = pick_upper_half ? upper_half : lower_half;
 
   always_ff @(posedge clk) begin
-    min_code <= pick_upper_half ? upper_half : lower_half;
+    min_code <= lowest_key[8] ? 8'hFF : lowest_key[7:0];
+    min_masked <= lowest_key[8];
     min_index <= pick_upper_half ? {1'b1, pick_group_3, upper_index} : {1'b0, pick_group_1, lower_index};
   end
 

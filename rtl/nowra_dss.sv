@@ -125,6 +125,7 @@ module nowra_dss #(
   logic [3:0]               gain;
   logic [7:0]               trip_level;
   logic [127:0]             offset;
+  logic [15:0]              mon_mask;
   logic [8*(BUCKETS-1)-1:0] ladder;
   logic                     step_write;
   logic                     phase_write;
@@ -137,6 +138,7 @@ module nowra_dss #(
   logic [TAG_W-1:0] tag_count;
   logic [7:0]       min_code;
   logic [3:0]       min_index;
+  logic             min_masked;
   logic [TAG_W-1:0] min_tag;
   logic             burst_start;
   logic             carry;
@@ -242,8 +244,10 @@ module nowra_dss #(
     .mon_code  (mon_code),
     .tag_count (tag_count),
     .offset    (offset),
+    .mon_mask  (mon_mask),
     .min_code  (min_code),
     .min_index (min_index),
+    .min_masked (min_masked),
     .min_tag   (min_tag)
   );
 
@@ -256,6 +260,7 @@ module nowra_dss #(
     .scan_en       (scan_en),
     .min_code      (min_code),
     .min_index     (min_index),
+    .min_masked    (min_masked),
     .min_tag       (min_tag),
     .burst_start   (burst_start),
     .tag_count     (tag_count),
@@ -485,6 +490,7 @@ module nowra_dss #(
     .gain          (gain),
     .trip_level    (trip_level),
     .offset        (offset),
+    .mon_mask      (mon_mask),
     .ladder        (ladder),
     .step_write    (step_write),
     .phase_write   (phase_write),

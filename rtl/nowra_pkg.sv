@@ -33,6 +33,7 @@ package nowra_pkg;
   localparam logic [13:0] REG_DROPPED    = 14'h001E;
   localparam logic [13:0] REG_OFFSET0    = 14'h0020;
   localparam logic [13:0] REG_LADDER0    = 14'h0024;
+  localparam logic [13:0] REG_MON_MASK   = 14'h0028;  // added by ECO 1
   localparam logic [13:0] REG_TRAFFIC    = 14'h0040;
   localparam logic [13:0] REG_WBASE      = 14'h0041;
   localparam logic [13:0] REG_RBASE      = 14'h0042;

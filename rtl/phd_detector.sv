@@ -10,6 +10,7 @@ module phd_detector #(
   // SAMPLES AT EDGE 4
   input  logic [7:0]       min_code,
   input  logic [3:0]       min_index,
+  input  logic             min_masked,
   input  logic [TAG_W-1:0] min_tag,
   input  logic             burst_start,
   output logic [TAG_W-1:0] tag_count,
@@ -89,18 +90,23 @@ module phd_detector #(
   end
 
   // EDGE 5: TRIP COMPARE
+  // A sample whose monitors are all masked never trips.
+  logic trip_reached;
+
+  assign trip_reached = trip_en && !min_masked && droop >= trip_level;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       trip_hit <= 1'b0;
     end else begin
-      trip_hit <= trip_en && droop >= trip_level;
+      trip_hit <= trip_reached;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       trip_monitor <= '0;
-    end else if (trip_en && droop >= trip_level) begin
+    end else if (trip_reached) begin
       trip_monitor <= min_index;
     end
   end

@@ -11,6 +11,7 @@ module droop_scoreboard
   int         buckets = 8;
   logic [7:0] offsets [16];
   logic [7:0] ladder [16];
+  logic [15:0] mask = '0;
   bit         log_on = 0;
 
   // BIN ACCUMULATORS
@@ -63,6 +64,7 @@ module droop_scoreboard
       offsets[monitor] = 8'h00;
     foreach (ladder[level])
       ladder[level] = 8'h00;
+    mask = '0;
   endfunction
 
   function automatic int deepest_bin();
@@ -83,7 +85,7 @@ module droop_scoreboard
     int bin_index;
     int entry;
 
-    droop = droop_of(mon_code, offsets);
+    droop = droop_of(mon_code, offsets, mask);
     if (edge_now) begin
       active = 1;
       bin_index = 0;

@@ -29,6 +29,16 @@ module monitor_driver
   int     stream_length = 0;
   longint stream_start = 0;
 
+  // HELD CODES, OR CODES BY CYCLE SINCE THE FIRST EDGE SEEN
+  // Whole code words from the case file, in place of one monitor carrying the droop.
+  bit           held_on = 0;
+  logic [127:0] held_codes = '1;
+  bit           codes_armed = 0;
+  bit           codes_started = 0;
+  int           codes_offset = 0;
+  int           codes_length = 0;
+  longint       codes_start = 0;
+
   // SINGLE CYCLES
   bit           shot_on = 0;
   longint       shot_cycle = 0;
@@ -81,10 +91,30 @@ module monitor_driver
     default_droop = fallback;
   endfunction
 
+  function automatic void hold_codes(logic [127:0] codes);
+    held_on = 1;
+    held_codes = codes;
+    codes_armed = 0;
+  endfunction
+
+  // The first word set of the stream is also held before the first edge and after the stream ends.
+  function automatic void use_codes(int group);
+    int length;
+    codes_armed = case_find(S_CODE_STREAM, group, codes_offset, length);
+    if (!codes_armed)
+      note($sformatf("case file has no code stream for group %0d", group));
+    codes_length = length / 4;
+    codes_started = 0;
+    held_on = 1;
+    held_codes = case_codes(codes_offset);
+  endfunction
+
   function automatic void steady(int droop);
     window_on = 0;
     stream_armed = 0;
     stream_started = 0;
+    held_on = 0;
+    codes_armed = 0;
     noise = 0;
     default_droop = droop;
   endfunction
@@ -185,6 +215,16 @@ module monitor_driver
     if (shot_on && shot_cycle == next) begin
       shot_monitor = chosen;
       shot_on = 0;
+    end
+    if (held_on)
+      codes = held_codes;
+    if (codes_armed) begin
+      if (!codes_started && edge_now) begin
+        codes_started = 1;
+        codes_start = cycle;
+      end
+      if (codes_started && next - codes_start < codes_length)
+        codes = case_codes(codes_offset + 4 * int'(next - codes_start));
     end
     if (raw_on && raw_cycle == next) begin
       codes = raw_codes;

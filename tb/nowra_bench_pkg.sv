@@ -18,6 +18,8 @@ package nowra_bench_pkg;
   localparam int S_ERROR_ACCESS  = 11;
   localparam int S_READY_PLAN    = 12;
   localparam int S_WALK          = 13;
+  localparam int S_CODE_STREAM   = 14;
+  localparam int S_STEPS         = 15;
 
   localparam int P_STEP            = 1;
   localparam int P_SPACING         = 2;
@@ -49,6 +51,10 @@ package nowra_bench_pkg;
   localparam int P_KEEP_HISTOGRAM  = 29;
   localparam int P_SNAPSHOT_FROM   = 30;     // and 32, 34
   localparam int P_SNAPSHOT_TO     = 31;     // and 33, 35
+  localparam int P_MASK            = 40;
+  localparam int P_MASK_FROM       = 41;
+  localparam int P_MASK_TO         = 42;
+  localparam int P_EXPECT_STATUS   = 43;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_DROP   = 1;
@@ -76,6 +82,7 @@ package nowra_bench_pkg;
   localparam logic [15:0] R_DROPPED    = 16'h0078;
   localparam logic [15:0] R_OFFSET0    = 16'h0080;
   localparam logic [15:0] R_LADDER0    = 16'h0090;
+  localparam logic [15:0] R_MON_MASK   = 16'h00A0;
   localparam logic [15:0] R_TRAFFIC    = 16'h0100;
   localparam logic [15:0] R_WBASE      = 16'h0104;
   localparam logic [15:0] R_RBASE      = 16'h0108;
@@ -180,7 +187,8 @@ package nowra_bench_pkg;
     return {1'b0, state[31:1]} ^ (state[0] ? 32'h8020_0003 : 32'h0);
   endfunction
 
-  function automatic int droop_of(logic [127:0] codes, logic [7:0] offsets [16]);
+  // A masked monitor is left out, and a sample with every monitor masked has droop 0.
+  function automatic int droop_of(logic [127:0] codes, logic [7:0] offsets [16], logic [15:0] mask = '0);
     int lowest;
     int value;
     lowest = 255;
@@ -188,10 +196,17 @@ package nowra_bench_pkg;
       value = int'(codes[8 * monitor +: 8]) - int'(offsets[monitor]);
       if (value < 0)
         value = 0;
-      if (value < lowest)
+      if (!mask[monitor] && value < lowest)
         lowest = value;
     end
     return 255 - lowest;
+  endfunction
+
+  function automatic logic [127:0] case_codes(int offset);
+    logic [127:0] codes;
+    for (int word = 0; word < 4; word++)
+      codes[32 * word +: 32] = case_words[offset + word];
+    return codes;
   endfunction
 
   function automatic int bucket_of(int droop, logic [7:0] ladder [16], int levels);

@@ -179,6 +179,7 @@ module nowra_dss_tb;
 
   // BENCH STATE
   string  test_name = "workload";
+  string  cases_dir = "tests/cases/";
   int     errors = 0;
   int     phase_bins = 64;
   int     buckets = 8;
@@ -186,6 +187,7 @@ module nowra_dss_tb;
   longint watchdog_cycles = 600_000;
   logic [7:0] offsets [16];
   logic [7:0] ladder [16];
+  logic [15:0] mon_mask = '0;
 
   function automatic void fail(string text);
     errors++;
@@ -247,6 +249,8 @@ module nowra_dss_tb;
     if (address >= R_LADDER0 && address < R_LADDER0 + 16)
       for (int column = 0; column < 4; column++)
         ladder[4 * ((address - R_LADDER0) / 4) + column] = data[8 * column +: 8];
+    if (address == R_MON_MASK)
+      mon_mask = data[15:0];
   endfunction
 
   function automatic void publish_shadows();
@@ -255,6 +259,17 @@ module nowra_dss_tb;
       u_droop.offsets[index] = offsets[index];
       u_droop.ladder[index] = ladder[index];
     end
+    u_droop.mask = mon_mask;
+  endfunction
+
+  // A core reset clears the offsets, the ladder and the mask.
+  function automatic void clear_shadows();
+    foreach (offsets[index]) begin
+      offsets[index] = 8'h00;
+      ladder[index] = 8'h00;
+    end
+    mon_mask = '0;
+    publish_shadows();
   endfunction
 
   task automatic do_reg_write(input logic [15:0] address, input logic [31:0] data);
@@ -264,7 +279,8 @@ module nowra_dss_tb;
     if (error)
       fail($sformatf("write of %08h to %04h ended with ERROR", data, address));
     shadow(address, data);
-    if ((address >= R_OFFSET0 && address < R_OFFSET0 + 16) || (address >= R_LADDER0 && address < R_LADDER0 + 16)) begin
+    if ((address >= R_OFFSET0 && address < R_OFFSET0 + 16) || (address >= R_LADDER0 && address < R_LADDER0 + 16)
+        || address == R_MON_MASK) begin
       core_sync();
       publish_shadows();
     end
@@ -777,6 +793,7 @@ module nowra_dss_tb;
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0)
       period_ns = 1.0;
@@ -791,9 +808,9 @@ module nowra_dss_tb;
       ladder[index] = 8'h00;
     end
     case_words[0] = '0;
-    $readmemh({"tests/cases/", test_name, ".hex"}, case_words);
+    $readmemh({cases_dir, test_name, ".hex"}, case_words);
     if (case_words[0] != CASE_MAGIC) begin
-      $display("ERROR: no case file tests/cases/%s.hex", test_name);
+      $display("ERROR: no case file %s%s.hex", cases_dir, test_name);
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
     end
@@ -826,6 +843,7 @@ module nowra_dss_tb;
       "steer":        test_steer();
       "trip":         test_trip();
       "halving":      test_halving();
+      "mask":         test_mask();
       default:        fail({"unknown test ", test_name});
     endcase
 

@@ -237,11 +237,7 @@
     wait_cycles(6);
     core_sync();
     u_droop.core_reset();
-    foreach (offsets[index]) begin
-      offsets[index] = 8'h00;
-      ladder[index] = 8'h00;
-    end
-    publish_shadows();
+    clear_shadows();
     reg_check(R_DOMAINS, 32'h3, 32'h2, "DOMAINS during the core reset");
     expect_error(0, R_STEP, 32'h0, "core register during the core reset");
     expect_error(1, R_TRIP_LEVEL, 32'h10, "core register write during the core reset");
@@ -551,11 +547,7 @@
     wait_cycles(40);
     core_sync();
     u_droop.core_reset();
-    foreach (offsets[index]) begin
-      offsets[index] = 8'h00;
-      ladder[index] = 8'h00;
-    end
-    publish_shadows();
+    clear_shadows();
     #(0.37 * period_ns);
     core_rst_n = 1'b1;
     u_ahb.align();
@@ -1065,4 +1057,185 @@
     wait_cycles(2 * spacing);
     core_sync();
     u_sink.run_active = 0;
+  endtask
+
+  // MONITOR MASK
+  task automatic test_mask();
+    longint       total;
+    longint       first_edge;
+    longint       asserted;
+    longint       address_cycle;
+    logic [31:0]  data;
+    int           write_offset;
+    int           write_length;
+    int           expect_offset;
+    int           expect_length;
+    int           offset;
+    int           length;
+    int           per_write;
+    int           at;
+    bit           error;
+    bit           seen;
+
+    apply_writes(0);
+    apply_expects(0, 0);
+
+    // OFFSETS AND MASK WRITTEN IN TURN
+    // All five registers are read after every write, so that a mask loaded by another register's enable, or
+    // an offset loaded by the mask's, shows at the write that causes it.
+    if (!case_find(S_WRITES, 1, write_offset, write_length) || !case_find(S_EXPECT, 1, expect_offset, expect_length))
+      fail("case file has no interleaved writes");
+    per_write = write_length > 0 ? expect_length / 3 / (write_length / 2) : 0;
+    for (int index = 0; 2 * index + 1 < write_length; index++) begin
+      reg_write(case_words[write_offset + 2 * index][15:0], case_words[write_offset + 2 * index + 1]);
+      for (int check = 0; check < per_write; check++) begin
+        at = expect_offset + 3 * (per_write * index + check);
+        reg_check(case_words[at][15:0], case_words[at + 1], case_words[at + 2],
+                  $sformatf("write %0d of the offsets and mask in turn", index));
+      end
+    end
+
+    // SETTLED SAMPLES
+    core_sync();
+    u_monitor.hold_codes('1);
+    apply_writes(3);
+    if (!case_find(S_STEPS, 3, offset, length))
+      fail("case file has no settled steps");
+    for (int step = 0; step + 7 <= length; step += 7) begin
+      core_sync();
+      u_monitor.hold_codes(case_codes(offset + step));
+      wait_cycles(4);
+      reg_write(R_MON_MASK, case_words[offset + step + 4]);
+      reg_write(R_TRIP_LEVEL, case_words[offset + step + 5]);
+      wait_cycles(12);
+      reg_write(R_STATUS, STATUS_TRIPPED);
+      wait_cycles(12);
+      reg_check(R_STATUS, STATUS_TRIPPED | STATUS_MONITOR, case_words[offset + step + 6],
+                $sformatf("settled step %0d, MON_MASK %04h, TRIP_LEVEL %0d", step / 7, case_words[offset + step + 4],
+                          case_words[offset + step + 5]));
+    end
+
+    // EVERY MONITOR MASKED IN A LOGGING RUN
+    // The codes would trip at once if any monitor were left in, and a trip would hold the run.
+    core_sync();
+    u_monitor.use_codes(4);
+    apply_writes(4);
+    reg_write(R_STATUS, STATUS_TRIPPED);
+    clear_histogram();
+    core_sync();
+    u_droop.log_on = 1;
+    begin_run(4);
+    end_run(param(4, P_BURSTS) * param(4, P_SPACING) * 2 + 4000);
+    check_edges(4);
+    apply_expects(4, 1);
+
+    // DEEPEST MONITOR MASKED IN MID-WINDOW
+    core_sync();
+    u_monitor.use_codes(5);
+    apply_writes(5);
+    clear_histogram();
+    core_sync();
+    u_droop.log_on = 1;
+    begin_run(5);
+    wait_first_edge(4000, first_edge);
+    while (core_cycle < first_edge + param(5, P_MASK_FROM))
+      @(negedge clk_core);
+    reg_write(R_MON_MASK, 32'(param(5, P_MASK)));
+    core_sync();
+    if (core_cycle >= first_edge + param(5, P_MASK_TO))
+      fail($sformatf("the mask write took until cycle %0d after the edge, past the codes that need the new mask",
+                     core_cycle - first_edge));
+    end_run(param(5, P_BURSTS) * param(5, P_SPACING) * 2 + 4000);
+    check_edges(5);
+    apply_expects(5, 1);
+    reg_write(R_STATUS, STATUS_TRIPPED);
+
+    // MASK WRITTEN IN MID-TRAFFIC
+    // The address phase starts on the hclk edge that the alignment waits for, and the code of that cycle and of
+    // the cycles before it reach edge 2 before the write can land, so they must use the old mask. The next
+    // codes give the same sample with either mask until the OKAY, and the code after the OKAY must use the new
+    // one. The edge that stores the write is not visible at the ports, so no code is placed between.
+    if (!case_find(S_CODE_STREAM, 6, offset, length) || length < 12)
+      fail("case file has no codes for the mask write in mid-traffic");
+    core_sync();
+    u_monitor.hold_codes(case_codes(offset));
+    apply_writes(6);
+    clear_histogram();
+    core_sync();
+    u_droop.log_on = 1;
+    u_sink.trip_possible = 1;
+    begin_run(6);
+    wait_edges(4, 4000);
+    core_sync();
+    u_monitor.hold_codes(case_codes(offset + 4));
+    wait_cycles(3);
+    u_ahb.align();
+    address_cycle = core_cycle;
+    u_monitor.hold_codes(case_codes(offset));
+    reg_write(R_MON_MASK, 32'(param(6, P_MASK)));
+    core_sync();
+    u_monitor.shoot_codes(core_cycle + 1, case_codes(offset + 8));
+    info($sformatf("mask write from cycle %0d to %0d, new-mask code in cycle %0d", address_cycle, core_cycle,
+                   core_cycle + 1));
+    wait_cycles(20);
+    reg_check(R_STATUS, STATUS_TRIPPED | STATUS_MONITOR, 32'(param(6, P_EXPECT_STATUS)),
+              "code after the OKAY of a mask write");
+    reg_write(R_STATUS, STATUS_TRIPPED);
+    end_run(param(6, P_BURSTS) * param(6, P_SPACING) * 2 + 4000);
+    core_sync();
+    u_sink.trip_possible = 0;
+    check_histogram(phase_bins, "mask written in mid-traffic", total);
+    check_bins(phase_bins, "mask written in mid-traffic");
+
+    // CORE RESET WITH THE MASK SET
+    if (!case_find(S_CODE_STREAM, 7, offset, length))
+      fail("case file has no codes for the core reset");
+    core_sync();
+    u_monitor.hold_codes(case_codes(offset));
+    apply_writes(7);
+    configure_slave(7);
+    begin_run(7);
+    wait_edges(2, 4000);
+    reg_check(R_STATUS, STATUS_TRIPPED, 32'h0, "held codes with the deep monitor masked");
+    seen = 0;
+    for (int waited = 0; waited < 20_000 && !seen; waited++) begin
+      @(negedge clk_core);
+      seen = u_sink.edges >= param(7, P_RESET_AFTER) && vec_valid && u_axi.aw_queue.size() > 0;
+    end
+    if (!seen)
+      fail("no cycle with a burst and a write burst both open");
+    #(0.37 * period_ns);
+    core_rst_n = 1'b0;
+    asserted = core_cycle;
+    core_sync();
+    u_sink.core_reset(asserted);
+    u_axi.no_new_after = asserted + 3 + 8;
+    wait_cycles(6);
+    core_sync();
+    u_droop.core_reset();
+    clear_shadows();
+    reg_check(R_DOMAINS, 32'h3, 32'h2, "DOMAINS during the core reset");
+    expect_error(0, R_MON_MASK, 32'h0, "MON_MASK read during the core reset");
+    expect_error(1, R_MON_MASK, 32'h0000_0F0F, "MON_MASK write during the core reset");
+
+    // RELEASE, WITH A MON_MASK READ IN THE FIRST hclk CYCLE AFTER IT
+    // DOMAINS bit 0 can't read 1 yet, so the read must end with ERROR.
+    u_ahb.align();
+    core_rst_n = 1'b1;
+    access(0, R_MON_MASK, 32'h0, data, error);
+    if (!error)
+      fail($sformatf("MON_MASK read in the first cycle after the core reset ended with OKAY (%08h), expected ERROR",
+                     data));
+    wait_domains(32'h3);
+    apply_expects(7, 0);
+    apply_writes(8);
+    wait_cycles(20);
+    apply_expects(8, 0);
+    reg_write(R_CTRL, 32'h0);
+    reg_write(R_STATUS, STATUS_TRIPPED);
+    wait_traffic_idle();
+    check_traffic_counters("traffic across the core reset with the mask set");
+    core_sync();
+    u_axi.no_new_after = 64'h7FFF_FFFF_FFFF_FFFF;
+    u_monitor.steady(0);
   endtask
