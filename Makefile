@@ -1,7 +1,5 @@
 DESIGN = nowra_dss
 BUILD = build/$(DESIGN)
-ECO_NAME = nowra_dss_eco1
-ECO = build/$(ECO_NAME)
 THREADS ?= 8
 SYNTH_EFFORT ?= medium
 export THREADS SYNTH_EFFORT
@@ -13,6 +11,10 @@ SETTINGS = flow/settings.tcl
 SLOW_LIBERTY := $(shell echo 'source $(SETTINGS); puts [concat [dict get $$corner_libs slow] $$macro_libs]' | THREADS=1 tclsh)
 setting = $(shell echo 'source $(SETTINGS); puts [set $(1)]' | THREADS=1 tclsh)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
+# The periods of the grade that the flow builds, read by the constraints in every session.
+export CLK_CORE_PERIOD := $(call setting,clk_core_period)
+export CLK_MEM_PERIOD := $(call setting,clk_mem_period)
+export HCLK_PERIOD := $(call setting,hclk_period)
 STAGES = floorplan scan_swap power_grid place_global scan_stitch place_detail place_shift \
   cts cts_shift route_global route_detail eco hold_func hold_shift
 PLACED = $(BUILD)/place_shift
@@ -20,9 +22,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  eco-src eco-synth eco-patch eco-route eco-gds eco-checks eco-hold-report eco-xcheck eco-scan-shift eco-scan-enable \
-  eco-equivalence eco-handoff eco-test \
-  check-floorplan check-floorplan-bad handoff signoff clean FORCE $(STAGES)
+  check-floorplan check-floorplan-bad handoff signoff equivalence-final clean FORCE $(STAGES)
 all: gds
 
 $(BUILD):
@@ -95,7 +95,7 @@ place: place_shift
 route: hold_shift
 
 # FINAL VIEWS
-# The netlist and GDS of a routed database, for the release's folder and the ECO's alike. KLayout streams the
+# The netlist and GDS of a routed database. KLayout streams the
 # routed DEF with the platform's layer map and merges the kit's cell layouts. The fakerams have no layout in
 # the kit and stay empty.
 define final_views
@@ -278,7 +278,7 @@ handoff_views = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/handoff
   $(1)/handoff/$(DESIGN).lef $(1)/handoff/func.sdc $(1)/handoff/shift.sdc $(1)/handoff/$(DESIGN).gds \
   $(1)/handoff/$(DESIGN).v $(1)/handoff/$(DESIGN).spef $(1)/handoff/hold_report.txt
 
-handoff: $(call handoff_views,$(BUILD)) $(call handoff_views,$(ECO))
+handoff: $(call handoff_views,$(BUILD))
 
 # FOUR-STATE RESET CHECK
 # The RTL runs from unknown state with every input known; no control output may stay unknown once the
@@ -330,141 +330,31 @@ scan-enable: $(SCAN_ENABLE_NETLIST)
 	$(call scan_enable_check,$(SCAN_ENABLE_NETLIST))
 
 # SIGN-OFF
-# A clean rebuild to GDS of the release and then of ECO 1 on the release's database, then the whole sign-off
-# run of each and their own checks, each with its log under build/.
+# One clean rebuild to GDS at the faster grade, then the whole sign-off of the same layout at each grade, and the
+# own checks once on the database, each with its log under build/.
+GRADES = nowra_dss nowra_dss_1100
+
+equivalence-final: $(FINAL).v $(BUILD)/ref.v
+	$(EQUIVALENCE) $(BUILD) $(FINAL).v $(SLOW_LIBERTY)
+
 signoff:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD)
 	$(MAKE) gds
-	$(MAKE) eco-gds
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) > build/signoff_$(DESIGN).log 2>&1 || failed=1; \
-	tail -3 build/signoff_$(DESIGN).log; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml -j $(THREADS) > build/signoff_$$grade.log 2>&1 || failed=1; \
+	  tail -3 build/signoff_$$grade.log; \
+	done; \
 	$(MAKE) --no-print-directory checks > build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory checks-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory hold-report hold-report-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory xcheck xcheck-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory scan-shift >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory scan-enable >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
-	signoff run signoff/$(ECO_NAME).toml -j $(THREADS) > build/signoff_$(ECO_NAME).log 2>&1 || failed=1; \
-	tail -3 build/signoff_$(ECO_NAME).log; \
-	$(MAKE) --no-print-directory eco-checks > build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-hold-report >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-xcheck >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-scan-shift >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-scan-enable >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-equivalence >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^XCHECK\|Verdict\|passed\|failed\|refused" build/checks_$(ECO_NAME).log; \
+	$(MAKE) --no-print-directory boundary >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory equivalence-final >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^XCHECK\|Verdict\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
 	exit $$failed
-
-# ECO 1: MONITOR MASK
-# The ECO's RTL, bench, model and case changes are patches in eco/monitor_mask/, applied to a copy of the
-# released rtl/, tb/, model/, tests/ and design.json under $(ECO). The copy is rebuilt only when the content of
-# a patch or of a released file changes, and make writes the copy's design description beside it.
-ECO_SRC = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard eco/monitor_mask/*.patch))
-ECO_BASE = design.json $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
-
-$(ECO):
-	mkdir -p $@
-
-$(ECO)/src.sig: FORCE | $(ECO)
-	$(call write_signature,$(ECO_PATCHES) $(ECO_BASE) scripts/eco_design.py,$(ECO_PATCHES))
-
-$(ECO)/design.json: $(ECO)/src.sig
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --copy $(ECO_SRC) --output $@
-
-eco-src: $(ECO)/design.json
-
-# The patched RTL is synthesized with the released synthesis script, and its reference for equivalence is
-# written in the same step.
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-
-$(ECO)/synth.sig: FORCE | $(ECO)
-	$(call write_signature,eco/monitor_mask/rtl.patch $(RTL) tools/synth.tcl $(SETTINGS) constraints/func.sdc,$(SYNTH_EFFORT))
-
-$(ECO)/synth.v $(ECO)/ref.v &: BUILD = $(ECO)
-$(ECO)/synth.v $(ECO)/ref.v &: $(ECO)/synth.sig $(ECO)/design.json
-	SYNTH_DIR=$(ECO) RTL_FILES="$(ECO_RTL)" SDC_FILE=constraints/func.sdc \
-	  $(SYNTHESIZE) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
-	$(REFERENCE) -o $(ECO)/ref.v $(ECO_RTL) > $(ECO)/ref.log 2>&1 || (tail -20 $(ECO)/ref.log; exit 1)
-	@$(SYNTH_SUMMARY) $(ECO)/synth.log
-
-eco-synth: $(ECO)/synth.v
-
-# The patch is found from the released routed netlist and the patched RTL's netlist, and put into the
-# released database by eco/monitor_mask/patch.tcl. The released repair stages then run on the result in the
-# ECO's folder: setup at the slow corner, and hold at the fast corner one mode at a time.
-$(ECO)/patch.json: $(FINAL).v $(ECO)/synth.v scripts/eco_patch.py scripts/scan_enable.py
-	python3 scripts/eco_patch.py --old $(FINAL).v --new $(ECO)/synth.v --liberty $(SLOW_LIBERTY) \
-	  --scan-map "$(call setting,scan_flop_map)" --output $@ --frozen $(ECO)/frozen_changes.txt \
-	  > $(ECO)/patch.log 2>&1 || { cat $(ECO)/patch.log; exit 1; }
-	@grep "^ECO PATCH" $(ECO)/patch.log
-
-$(ECO)/patch.sig: $(ECO)/patch.json $(BUILD)/hold_shift.sig FORCE
-	$(call write_signature,$(ECO)/patch.txt $(BUILD)/hold_shift.sig eco/monitor_mask/patch.tcl $(SETTINGS) $(LAYOUT_HOOKS))
-
-$(ECO)/route_detail.odb: $(ECO)/patch.sig | $(FINAL).odb
-	STAGE_DIR=$(ECO) ECO_START=$(FINAL).odb ECO_PATCH=$(ECO)/patch.txt ECO_ORDER_IN=$(BUILD)/scan_order_cts.txt \
-	  $(LAYOUT) eco/monitor_mask/patch.tcl > $(ECO)/patch_layout.log 2>&1 || (tail -20 $(ECO)/patch_layout.log; exit 1)
-
-$(ECO)/eco.sig: $(ECO)/patch.sig FORCE
-	$(call write_signature,$(ECO)/patch.sig flow/eco.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS))
-
-$(ECO)/eco.odb: $(ECO)/eco.sig | $(ECO)/route_detail.odb
-	STAGE_DIR=$(ECO) $(LAYOUT) flow/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; exit 1)
-
-define eco_hold_stage
-$(ECO)/hold_$(1).sig: $(ECO)/$(2).sig FORCE
-	$$(call write_signature,$(ECO)/$(2).sig flow/eco_hold.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),$(1))
-
-$(ECO)/$(3).odb: $(ECO)/hold_$(1).sig | $(ECO)/$(2).odb
-	STAGE_DIR=$(ECO) ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3) \
-	  $(LAYOUT) flow/eco_hold.tcl > $(ECO)/hold_$(1).log 2>&1 || (tail -20 $(ECO)/hold_$(1).log; exit 1)
-endef
-
-$(eval $(call eco_hold_stage,func,eco,hold_func))
-$(eval $(call eco_hold_stage,shift,hold_func,final))
-
-eco-patch: $(ECO)/route_detail.odb
-eco-route: $(ECO)/final.odb
-
-# The ECO's views, own checks and hand-off come from the rules of the release, run on the ECO's folder. The
-# four-state check runs on the patched RTL, and equivalence proves the ECO's routed netlist equal to the patched
-# RTL's reference, and to its synthesized netlist register by register.
-$(eval $(call final_views,$(ECO)))
-$(eval $(call hold_report_rules,$(ECO)))
-$(eval $(call handoff_rules,$(ECO)))
-
-eco-gds: $(ECO)/final.gds $(ECO)/final.v
-
-eco-checks: $(ECO)/final.odb
-	$(call own_checks,$(ECO))
-
-eco-hold-report: $(ECO)/hold_report.txt
-	@cat $<
-
-eco-xcheck: $(ECO)/design.json
-	$(call four_state_check,$(ECO),$(addprefix $(ECO_SRC)/,$(XCHECK_FILES)))
-	$(call four_state_check_bad,$(ECO),$(addprefix $(ECO_SRC)/,$(XCHECK_FILES)))
-
-eco-scan-shift: $(ECO)/final.v
-	$(call scan_shift_check,$(ECO),build/scan_shift_$(ECO_NAME))
-
-eco-scan-enable: $(ECO)/final.v
-	$(call scan_enable_check,$(ECO)/final.v)
-
-eco-equivalence: $(ECO)/final.v $(ECO)/synth.v $(ECO)/ref.v
-	$(EQUIVALENCE) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
-	$(EQUIVALENCE_PAIRED) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
-
-eco-handoff: $(call handoff_views,$(ECO))
 
 # TOOL BOUNDARY
 boundary:
@@ -475,19 +365,15 @@ test:
 	python3 -m pytest -q model
 	$(MAKE) --no-print-directory boundary
 	$(MAKE) --no-print-directory xcheck xcheck-bad
+	python3 scripts/grade_design.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench
+	signoff run signoff/$(DESIGN)_1100.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff_bench_1100
 	$(MAKE) ci
 	$(MAKE) equivalence
 	$(MAKE) scan-enable SCAN_ENABLE_NETLIST=$(BUILD)/placed.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff_early
-	$(MAKE) --no-print-directory eco-test
-
-# The ECO's model, cases, four-state check and bench checks, on the patched copy.
-eco-test: $(ECO)/design.json
-	python3 -m pytest -q $(ECO_SRC)/model
-	cd $(ECO_SRC) && python3 model/gen_cases.py --check
-	$(MAKE) --no-print-directory eco-xcheck
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_eco_bench
+	signoff run signoff/$(DESIGN)_1100.toml --early $(BUILD)/placed.def --out build/signoff_early_1100
 
 clean:
 	rm -rf $(BUILD)

@@ -1,7 +1,18 @@
+# PERIODS
+# The clock periods in picoseconds come from variables: each speed grade's sign-off configuration sets them in
+# its mode tables, and the flow takes them from the environment that make exports from flow/settings.tcl
+# (the 1.1 GHz grade, at which the layout is built). The constraints refuse to be read without them.
+foreach period_name {CLK_CORE_PERIOD CLK_MEM_PERIOD HCLK_PERIOD} {
+  if {![info exists ::$period_name]} {
+    if {![info exists ::env($period_name)]} { error "constraints: $period_name is not set" }
+    set ::$period_name $::env($period_name)
+  }
+}
+
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_mem -period 2000 [get_ports clk_mem]
-create_clock -name hclk -period 5000 [get_ports hclk]
+create_clock -name clk_core -period $::CLK_CORE_PERIOD [get_ports clk_core]
+create_clock -name clk_mem -period $::CLK_MEM_PERIOD [get_ports clk_mem]
+create_clock -name hclk -period $::HCLK_PERIOD [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -53,23 +64,23 @@ set_output_delay {*}$ahb_clock -min 0 [get_ports -filter "direction == output" a
 # HCLK CROSSINGS
 # Each crossing to or from hclk passes a handshake with a two-flop synchronizer and held data, so it is bounded
 # by one period of the receiving clock and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $::CLK_CORE_PERIOD -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 # hclk to clk_mem, same handshake
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_mem]
+set_max_delay $::CLK_MEM_PERIOD -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_mem]
 # clk_core to hclk, same handshake
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay $::HCLK_PERIOD -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # clk_mem to hclk, same handshake
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks hclk]
+set_max_delay $::HCLK_PERIOD -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks hclk]
 
 # ASYNCHRONOUS RESETS
 # core_rst_n and mem_rst_n are asynchronous at the port and enter a two-flop synchronizer in their own domain,
 # so they are bounded by one period of that domain and have no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::CLK_CORE_PERIOD -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # mem_rst_n, same synchronizer on clk_mem
-set_max_delay 2000 -ignore_clock_latency -from [get_ports mem_rst_n]
+set_max_delay $::CLK_MEM_PERIOD -ignore_clock_latency -from [get_ports mem_rst_n]
 set_false_path -hold -from [get_ports mem_rst_n]

@@ -12,6 +12,13 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set thread_count $::env(THREADS)
 
+# SPEED GRADE
+# One layout serves both grades. It is built at the faster, 1.1 GHz, and signed off at 1.0 and 1.1 GHz. The
+# constraints read their periods in picoseconds from the environment, which make exports from these.
+set clk_core_period 909
+set clk_mem_period 1818
+set hclk_period 4562
+
 # CORNERS
 # The fakerams have a typical view only, which serves every corner and is derated in the constraints. Repair
 # loads the slow and fast corners. The clock trees are built and judged at the typical one.

@@ -1,17 +1,10 @@
+# Shared by both speed grades' configurations: macros, scan, structure, crossings and clock relations. Each
+# grade's own configuration gives its design description, modes and clock periods.
 patience = 3
 
 # clk_mem comes from the same PLL as clk_core at half the rate with aligned edges, and paths between
 # them are timed as ordinary synchronous paths of one core period.
 related_clocks = [["clk_core", "clk_mem"]]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # MACROS
 [[macro]]
