@@ -250,12 +250,12 @@ The change
 Method
 ~~~~~~
 
-The RTL change is a patch in ``eco/monitor_mask/``, with the bench, model and case changes beside it, which make applies to a copy under ``build/``. The copy is synthesized with the released script, and ``scripts/eco_patch.py`` finds the netlist patch against the released routed netlist:
+The RTL change was a patch, with the bench, model and case changes beside it, which make applied to a copy under ``build/`` (commit db2b61a, release 1.2). Release 1.3 merged it into the mainline. The copy is synthesized with the released script, and ``scripts/eco_patch.py`` finds the netlist patch against the released routed netlist:
 
 - Both netlists are simulated with the same random values on every port, register and macro output. Each register, clock-gate enable, macro input and output port whose next value differs is a changed point. Points that agree on random values but whose cones hold a net that those values seldom set (an address decode, say) go to an SMT solver, which proves each equal or finds it changed.
 - For each changed or new point, the cone of the new netlist is copied back until it meets a net of the released design that carries the same function, again proved by the solver where random values seldom reach. The released cells that then drive nothing are removed. Registers keep their names.
 
-``eco/monitor_mask/patch.tcl`` puts the patch into the released database. Every released cell is locked first. New cells start at the mean place of the cells they connect to and are legalized among the locked ones. New flops are SDFH scan flops. Each hangs on the nearest clk_core leaf that clocks no port register and joins the chain of the released flop beside it on that leaf, directly after it. The new clock gate hangs the same way, which keeps it off every leaf of the monitor port registers (finding E1 of the design review). The changed nets are routed incrementally. The released repair stages then run on the result as they do in the release, so that the whole design is repaired and not only the changed paths (E4): setup at SS, then hold at FF in the functional and then the shift mode, each in a session of its own with the release's margins.
+``flow/eco_patch.tcl`` puts the patch into the released database (it was ``eco/monitor_mask/patch.tcl`` in release 1.2, driven by the ``eco-*`` targets of that commit's Makefile). Every released cell is locked first. New cells start at the mean place of the cells they connect to and are legalized among the locked ones. New flops are SDFH scan flops. Each hangs on the nearest clk_core leaf that clocks no port register and joins the chain of the released flop beside it on that leaf, directly after it. The new clock gate hangs the same way, which keeps it off every leaf of the monitor port registers (finding E1 of the design review). The changed nets are routed incrementally. The released repair stages then run on the result as they do in the release, so that the whole design is repaired and not only the changed paths (E4): setup at SS, then hold at FF in the functional and then the shift mode, each in a session of its own with the release's margins.
 
 Estimate
 ~~~~~~~~
@@ -283,3 +283,99 @@ The estimate was taken from the patch finder on the netlists of release 1.1 and 
    * - Nets rerouted
      - set from the first routed trial
      - the router also moves neighbouring wires, which no netlist figure predicts
+
+Release 1.3: 1.1 GHz speed grade
+--------------------------------
+
+The faster bin of the processor runs clk_core at 1.1 GHz. We build one layout at that grade and sign the same GDS off at both: ``nowra_dss`` (clk_core 1.0 ns, clk_mem 2.0 ns, hclk 5.0 ns) and ``nowra_dss_1100`` (clk_core 0.909 ns, clk_mem 1.818 ns, hclk 4.562 ns). The 1.1 GHz grade times hclk at 4.562 ns because the bench runs it at 5.0185 clk_core periods. That covers the fabric's 200 MHz, but the part's 5.5:1 ratio is not simulated. The hclk crossings are handshakes, so their behaviour does not rest on the ratio. Every other target holds at both grades as the statement of work gives it, including the port budgets in picoseconds.
+
+ECO 1 is in the mainline first, exactly as released in 1.2, and the bench is locked from then on. Every RTL change below must pass it unchanged.
+
+Constraints
+~~~~~~~~~~~
+
+``func.sdc`` reads the periods of clk_core, clk_mem and hclk in picoseconds from ``CLK_CORE_PERIOD``, ``CLK_MEM_PERIOD`` and ``HCLK_PERIOD``. The hclk crossing bounds and the bounds of ``core_rst_n`` and ``mem_rst_n`` follow the period of their destination domain, so at 1.1 GHz they read 909 and 1,818 ps. Each grade's sign-off configuration sets the variables in its own mode tables, and the flow takes the faster grade's from ``flow/settings.tcl``. The shared include keeps macros, scan, structure, crossings and clock relations.
+
+RTL long paths
+~~~~~~~~~~~~~~
+
+The routed release, timed again at 0.909 ns, misses setup at SS by 36.7 ps on 125 endpoints (``runs/speed-grade.rst``). The worst are in the phase detector:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack at 0.909 ns
+     - Fix
+   * - bin count to the deepest-bin tree's level 2 (two 16-bit compare-selects in one stage)
+     - -36.7 ps, 240 ends
+     - rebalance the tree's stages or add one, within DEEPEST's latency of 10 cycles, the lower-bin tie rule and the four-cycle reset flush
+   * - one tree stage to the next
+     - -18.5 ps
+     - same change
+   * - ``min_tag`` to ``u_bins.halve``
+     - -13.7 ps (-375 ps at placement at 1.0 GHz)
+     - take the decision from the selected bin's sum bit 15, since only that bin can cross
+   * - vote weight to the phase step
+     - -3.8 ps
+     - next, if placement still shows it
+
+Neither fix may add a cycle to the steering (8 cycles) or trip (7 cycles) path. Further register paths are fixed by the same rule until placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, is within about 5% of the period before the placement-stage repair.
+
+Port paths
+~~~~~~~~~~
+
+The ports keep their budgets in picoseconds, so their paths lose the whole 91 ps. In the routed release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS, 1.0 GHz
+     - Setup at SS, 0.909 ns
+     - Hold at FF
+   * - ``vec_ready`` to the lane 0 operand gate's enable
+     - +74.7 ps
+     - -16.3 ps
+     - +7.2 ps (to ``ready_q``)
+   * - ``mon_code`` to the port registers
+     - +162.9 ps
+     - +71.9 ps
+     - +6.0 ps
+
+``vec_ready`` is the one that binds. Its path passes two hold cells (121 ps at SS) on the port's own net, then the input buffer, one AO21 and a buffer with eight loads, and ends at the enables of the 16 operand clock gates. Those gates are clocked about 120 ps ahead of the mean register arrival that the budget counts from. The hold cells are there for ``ready_q`` and ``vec_valid``, whose clocks come late, while a gate's enable is checked against its early clock and needs none. The plan for the layout:
+
+- Split ``vec_ready`` after its input buffer: one branch to the operand gates' enables, the other to the registers. Hold repair then pads only the register branch.
+- Buffer the ready fan-out per lane, so that each lane's gates hang on a buffer placed among them.
+- Keep ``vec_ready`` and ``vec_valid`` at the middle of the north edge, between lanes 1 and 2, where the farthest gate is nearest.
+- The monitor inputs keep their hold cells, chosen among the delay cells with the lowest SS to FF delay ratio. They have 72 ps of setup to spare at 0.909 ns.
+
+Estimate
+~~~~~~~~
+
+The estimate is for the layout at 1.1 GHz, before its first run, from the release's figures at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 at 1.0 GHz
+     - Estimate at 1.1 GHz
+   * - Setup at SS after placement repair
+     - +70.1 ps
+     - 0 to +20 ps
+   * - Setup at SS, signed off
+     - +70.0 ps
+     - 0 to +20 ps at 1.1 GHz, about +90 ps more at 1.0 GHz
+   * - SLVT share
+     - 9.4%
+     - 15 to 20%, under the 35% limit
+   * - Hold cells
+     - 2.47% (1,976)
+     - 2.5 to 3%, under the 8% limit
+   * - Placed instances
+     - 47,720
+     - about 48,500: the new tree registers and about 500 more repair cells
+   * - Utilization
+     - 51.8%
+     - 52%, the outline set from synthesis as before and within the die goal
