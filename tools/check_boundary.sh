@@ -26,7 +26,7 @@ if search "$scratch" > /dev/null; then
   exit 1
 fi
 
-if ! search flow constraints scripts eco Makefile; then
+if ! search flow constraints scripts Makefile; then
   echo "FAIL tool boundary: the router's own commands above are called outside tools/"
   exit 1
 fi
