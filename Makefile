@@ -201,6 +201,13 @@ checks-bad: | $(BUILD)
 	  && grep -q "^FAIL typical: clk_core port registers" $(BUILD)/clocks_bad.log && ! grep -q Traceback $(BUILD)/clocks_bad.log \
 	  || { cat $(BUILD)/clocks_bad.log; exit 1; }
 	@echo "cell mix and clock checks refused their bad cases, as they should"
+	@if python3 scripts/view_derate_check.py tests/cases/view_derate_bad.lib --model tests/cases/view_derate_model.lib \
+	  --constraints constraints/func.sdc > $(BUILD)/view_derate_bad.log 2>&1; then \
+	  echo "derate check passed a view whose early arcs are underated"; exit 1; fi
+	@grep -q "^FAIL vec_valid clk_core rising_edge early cell_rise" $(BUILD)/view_derate_bad.log \
+	  && grep -q "^FAIL clk_core - min_clock_tree_path cell_rise" $(BUILD)/view_derate_bad.log \
+	  && ! grep -q Traceback $(BUILD)/view_derate_bad.log || { cat $(BUILD)/view_derate_bad.log; exit 1; }
+	@echo "derate check refused the view whose early arcs are underated, as it should"
 	@$(MAKE) --no-print-directory check-floorplan-bad
 
 # HOLD REPORT
@@ -246,26 +253,37 @@ hold-report-bad: | $(BUILD)
 # takes the slow corner's clock-to-output. They are timed without the port drivers of the constraints, each
 # from its own copy, so that parallel jobs never share one. A view's stem is MODE_CORNER.
 MODES = func shift
+
+# The constraints of each grade are written with the periods of that grade's sign-off configuration, as
+# MODE_GRADE.sdc.
+GRADE_CONFIGS = signoff/nowra_dss.toml signoff/nowra_dss_1100.toml
+grade_config = signoff/$(if $(filter 1000,$(1)),nowra_dss,nowra_dss_$(1)).toml
+grade_periods = $(shell python3 -c 'import sys, tomllib; \
+  print(" ".join(f"{k}={v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["mode"][0]["vars"].items()))' \
+  $(call grade_config,$(1)))
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
+view_grade = $(word 2,$(subst _, ,$(1)))
 
 define handoff_rules
-$(1)/handoff/$$(DESIGN)_%.lib: $(1)/final.odb flow/write_views.tcl $$(CONSTRAINTS)
+$(1)/handoff/$$(DESIGN)_%.lib: $(1)/final.odb flow/write_views.tcl scripts/view_derate_check.py $$(CONSTRAINTS)
 	mkdir -p $(1)/handoff
 	grep -v "set_driving_cell" constraints/$$(call view_mode,$$*).sdc > $(1)/views_$$*.sdc
 	STAGE_DIR=$(1) VIEW=liberty MODE=$$(call view_mode,$$*) CORNER=$$(call view_corner,$$*) VIEW_SDC=$(1)/views_$$*.sdc \
-	  SPEF=$(1)/final.spef OUTPUT=$$@ $$(LAYOUT) flow/write_views.tcl > $(1)/handoff/liberty_$$*.log 2>&1 \
-	  || (tail -20 $(1)/handoff/liberty_$$*.log; rm -f $$@; exit 1)
+	  MODEL_OUTPUT=$(1)/views_$$*.model.lib SPEF=$(1)/final.spef OUTPUT=$$@ $$(LAYOUT) flow/write_views.tcl \
+	  > $(1)/handoff/liberty_$$*.log 2>&1 || (tail -20 $(1)/handoff/liberty_$$*.log; rm -f $$@; exit 1)
+	python3 scripts/view_derate_check.py $$@ --model $(1)/views_$$*.model.lib --constraints $(1)/views_$$*.sdc \
+	  || (rm -f $$@; exit 1)
 
 $(1)/handoff/$$(DESIGN).lef: $(1)/final.odb flow/write_views.tcl
 	mkdir -p $(1)/handoff
 	STAGE_DIR=$(1) VIEW=lef OUTPUT=$$@ $$(LAYOUT) flow/write_views.tcl > $(1)/handoff/lef.log 2>&1 \
 	  || (tail -20 $(1)/handoff/lef.log; rm -f $$@; exit 1)
 
-$(1)/handoff/%.sdc: $(1)/final.odb flow/write_views.tcl constraints/%.sdc
+$(1)/handoff/%.sdc: $(1)/final.odb flow/write_views.tcl $$(CONSTRAINTS) $$(GRADE_CONFIGS)
 	mkdir -p $(1)/handoff
-	STAGE_DIR=$(1) VIEW=sdc MODE=$$* SPEF=$(1)/final.spef OUTPUT=$$@ $$(LAYOUT) flow/write_views.tcl > $(1)/handoff/sdc_$$*.log 2>&1 \
-	  || (tail -20 $(1)/handoff/sdc_$$*.log; exit 1)
+	$$(call grade_periods,$$(call view_grade,$$*)) STAGE_DIR=$(1) VIEW=sdc MODE=$$(call view_mode,$$*) SPEF=$(1)/final.spef \
+	  OUTPUT=$$@ $$(LAYOUT) flow/write_views.tcl > $(1)/handoff/sdc_$$*.log 2>&1 || (tail -20 $(1)/handoff/sdc_$$*.log; exit 1)
 
 $(1)/handoff/$$(DESIGN).%: $(1)/final.%
 	mkdir -p $(1)/handoff
@@ -275,7 +293,8 @@ endef
 $(eval $(call handoff_rules,$(BUILD)))
 
 handoff_views = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/handoff/$(DESIGN)_$(mode)_$(corner).lib)) \
-  $(1)/handoff/$(DESIGN).lef $(1)/handoff/func.sdc $(1)/handoff/shift.sdc $(1)/handoff/$(DESIGN).gds \
+  $(1)/handoff/$(DESIGN).lef $(foreach mode,$(MODES),$(1)/handoff/$(mode)_1000.sdc $(1)/handoff/$(mode)_1100.sdc) \
+  $(1)/handoff/$(DESIGN).gds \
   $(1)/handoff/$(DESIGN).v $(1)/handoff/$(DESIGN).spef $(1)/handoff/hold_report.txt
 
 handoff: $(call handoff_views,$(BUILD))
