@@ -42,6 +42,8 @@ set margin $core_margin
 set side_sum [expr {2 * $margin * ($aspect_ratio + 1)}]
 set height [expr {($side_sum + sqrt($side_sum * $side_sum - 4 * $aspect_ratio * (4 * $margin * $margin - $core_area))) / (2 * $aspect_ratio)}]
 set rows [expr {2 * int(ceil(($height - 2 * $margin) / $row_height / 2))}]
+puts "Floorplan: $rows rows from the cell area, $core_rows held"
+set rows $core_rows
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 set die_width [expr {$aspect_ratio * $die_height}]
 initialize_floorplan -site $site \

@@ -51,6 +51,10 @@ set utilization_tolerance 0.005
 set utilization_to_come 0.02        ;# the trees and hold repair added 1.3 points after placement at 80 bins
 set cell_growth 1.142              ;# cell area after routing over that of synthesis with scan flops, measured at 102 bins
 set core_margin 2.16
+# The outline is held at the rows that the sizing rule gave the mainline with ECO 1 merged (release 1.1 had
+# 436), so that the RTL changes of the faster grade move utilization and not the die, whose next step of two
+# rows would pass the die goal.
+set core_rows 438
 set macro_halo 2.16
 set min_row_length 14.0
 set logger_channel 20.0            ;# between the histogram banks
