@@ -13,7 +13,8 @@ module mfe_front_end #(
   output logic [7:0]       min_code,
   output logic [3:0]       min_index,
   output logic             min_masked,
-  output logic [TAG_W-1:0] min_tag
+  output logic [TAG_W-1:0] min_tag,
+  output logic [TAG_W-1:0] next_tag        // min_tag of the next edge
 );
 
   localparam logic [TAG_W-1:0] NO_BIN = TAG_W'(PHASE_BINS);
@@ -123,5 +124,7 @@ module mfe_front_end #(
       min_tag <= group_tag;
     end
   end
+
+  assign next_tag = group_tag;
 
 endmodule

@@ -140,6 +140,7 @@ module nowra_dss #(
   logic [3:0]       min_index;
   logic             min_masked;
   logic [TAG_W-1:0] min_tag;
+  logic [TAG_W-1:0] next_tag;
   logic             burst_start;
   logic             carry;
   logic             trip_hit;
@@ -248,7 +249,8 @@ module nowra_dss #(
     .min_code  (min_code),
     .min_index (min_index),
     .min_masked (min_masked),
-    .min_tag   (min_tag)
+    .min_tag   (min_tag),
+    .next_tag  (next_tag)
   );
 
   // PHASE DETECTOR
@@ -262,6 +264,7 @@ module nowra_dss #(
     .min_index     (min_index),
     .min_masked    (min_masked),
     .min_tag       (min_tag),
+    .next_tag      (next_tag),
     .burst_start   (burst_start),
     .tag_count     (tag_count),
     .steer_en      (steer_en),

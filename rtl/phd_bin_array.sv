@@ -1,12 +1,13 @@
 // Droop accumulators, one for each phase bin, with common halving and a registered read port.
 module phd_bin_array #(
   parameter  int PHASE_BINS = 64,
-  localparam int TAG_W      = nowra_pkg::tag_width(PHASE_BINS)
+  localparam int TAG_W      = nowra_pkg::tag_width(PHASE_BINS),
+  localparam int GROUPS     = (PHASE_BINS + 7) / 8
 ) (
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     scan_en,
-  input  logic [TAG_W-1:0]         sample_tag,
+  input  logic [TAG_W-1:0]         next_tag,
   input  logic [7:0]               sample_droop,
   input  logic                     clear,
   input  logic [7:0]               bin_select,
@@ -14,26 +15,44 @@ module phd_bin_array #(
   output logic [16*PHASE_BINS-1:0] counts
 );
 
+  // SAMPLE BIN
+  // The tag is decoded one edge ahead into its group of eight bins and its slot in the group, and both are
+  // registered, so that the accumulators and the halving flags start from flops and not from comparators.
+  // NO_BIN decodes to a slot past the last bin, or to no group. The decode has no reset of its own, because
+  // the tags are reset and a reset lasts at least four cycles.
+  logic [GROUPS-1:0] sample_group;
+  logic [7:0]        sample_slot;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      sample_group[g] <= next_tag[TAG_W-1:3] == (TAG_W-3)'(g);
+    end
+    for (int s = 0; s < 8; s++) begin
+      sample_slot[s] <= next_tag[2:0] == 3'(s);
+    end
+  end
+
   // ACCUMULATORS
-  logic                  halve;
-  logic [PHASE_BINS-1:0] crossing;
+  logic [GROUPS-1:0]     halve;
+  logic [PHASE_BINS-1:0] selects;
 
   for (genvar b = 0; b < PHASE_BINS; b++) begin : bin
     logic        select;
+    logic        halving;
     logic [15:0] base;
     logic [15:0] sum;
     logic        load;
     logic        gated_clk;
     logic [15:0] count;
 
-    // Time base comparator
-    assign select = sample_tag == TAG_W'(b);
+    assign select = sample_group[b / 8] & sample_slot[b % 8];
+    assign halving = halve[b / 8];
+    assign selects[b] = select;
 
     // A sample that lands in the halving cycle is added after the halving, at full weight.
-    assign base = halve ? {1'b0, count[15:1]} : count;
+    assign base = halving ? {1'b0, count[15:1]} : count;
     assign sum = base + {8'd0, sample_droop & {8{select}}};
-    assign load = rst | clear | halve | select;
-    assign crossing[b] = select & sum[15];
+    assign load = rst | clear | halving | select;
 
     cell_clock_gate u_gate (
       .clk         (clk),
@@ -54,13 +73,29 @@ module phd_bin_array #(
   end
 
   // HALVING FLAG
-  // The flag is set from the sum that is being written, so it equals the OR of bit 15 over all counts and halves
-  // them at the next edge. A count below 32768 plus one droop of at most 255 can't pass 65535.
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      halve <= 1'b0;
-    end else begin
-      halve <= |crossing;
+  // The flag is taken from the count of the sample's bin, the only one that can reach bit 15, and not from the
+  // halved sums, so that the flag's own fanout stays out of its input. A halving cycle can't cross, because a
+  // halved count plus one droop stays below 32768. A count below 32768 plus one droop can't pass 65535.
+  // Each group of eight bins has its own copy of the flag, to keep the fanout of each near 140 loads.
+  logic [15:0] sample_count;
+  logic [15:0] sample_sum;
+
+  always_comb begin
+    sample_count = '0;
+    for (int b = 0; b < PHASE_BINS; b++) begin
+      sample_count = sample_count | (counts[16*b +: 16] & {16{selects[b]}});
+    end
+  end
+
+  assign sample_sum = sample_count + {8'd0, sample_droop};
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    always_ff @(posedge clk) begin
+      if (rst || clear) begin
+        halve[g] <= 1'b0;
+      end else begin
+        halve[g] <= !halve[g] && sample_sum[15];
+      end
     end
   end
 

@@ -12,6 +12,7 @@ module phd_detector #(
   input  logic [3:0]       min_index,
   input  logic             min_masked,
   input  logic [TAG_W-1:0] min_tag,
+  input  logic [TAG_W-1:0] next_tag,
   input  logic             burst_start,
   output logic [TAG_W-1:0] tag_count,
 
@@ -120,7 +121,7 @@ module phd_detector #(
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .sample_tag   (min_tag),
+    .next_tag     (next_tag),
     .sample_droop (droop),
     .clear        (clear_bins),
     .bin_select   (bin_select),
