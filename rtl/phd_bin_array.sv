@@ -75,26 +75,31 @@ module phd_bin_array #(
   // HALVING FLAG
   // The flag is taken from the count of the sample's bin, the only one that can reach bit 15, and not from the
   // halved sums, so that the flag's own fanout stays out of its input. A halving cycle can't cross, because a
-  // halved count plus one droop stays below 32768. A count below 32768 plus one droop can't pass 65535.
+  // halved count plus one droop stays below 32768. Outside it every count is below 32768, so one droop of at
+  // most 255 crosses only from bits 14:8 all set and with a carry out of the low byte. Each bin gives that
+  // high-byte flag itself, and only it and the low byte pass the sample mux.
   // Each group of eight bins has its own copy of the flag, to keep the fanout of each near 140 loads.
-  logic [15:0] sample_count;
-  logic [15:0] sample_sum;
+  logic [7:0] sample_low;
+  logic       sample_near;
+  logic       sample_carry;
 
   always_comb begin
-    sample_count = '0;
+    sample_low = '0;
+    sample_near = 1'b0;
     for (int b = 0; b < PHASE_BINS; b++) begin
-      sample_count = sample_count | (counts[16*b +: 16] & {16{selects[b]}});
+      sample_low = sample_low | (counts[16*b +: 8] & {8{selects[b]}});
+      sample_near = sample_near | (&counts[16*b+8 +: 7] & selects[b]);
     end
   end
 
-  assign sample_sum = sample_count + {8'd0, sample_droop};
+  assign sample_carry = (9'(sample_low) + 9'(sample_droop)) >> 8;
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         halve[g] <= 1'b0;
       end else begin
-        halve[g] <= !halve[g] && sample_sum[15];
+        halve[g] <= !halve[g] && sample_near && sample_carry;
       end
     end
   end
