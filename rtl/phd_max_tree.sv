@@ -44,22 +44,22 @@ module phd_max_tree #(
       end else begin : inner
         assign left_value = level[h-1].node[2*i].value;
         assign right_value = level[h-1].node[2*i+1].value;
-        if (((2*i+1) << (h-1)) < PHASE_BINS && h == 2) begin : right_group_parallel
-          // Level 2 is the first registered stage, fed from counts spread over the whole bin array. Its
-          // compare runs beside those of level 1: each of the four pairings of a left and a right leaf is
-          // compared at once, and level 1's picks select the one that holds.
+        if (((2*i+1) << (h-1)) < PHASE_BINS && h % 2 == 0) begin : right_group_parallel
+          // A registered level's compare runs beside those of the level below it: each of the four pairings
+          // of a left and a right grandchild is compared at once, and the lower level's picks select the one
+          // that holds. A stage then takes one compare and a select in place of two compare-selects.
           logic [15:0] left_low;
           logic [15:0] left_high;
           logic [15:0] right_low;
           logic [15:0] right_high;
           logic [3:0]  right_wins;
 
-          assign left_low = level[1].node[2*i].left_value;
-          assign left_high = level[1].node[2*i].right_value;
-          assign right_low = level[1].node[2*i+1].left_value;
-          assign right_high = level[1].node[2*i+1].right_value;
+          assign left_low = level[h-1].node[2*i].left_value;
+          assign left_high = level[h-1].node[2*i].right_value;
+          assign right_low = level[h-1].node[2*i+1].left_value;
+          assign right_high = level[h-1].node[2*i+1].right_value;
           assign right_wins = {right_high > left_high, right_low > left_high, right_high > left_low, right_low > left_low};
-          assign pick_right = right_wins[{level[1].node[2*i].pick_right, level[1].node[2*i+1].pick_right}];
+          assign pick_right = right_wins[{level[h-1].node[2*i].pick_right, level[h-1].node[2*i+1].pick_right}];
         end else if (((2*i+1) << (h-1)) < PHASE_BINS) begin : right_group
           assign pick_right = right_value > left_value;
         end else begin : right_empty
