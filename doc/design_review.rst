@@ -96,7 +96,7 @@ The findings below come from two reviews of the plan made before the RTL was wri
 ECO 1: monitor mask
 -------------------
 
-The plan of ECO 1 (Nowra-DSS plan, section ECO 1) was reviewed once before the ECO was made. Each finding below names the fix taken into the plan and the run that covers it. The ``mask`` run is the ECO's own testbench run, added by the bench patch in ``eco/monitor_mask/``. Sign-off runs named ``nowra_dss_eco1`` use the ECO's configuration, which judges the patched copy of the RTL and bench that make writes under ``build/``.
+The plan of ECO 1 (Nowra-DSS plan, section ECO 1) was reviewed once before the ECO was made. Each finding below names the fix taken into the plan and the run that covers it. The ``mask`` run is the ECO's own testbench run, added by the ECO's bench patch and part of the mainline bench since release 1.3. Sign-off runs named ``nowra_dss_eco1`` use the ECO's configuration, which judges the patched copy of the RTL and bench that make writes under ``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,51 @@ The plan of ECO 1 (Nowra-DSS plan, section ECO 1) was reviewed once before the E
      - low
      - the table keeps placement and clock tree too, and its except list holds exactly what those report: the 377 released cells that the patch removes, and the 39 clock-tree additions. The patch finder writes the list (``scripts/eco_patch.py --frozen``).
      - ``frozen`` in the whole sign-off of ``nowra_dss_eco1``
+
+Release 1.3: 1.1 GHz speed grade
+--------------------------------
+
+The speed grade's plan (Nowra-DSS plan, section Release 1.3) was reviewed once before the first layout at 0.909 ns. Each finding names the fix and the run that covers it. ``nowra_dss`` and ``nowra_dss_1100`` are the two grades' sign-off configurations, which judge the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench runs hclk at 5.0185 clk_core periods, so at 0.909 ns it runs at 4.562 ns. Stated as 5.0 ns the bench check fails (period not within 1%), and against an SDC of 5.0 ns the power check fails (a clock faster than the SDC's).
+     - high
+     - the 1.1 GHz grade's design description (``design_1100.json``, written by ``scripts/grade_design.py``) and its constraints both give hclk 4.562 ns, which covers the fabric's 200 MHz; the 5.5:1 ratio of the part is not simulated
+     - whole sign-off of ``nowra_dss_1100``: ``bench``, ``power`` and ``sdc`` with hclk at 4.562 ns
+   * - G2
+     - The mode tables that carry the period variables sat in the include that both configurations share, and included files cannot override each other, so one grade would read the other's periods.
+     - high
+     - each configuration has its own mode tables with ``CLK_CORE_PERIOD``, ``CLK_MEM_PERIOD`` and ``HCLK_PERIOD``; the shared include keeps macros, scan, structure, crossings and clock relations
+     - whole sign-off of both configurations from one ``make signoff``; the constraints as read at each grade (the sign-off's timing folder) show that grade's periods and bounds
+   * - G3
+     - ``phd_max_tree`` registers every second level and the root, so the worst path is one stage of two 16-bit compare-selects. An incremental maximum would fail in every halving and clear cycle.
+     - medium
+     - the tree's stages are rebalanced within DEEPEST's latency of at most 10 cycles, the lower-bin tie rule and the four-cycle reset flush
+     - the locked bench's ``halving``, ``sweep`` and ``reset_core`` runs, unchanged; placed and signed-off setup at SS on the tree (``runs/speed-grade.rst``)
+   * - G4
+     - Once ECO 1 is merged, its bench patch no longer applies, so ``make test`` and ``make handoff`` would stop.
+     - medium
+     - the merge takes the ECO configuration, its patches and their make targets off the mainline; release 1.2 stays buildable from commit db2b61a; the patch finder and layout stage stay
+     - ``.ci/run`` on a clean clone after the merge; ``make handoff`` and ``make signoff`` on release 1.3; release 1.2's commit rebuilt (``runs/release-1.3.rst``)
+   * - G5
+     - The port budgets stay in picoseconds, so ``vec_ready`` and the monitor inputs lose the whole 91 ps, and neither can be registered.
+     - medium
+     - a physical plan for both from their 1.0 GHz slack, written before the first layout (plan, section Port paths)
+     - placed and signed-off setup at SS and hold at FF on ``vec_ready`` and ``mon_code`` at 1.1 GHz, with the 1.0 GHz figures (``runs/speed-grade.rst``)
+   * - G6
+     - With the reset bounds left at 1,000 and 2,000 ps they are 10% loose at the faster grade, and no limit catches it.
+     - low
+     - the bounds of ``core_rst_n`` and ``mem_rst_n`` follow the same period variables as the crossing bounds
+     - the constraints as read at 1.1 GHz show 909 and 1,818 ps bounds (``runs/speed-grade.rst``)
 
 Surviving mutants
 -----------------

@@ -1,18 +1,51 @@
 Nowra-DSS integration notes
 ===========================
 
-Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 244.08 x 122.04 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
+Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 245.16 x 122.58 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
 
-What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. Every figure stands in one of the tables below, which names the database it was taken from.
+What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. They describe release 1.3, whose layout is the routed database of commit c659048. Release 1.3 has the monitor mask of release 1.2 and is signed off at two speed grades. Every figure stands in one of the tables below, which names the database and the report or session it was taken from.
+
+Speed grades
+------------
+
+One layout serves both grades, as for a part that is sorted by speed. The GDS, the LEF and the Liberty views are the same files at both. Only the clock periods and the bounds that follow them differ, so the constraints come per mode and grade (``func_1000.sdc``, ``func_1100.sdc``, ``shift_1000.sdc``, ``shift_1100.sdc``). The two shift files are the same apart from their name, since ``scan_clk`` does not change.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core``
+     - ``clk_mem``
+     - ``hclk`` timed at
+     - Sign-off configuration
+   * - 1.0 GHz
+     - 1.000 ns
+     - 2.000 ns
+     - 5.000 ns (200 MHz)
+     - ``nowra_dss``
+   * - 1.1 GHz
+     - 0.909 ns
+     - 1.818 ns
+     - 4.562 ns (219 MHz)
+     - ``nowra_dss_1100``
+
+What changes for the chip with the grade:
+
+- The port budgets are the same picoseconds at both grades, because they stand for the chip's own wires and flops. The margins of setup and late outputs shrink with the period, and the tables below give them at both grades. Hold margins do not depend on the grade.
+- The bounds of the crossings to and from hclk and of the two asynchronous resets are one period of the receiving clock, so they follow the grade. Into clk_core, for example, the bound is 909 ps at 1.1 GHz and 1,000 ps at 1.0 GHz.
+- The fabric still runs ``hclk`` at 200 MHz. The faster grade times it at 4.562 ns, which covers 200 MHz. The ratio of 5.5 core cycles per hclk cycle at 1.1 GHz was not simulated. Every hclk crossing is a handshake whose behaviour does not rest on that ratio.
+- At 102 bins the observation window after a burst edge is 102 ns at 1.0 GHz and 92.7 ns at 1.1 GHz (Nowra-DSS interface, section Speed grades).
+
+Every figure that depends on the grade is given for both, or names its grade.
 
 Clocks
 ------
 
-The block takes three functional clocks and a scan clock, each at its own port. ``clk_core`` (1.0 GHz) and ``clk_mem`` (500 MHz) come from the same PLL, and every rising edge of ``clk_mem`` must meet a rising edge of ``clk_core`` at the two ports. The block does not divide ``clk_core`` itself. The paths between the two domains are timed inside the block as ordinary synchronous paths of one core period, with the two ports aligned, so any offset between the ports is taken from the margins in the crossing rows of the table below. ``hclk`` (200 MHz) is asynchronous to both, and every path between hclk and the other domains passes a handshake with a two-flop synchronizer. ``scan_clk`` (100 MHz) is used only in shift.
+The block takes three functional clocks and a scan clock, each at its own port. ``clk_core`` (1.0 or 1.1 GHz) and ``clk_mem`` (half of it) come from the same PLL, and every rising edge of ``clk_mem`` must meet a rising edge of ``clk_core`` at the two ports. The block does not divide ``clk_core`` itself. The paths between the two domains are timed inside the block as ordinary synchronous paths of one core period, with the two ports aligned, so any offset between the ports is taken from the margins in the crossing rows of the table below. ``hclk`` is asynchronous to both, and every path between hclk and the other domains passes a handshake with a two-flop synchronizer. ``scan_clk`` (100 MHz) is used only in shift.
 
-Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees are built from SLVT BUFx16f to about 300 ps at TT, where the window of 280 to 350 ps is judged. The measured insertion grows about 1.28 times from TT to SS and falls to about 0.86 times at FF, so it holds the window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps. The seven macros, all on clk_core, are clocked one tree level above their nearest register leaf and are not counted in the register rows.
+Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees are built from SLVT BUFx16f to about 300 ps at TT, where the window of 280 to 350 ps is judged. The measured insertion grows about 1.28 times from TT to SS and falls to about 0.86 times at FF, so it holds the window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps. The seven macros, all on clk_core, are clocked one tree level above their nearest register leaf and are not counted in the register rows. Insertion does not depend on the grade.
 
-.. list-table:: Clock figures, routed database of commit 792d903 (ps)
+.. list-table:: Clock figures, routed database of commit c659048 (ps)
    :header-rows: 1
 
    * - Figure
@@ -20,56 +53,66 @@ Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) an
      - TT
      - FF
    * - clk_core mean insertion
-     - 390.3
-     - 304.6
-     - 260.9
+     - 390.2
+     - 304.2
+     - 260.5
    * - clk_core earliest to latest register
-     - 377.1 to 403.3
-     - 293.2 to 315.3
-     - 250.4 to 270.6
+     - 382.3 to 404.9
+     - 297.7 to 318.3
+     - 253.4 to 274.6
    * - clk_core port registers, furthest from the mean
-     - 7.0
-     - 6.4
-     - 6.9
+     - 6.6
+     - 6.6
+     - 7.1
    * - clk_mem mean insertion
-     - 382.3
-     - 299.8
-     - 257.6
+     - 378.4
+     - 295.4
+     - 253.1
    * - clk_mem earliest to latest register
-     - 377.4 to 387.3
-     - 295.6 to 304.0
-     - 253.1 to 261.9
+     - 370.9 to 382.6
+     - 290.4 to 298.8
+     - 247.6 to 256.6
    * - clk_mem port registers, furthest from the mean
-     - 2.5
-     - 2.9
-     - 3.3
+     - 7.5
+     - 4.9
+     - 3.5
    * - hclk mean insertion
-     - 397.3
-     - 307.5
-     - 261.5
+     - 391.6
+     - 303.5
+     - 258.3
    * - hclk earliest to latest register
-     - 394.4 to 400.3
-     - 305.0 to 310.1
-     - 259.2 to 263.9
+     - 388.2 to 394.0
+     - 301.7 to 305.5
+     - 256.7 to 260.3
    * - hclk port registers, furthest from the mean
      - 3.0
      - 2.1
-     - 2.3
-   * - clk_core to clk_mem paths, setup / hold slack
-     - 305.0 / 50.7
-     - 498.0 / 26.7
-     - 601.1 / 9.7
-   * - clk_mem to clk_core paths, setup / hold slack
-     - 144.8 / 104.3
-     - 387.6 / 65.8
-     - 514.9 / 39.9
+     - 2.0
+   * - clk_core to clk_mem paths, setup slack at 1.0 / 1.1 GHz
+     - 315.7 / 224.7
+     - 496.4 / 405.4
+     - 590.7 / 499.7
+   * - clk_core to clk_mem paths, hold slack (both grades)
+     - 58.3
+     - 30.5
+     - 11.7
+   * - clk_mem to clk_core paths, setup slack at 1.0 / 1.1 GHz
+     - 177.2 / 86.2
+     - 411.4 / 320.4
+     - 541.2 / 450.2
+   * - clk_mem to clk_core paths, hold slack (both grades)
+     - 82.7
+     - 48.5
+     - 26.5
 
-The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. They include the delay of the clock port's driver in the block's constraints (a BUFx4), which the Liberty views leave out. Without it the means are about 5 ps lower at SS and 1 ps lower at FF, so a cluster register clocked at the mean of the table, behind a port with a sharp edge, sees its edge that much after the block's registers (see Port budgets below for the effect on the margins). The crossing rows come from flat timing of the hand-off netlist, SPEF and functional SDC, one corner per session. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack.
+The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. They include the delay of the clock port's driver in the block's constraints (a BUFx4), which the Liberty views leave out. Without it the means are 4.6 to 5.1 ps lower at SS and about 1 ps lower at FF, so a cluster register clocked at the mean of the table, behind a port with a sharp edge, sees its edge that much after the block's registers (see Port budgets below for the effect on the margins).
+
+The crossing rows come from flat timing of the hand-off netlist and SPEF with the functional SDC of each grade, one corner per session. The hold slacks are the same at both grades, and each setup slack is 91 ps smaller at 1.1 GHz, which is exactly the shorter core period. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack. The two ports must therefore be aligned within 11.7 ps one way and 26.5 ps the other at FF.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The block's constraints give every timed port a budget on its clock. Clock uncertainty is 30 ps for setup and 10 ps for hold on every clock.
+The block's constraints give every timed port a budget on its clock. Clock uncertainty is 30 ps for setup and 10 ps for hold on every clock. The budgets are the same at both grades.
 
 .. list-table:: Port budgets (ps)
    :header-rows: 1
@@ -103,9 +146,47 @@ The block's constraints give every timed port a budget on its clock. Clock uncer
      - 4,000 / 0
      - 4,000 / 0
 
-Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDC of either mode, each input and output delay names as its ``-reference_pin`` the clock pin of a register whose arrival lies within 1.5 ps of that mean at every corner. In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
+Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDCs each input and output delay names a clock pin as its ``-reference_pin``. For the functional clocks it is the clock pin of a register whose arrival lies within 0.8 ps of the mean at every corner. The shift files name the clock pin of a histogram macro (``u_swl.u_hist_odd.u_ram/clk``), whose arrival lies 0.1 to 2.1 ps below the mean rising arrival of the flops in shift. In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
 
-The budgets therefore hold at the chip when the cluster's registers at each port see their edge at the block's mean insertion. If a cluster register is clocked later than that mean, the difference is added to the setup margin of the block's outputs and taken from their hold margin, and for the block's inputs the other way round. The block's own port registers lie within the spreads given in the table.
+The budgets therefore hold at the chip when the cluster's registers at each port see their edge at the block's mean insertion. If a cluster register is clocked later than that mean, the difference is added to the setup margin of the block's outputs and taken from their hold margin, and for the block's inputs the other way round. The block's own port registers lie within the spreads given in the table above. The margins that are left are these:
+
+.. list-table:: Margin of the worst pin against its budget (ps), Liberty views of the routed database of commit c659048, clock and data slew 20 ps, load 4 fF
+   :header-rows: 1
+
+   * - Ports
+     - Setup or late output at SS, 1.0 GHz
+     - Setup or late output at SS, 1.1 GHz
+     - Hold or early output at FF, both grades
+   * - ``mon_code``
+     - 188.2
+     - 97.2
+     - 31.4
+   * - ``vec_ready``
+     - 200.1
+     - 109.1
+     - 37.8
+   * - ``vec_valid``, operands
+     - 245.4
+     - 154.4
+     - 13.4
+   * - AXI inputs
+     - 710.8
+     - 528.8
+     - 35.7
+   * - AXI outputs
+     - 892.5
+     - 710.5
+     - 41.3
+   * - AHB inputs
+     - 2,707.3
+     - 2,269.3
+     - 32.4
+   * - AHB outputs
+     - 2,570.5
+     - 2,132.5
+     - 105.1
+
+Every margin is counted from the mean of the clock report, through the arcs of the views, which hold the 5% OCV (see Hand-off views). SS is the worst corner for every setup and late margin, and FF for every hold and early margin. The margins at every corner are in the hand-off record (Hand-off views read for integration, section Release 1.3). Note that the early output of the vector port at FF has 13.4 ps, so a cluster register on ``vec_op_a`` or ``vec_op_b`` may see its edge at most that much after the block's mean insertion, less the 1 ps of the port driver above.
 
 Resets
 ------
@@ -130,7 +211,7 @@ The three resets are independent, and a reset of one domain leaves the other two
 
 ``mem_rst_n`` is the reset of the whole AXI interface. The chip must reset the AXI slave side (the interconnect port the block talks to) with the same signal, or a burst left open on either side will be completed by the wrong transfer after release.
 
-``core_rst_n`` and ``mem_rst_n`` are asynchronous at the port, but the Liberty views show a setup arc from each to its synchronizer's first stage. The chip should constrain them as the block does, with a maximum delay of one period of their own clock and no hold check.
+``core_rst_n`` and ``mem_rst_n`` are asynchronous at the port, but the Liberty views show a setup arc from each to its synchronizer's first stage. The chip should constrain them as the block does, with a maximum delay of one period of their own clock at the grade it runs (909 and 1,818 ps at 1.1 GHz, 1,000 and 2,000 ps at 1.0 GHz) and no hold check.
 
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,7 +249,7 @@ Scan
 
 Every flop of the block is a scan flop, and the 16 chains stay inside one clock domain each. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Every stage inverts, so a chain of odd length delivers the complement of what was shifted in.
 
-.. list-table:: Scan chains, routed database of commit 792d903
+.. list-table:: Scan chains, routed database of commit c659048
    :header-rows: 1
 
    * - Chains
@@ -176,10 +257,10 @@ Every flop of the block is a scan flop, and the 16 chains stay inside one clock 
      - Length (flops each)
    * - 0 to 3, 5 to 8
      - clk_core
-     - 583
+     - 590
    * - 4, 9
      - clk_core
-     - 584
+     - 591
    * - 10
      - clk_mem
      - 584
@@ -190,18 +271,18 @@ Every flop of the block is a scan flop, and the 16 chains stay inside one clock 
      - hclk
      - 228
 
-The lengths are those of the scan stitching report, in the order that the clock tree stage left them. The longest chain sets the shift time of one pattern at 100 MHz.
+The lengths are those of the scan stitching report, in the order that the clock tree stage left them, 9,054 flops in all. The longest chain (591 flops) sets the shift time of one pattern at 100 MHz, 5.91 us.
 
-In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through the clock muxes, and ``scan_en`` is 1, so every flop takes its scan input and every clock gate is open. The tester must hold ``clk_core``, ``clk_mem`` and ``hclk`` low meanwhile. The scan ports are timed on scan_clk with the budgets of the shift row above, each input behind the BUFx2 driver that the block's constraints assume. The hold of the scan inputs at the chip rests on that driver: with a sharp edge at the pin, ``scan_in[5]`` into the head of chain 5 has -0.5 ps of hold at FF, against +12.3 ps behind the BUFx2 (Hand-off views read for integration, section Liberty). The chip must drive each scan input through at least the delay of a BUFx2. In functional mode the chip holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in functional mode.
+In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through the clock muxes, and ``scan_en`` is 1, so every flop takes its scan input and every clock gate is open. The tester must hold ``clk_core``, ``clk_mem`` and ``hclk`` low meanwhile. The scan ports are timed on scan_clk with the budgets of the shift row above, each input behind the BUFx2 driver that the block's constraints assume. The hold of the scan inputs at the chip rests on that driver. With a sharp edge at the pins, ``scan_in[1]`` into the head of chain 1 has -5.0 ps of hold at SS and -1.1 ps at FF, against +30.4 and +12.7 ps behind the BUFx2 (Hand-off views read for integration, section Release 1.3). The chip must drive each scan input through at least the delay of a BUFx2. In functional mode the chip holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in functional mode.
 
 ``test_mode`` and ``scan_en`` are held constant by case analysis in both modes, so the block times no path from either of them. Note that the clock mux is a plain mux and that ``scan_en`` reaches every flop and clock gate through a buffer tree. Both may therefore change only while all four clocks are stopped low. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode of the block.
 
 Power
 -----
 
-The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitch of the chip grid. Each M9 strap runs the height of the core (y from 2.151 to 119.889 um) and each M8 strap its width (x from 2.16 to 241.92 um). Positions are strap centres in block coordinates:
+The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitch of the chip grid. Each M9 strap runs the height of the core (y from 2.151 to 120.429 um) and each M8 strap its width (x from 2.16 to 243.0 um). The die grew by 1.08 um in x and 0.54 um in y from release 1.1, which lengthened the straps, and their centres did not move. Positions are strap centres in block coordinates:
 
-.. list-table:: Supply pins, LEF view of the routed database of commit 792d903
+.. list-table:: Supply pins, LEF view of the routed database of commit c659048
    :header-rows: 1
 
    * - Layer
@@ -221,43 +302,49 @@ The block expects the chip's M9 and M8 straps to continue its own at these posit
 
 The static drop limit of 3% per rail covers the chip's grid from the bumps to the block's pins and the block's own grid below them, since the two drops add. We share it as 2.0% (14 mV) for the block and 1.0% (7 mV) for the chip's grid from the bumps to the block's pins, each per rail, at the typical corner (0.7 V), where the drop is analysed. The block's own drop was found with its supply held at the M9 pins.
 
-.. list-table:: Power and static drop, routed database of commit 792d903 (sign-off power and IR checks, ``signoff run --only power,ir``)
+.. list-table:: Power and static drop, routed database of commit c659048 (sign-off power and IR checks of each grade)
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.0 GHz
+     - 1.1 GHz
    * - Block power on the workload, TT
      - 43.4 mW
+     - 47.6 mW
    * - Block's own drop on VDD
-     - 1.84% (12.9 mV)
+     - 1.84% (12.85 mV)
+     - 2.01% (14.09 mV)
    * - Block's own drop on VSS
      - 1.46% (10.2 mV)
+     - 1.61% (11.2 mV)
 
-The drop includes 3 mW for each 256x128 macro and 2 mW for each 256x64 macro, as the specification asks, and rests on the macros' typical-only views, so it is an estimate. The worst drop on both rails lies at the descriptor macro (``u_bsc.u_desc.u_ram``). The block's own sign-off still judges its drop against the whole 3%, so its 2.0% share is held by reading the drop figure against it whenever the views are refreshed.
+The drop includes 3 mW for each 256x128 macro and 2 mW for each 256x64 macro, as the specification asks, and rests on the macros' typical-only views, so it is an estimate. The worst drop on both rails and at both grades lies at the descriptor macro (``u_bsc.u_desc.u_ram``). The block's own sign-off judges its drop against the whole 3%, and both grades pass there, so the 2.0% share is held by reading the drop figure against it whenever the views are refreshed.
+
+At 1.0 GHz the block holds its share on both rails. At 1.1 GHz its VDD drop is 2.01% (14.09 mV), just over the 2.0% share, because the block draws more power at the faster clock. The grid has not been changed for it. Until it is, the chip's grid from the bumps to the block's VDD pins must stay within 0.99% (6.9 mV) at the faster grade, so that the two drops together stay within 3%. VSS stays within its share at both grades.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed database into ``build/nowra_dss/handoff``.
 
-.. list-table:: Hand-off views, routed database of commit 792d903
+.. list-table:: Hand-off views, routed database of commit c659048
    :header-rows: 1
 
    * - File
      - Contents
-     - Mode and corner
+     - Mode, corner and grade
    * - ``nowra_dss.lef``
      - abstract with pins, supply pins on M8 and M9, obstructions on M1 to M7
-     - both modes
+     - both modes, both grades
    * - ``nowra_dss_func_slow.lib``, ``_typical``, ``_fast``
      - timing model of functional mode
-     - ``func`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - ``func`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), both grades
    * - ``nowra_dss_shift_slow.lib``, ``_typical``, ``_fast``
      - timing model of scan shift, ``scan_clk`` the only clock
      - ``shift`` at SS, TT, FF
-   * - ``func.sdc``, ``shift.sdc``
+   * - ``func_1000.sdc``, ``func_1100.sdc``, ``shift_1000.sdc``, ``shift_1100.sdc``
      - the block's constraints, for timing the netlist alone
-     - one per mode, every corner
+     - one per mode and grade, every corner
    * - ``nowra_dss.v``
      - routed netlist, flat, with the scan chains stitched
      - both modes
@@ -271,41 +358,43 @@ Hand-off views
      - hold cells classed by the path they fix, with the clock figures
      - both modes, FF
 
-Each Liberty view is written in a session of its own with one corner loaded, from the mode's constraints without their port drivers, so the chip's own drivers and loads apply. The setup and hold arcs and the minimum periods hold the block's 5% OCV and the 10% derate of the macros, so the chip must not derate them again. The clock-to-output arcs and the clock-tree arcs of this release do not hold the OCV (Hand-off views read for integration, section Faults found on the database of commit 792d903). Until the views are written again, the chip must derate the block's delay arcs by 5% early and late itself. A view's cell area is the die area. The views carry no power figures.
+A ``func.sdc`` or ``shift.sdc`` beside these files is left from release 1.1. ``make handoff`` no longer writes them, they name the reference pins of release 1.1's netlist, and they must not be used.
+
+Each Liberty view is written in a session of its own with one corner loaded, from the mode's constraints without their port drivers, so the chip's own drivers and loads apply. Every view has the same 1,893 signal pins and two supply pins, and its cell area is the die area (30,051.713 um2). The views carry no power figures. The views are written with the periods of the 1.1 GHz grade. The functional view at SS, written again from the same database with the periods of the 1.0 GHz grade, came out byte for byte the same, so no arc of the views depends on the grade. The chip applies its own periods and the reset bounds of its grade (see Resets).
+
+All the arcs of the views hold the block's 5% OCV, and the chip must not derate them again. The setup and hold arcs and the minimum periods hold it, and the 10% derate of the macros, as they did in release 1.1. The clock-to-output arcs and the clock-tree arcs are now scaled by 1.05 for their late tables and by 0.95 for their early ones, the derates of the constraints. A chip that derates every instance must set the derate of the block's instances to 1.0. This replaces the rule of release 1.1, whose views lacked the derate on their delay arcs and which the chip had to derate itself.
+
+.. list-table:: Clock-to-output of ``vec_valid`` in ``func`` at SS (ps), 20 ps edge at ``clk_core``, 4 fF
+   :header-rows: 1
+
+   * - Source
+     - Late
+     - Early
+   * - Release 1.1 view (commit 792d903), without the derate
+     - 589.2
+     - 549.0
+   * - Release 1.3 timing model before scaling
+     - 584.1
+     - 540.0
+   * - Release 1.3 view (commit c659048)
+     - 613.4
+     - 513.0
+   * - Flat session on the release 1.3 netlist and SPEF, 5% derates
+     - 614.0
+     - 514.0
+   * - Same session, derates removed
+     - 584.8
+     - 541.1
+
+The view agrees with the derated flat timing to within 1.0 ps. Note that the scaling is exact only while every cell and net on those paths carries the same derate. The view script takes one ratio of derated to underated timing per pin and edge, so a path on which some cells or nets carry another derate would be scaled by a mixed ratio. A check compares each view with its unscaled model and refuses any delay table that is not exactly 1.05 or 0.95 of it. Every view of release 1.3 passed it, with 2,788 late and 2,788 early tables in each functional view and 2,816 of each in each shift view.
 
 All seven memories are fakeram macros with a typical view only, which serves every corner with a 10% derate. Every figure that rests on them is an estimate. These are the minimum periods of the Liberty views, which include the paths through the macros, the block's power and its drop. The port arcs, the insertion and the crossing figures do not pass through a macro. The kit has no layout for the fakerams, so their cells in the GDS are empty, and the chip's GDS merge must accept them as the block's does.
 
-The SDCs name the block's ports, its clocks, the fakeram library cells of the derates and, as reference pins, one clock pin per clock in the netlist. They serve for timing the block's netlist alone. With the Liberty views the chip writes its own constraints. The shift views time every register, those behind clock gates included, because ``scan_en`` held at 1 opens every gate. Note that some timers pass no rising clock edge through a gate whose enable is held by case analysis. Such a timer, given the netlist and the hand-off shift SDC, leaves 10 of the 16 chain heads untimed.
+The SDCs name the block's ports, its clocks, the fakeram library cells of the derates and, as reference pins, one clock pin per clock in the netlist. They serve for timing the block's netlist alone. With the Liberty views the chip writes its own constraints. The shift views time every register, those behind clock gates included, because ``scan_en`` held at 1 opens every gate. Note that some timers pass no rising clock edge through a gate whose enable is held by case analysis. In release 1.1 such a timer, given the netlist and the hand-off shift SDC, left 10 of the 16 chain heads untimed. This was not checked again on release 1.3.
 
-In the shift views only the 16 ``scan_in`` pins and the eight functional inputs with real paths in shift carry setup and hold arcs, the latter all into clock-gate enables: ``ahb_hready``, ``ahb_hsel``, ``ahb_htrans[1]``, ``axi_arready``, ``axi_awready``, ``axi_rvalid``, ``axi_wready`` and ``vec_ready``. The paths into the flops' data inputs, which the shift constraints set false, are left out of the views by disabling the flops' data-input checks when the views are written.
+In the shift views only the 16 ``scan_in`` pins and the functional inputs with real paths in shift carry setup and hold arcs, the latter all into clock-gate enables. The paths into the flops' data inputs, which the shift constraints set false, are left out of the views by disabling the flops' data-input checks when the views are written.
 
-ECO 1: monitor mask (release 1.2)
----------------------------------
+Monitor mask
+------------
 
-Release 1.2 adds the register ``MON_MASK`` at 0x00A0 in the core domain (RW, reset 0), by ECO 1 on the routed database of release 1.1 (Nowra-DSS interface, section Droop monitors). Setting bit ``m`` leaves monitor ``m`` out of the minimum, so a monitor that is stuck or noisy in the field no longer steers the phase or trips the gate. A write applies to every code presented after its OKAY. A core reset clears the mask, so software writes it again after each core reset, as it does the offsets. With the mask at 0 the block behaves as release 1.1, and release 1.1 answers an access to 0x00A0 with ERROR.
-
-The ports, pins and outline are those of release 1.1, and the LEF view of the ECO's database is the same file, byte for byte, as release 1.1's. The cluster's floorplan and routing need no change. The Liberty views, netlist, SPEF, GDS and SDCs of the ECO's database replace those of release 1.1: ``make eco-handoff`` writes them and the ECO's hold report into ``build/nowra_dss_eco1/handoff``, in the same way and with the same fault as the release's (the clock-to-output and clock-tree arcs carry no OCV derate, so the chip derates them itself). The Liberty views of both releases have the same 1,895 pins in every mode and corner.
-
-.. list-table:: clk_core figures, hold cells and chain lengths, routed databases of release 1.1 (commit 792d903) and of release 1.2 (commit db2b61a, ECO 1) (ps unless stated)
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1
-     - ECO 1
-   * - clk_core insertion at SS, TT, FF
-     - 390.3, 304.6, 260.9
-     - 390.4, 304.7, 261.0
-   * - clk_core skew at SS, TT, FF
-     - 26.2, 22.1, 20.3
-     - 26.2, 22.1, 20.3 (unchanged)
-   * - clk_core port registers from the mean at SS, TT, FF
-     - 7.0, 6.4, 6.9
-     - 7.1, 6.4, 6.8
-   * - Hold cells
-     - 1,976
-     - 1,987
-   * - Scan chains 0 to 9 (clk_core)
-     - 583 flops each, 584 for chains 4 and 9
-     - 586 flops for chain 0, 587 for chains 1 to 9
-
-The 37 new flops (the mask, and the mask bits of the compare keys at edges 2 to 4) are all on clk_core and joined the shortest clk_core chains, so the clk_core chains grew by three or four flops and the longest chain, which sets the shift time of a pattern, has 587 flops. The clk_mem and hclk chains and clock figures are unchanged, and so are the port budgets of the constraints.
+Release 1.2 added the register ``MON_MASK`` at 0x00A0 in the core domain (RW, reset 0), and release 1.3 keeps it in the mainline (Nowra-DSS interface, section Droop monitors). Setting bit ``m`` leaves monitor ``m`` out of the minimum. A core reset clears the mask, so software writes it again after each core reset, as it does the offsets. With the mask at 0 the block behaves as release 1.1, and release 1.1 answers an access to 0x00A0 with ERROR. Software that must run on both can tell them apart by that response.

@@ -1,7 +1,7 @@
 Nowra-DSS interface
 ===================
 
-Nowra-DSS sits in one core cluster. It reads sixteen droop monitors, opens an issue gate that sends bursts of high-toggle operand pairs to the vector port, starts AXI4 write and read bursts with each burst edge, and logs the droop that follows. Software sets it up and reads the results over AHB-Lite. This note gives everything that is seen at the ports and registers. It describes release 1.2, which adds the monitor mask (``MON_MASK``) by ECO 1; release 1.1 is the same without it, and answers an access to ``MON_MASK``'s address with ERROR. The parameter ``PHASE_BINS`` (even, 32 to 128) is read from the ``ID`` register, and ``BUCKETS`` is ``floor(512 / PHASE_BINS)``. The figures below are given by formula. At the released size they are:
+Nowra-DSS sits in one core cluster. It reads sixteen droop monitors, opens an issue gate that sends bursts of high-toggle operand pairs to the vector port, starts AXI4 write and read bursts with each burst edge, and logs the droop that follows. Software sets it up and reads the results over AHB-Lite. This note gives everything that is seen at the ports and registers. It describes release 1.3, which has the monitor mask (``MON_MASK``) that ECO 1 added in release 1.2 and runs at either of two speed grades. Release 1.1 is the same without the mask, and answers an access to ``MON_MASK``'s address with ERROR. The parameter ``PHASE_BINS`` (even, 32 to 128) is read from the ``ID`` register, and ``BUCKETS`` is ``floor(512 / PHASE_BINS)``. The figures below are given by formula. At the released size they are:
 
 .. list-table:: Figures at ``PHASE_BINS`` 102
    :header-rows: 1
@@ -14,6 +14,8 @@ Nowra-DSS sits in one core cluster. It reads sixteen droop monitors, opens an is
      - 5, 4 (bytes 0 to 3 of ``LADDER0``)
    * - Bins per window
      - 102, bin ``b`` in cycle ``s + b`` after a burst edge in cycle ``s``
+   * - Observation window after a burst edge
+     - 102 ns at 1.0 GHz, 92.7 ns at 1.1 GHz
    * - ``BIN[b]``
      - 0x0200 to 0x0394
    * - Histogram entries
@@ -32,13 +34,13 @@ Clocks and resets
      - Description
    * - ``clk_core``
      - in
-     - 1.0 GHz. Monitors, vector port, memories and all core-domain registers.
+     - 1.0 GHz, or 1.1 GHz in the faster speed grade. Monitors, vector port, memories and all core-domain registers.
    * - ``clk_mem``
      - in
-     - 500 MHz, from the same PLL as ``clk_core``, rising edges aligned. AXI4 port.
+     - Half of ``clk_core`` (500 or 550 MHz), from the same PLL, rising edges aligned. AXI4 port.
    * - ``hclk``
      - in
-     - 200 MHz fabric clock, asynchronous to the other two. AHB-Lite port.
+     - 200 MHz fabric clock, asynchronous to the other two. AHB-Lite port. It is timed at up to 219 MHz (4.562 ns) in the faster grade.
    * - ``core_rst_n``
      - in
      - Active low, asynchronous. Resets the core domain after two ``clk_core`` edges.
@@ -60,6 +62,27 @@ Clocks and resets
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - Sixteen scan chains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+One layout serves two speed grades. The port budgets of the integration notes are in picoseconds and hold at both.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core``
+     - ``clk_mem``
+     - ``hclk`` timed at
+     - Observation window (102 bins)
+   * - 1.0 GHz
+     - 1.000 ns
+     - 2.000 ns
+     - 5.000 ns
+     - 102 ns
+   * - 1.1 GHz
+     - 0.909 ns
+     - 1.818 ns
+     - 4.562 ns
+     - 92.7 ns
 
 Every functional clock must run while its reset is asserted. A reset must be held for at least four cycles of its own clock.
 

@@ -246,3 +246,53 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 6,773.6
      - ``release-1.2.rst``
+   * - grade-run1
+     - 0290310, 0.909 ns, eight threads
+     - routed; whole sign-off of both grades passed but ``record``
+     - +35.2 (+40.5 at sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 6,871.4
+     - ``speed-grade.rst``
+   * - grade-p01
+     - e49a13a, 0.909 ns
+     - routed, halving decision
+     - +29.9
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``speed-grade.rst``
+   * - grade-p02
+     - 6c6ae4a, 0.909 ns
+     - routed, tree level 2
+     - +45.6
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``speed-grade.rst``
+   * - grade-p03
+     - ec2a19e, 0.909 ns
+     - routed, crossing from the low byte
+     - +48.7
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``speed-grade.rst``
+   * - grade-run2
+     - c659048, 0.909 ns, eight threads
+     - routed, every tree stage; release 1.3's layout; whole sign-off of both grades with ``--record``: SIGNOFF PASS
+     - +56.0 (+59.9 at sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 6,879.2
+     - ``speed-grade.rst``
