@@ -15,6 +15,15 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# BENCHES
+# One bin crosses 32768 while all 102 bins hold droop, and every BIN register and DEEPEST is read back, so a
+# group of eight bins whose halving flag stays low is seen at the ports.
+[[extra_bench]]
+top = "halving_groups_tb"
+files = ["tb/nowra_bench_pkg.sv", "tb/ahb_master.sv", "tb/extra/halving_groups_tb.sv"]
+inc = []
+plusargs = ["+test=halving_groups"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
