@@ -181,7 +181,7 @@ The speed grade's plan (Nowra-DSS plan, section Release 1.3) was reviewed once b
 Surviving mutants
 -----------------
 
-The mutation check of the sign-off command was run with its default draw at ``PHASE_BINS`` 64 and 80, and again at 102. At each size it catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. At 102 bins two mutants of the draw were replaced by new ones. Mutant 6 (the ``answer`` condition of the memory bridge's target) was proved to change no output, and mutant 2 (``fetch_zero`` stuck at 0 in the logger) was set aside without proof, by the command's rule for a change that reaches only a RAM's pins or reads that no output uses. Both replacements (mutants 30 and 31) are caught. The survivors at 102 bins are the same three as at 80, and they have no test. On ECO 1's patched design (sign-off of ``nowra_dss_eco1``) the draw again catches 29 of 30 and 18 of 20, with the same three survivors, and the two mutants drawn in the changed front end are caught (first by the ``steer`` and ``trip`` runs). Two of them change no port at all, and the third changes ``READS`` only after 2^31 read bursts. The check simulates each mutant on a flattened netlist that keeps no internal signal names, and the testbench does not reach inside the design, so an internal assertion could not see them there either.
+The mutation check of the sign-off command was run with its default draw at ``PHASE_BINS`` 64 and 80, and again at 102. At each size it catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. At 102 bins two mutants of the draw were replaced by new ones. Mutant 6 (the ``answer`` condition of the memory bridge's target) was proved to change no output, and mutant 2 (``fetch_zero`` stuck at 0 in the logger) was set aside without proof, by the command's rule for a change that reaches only a RAM's pins or reads that no output uses. Both replacements (mutants 30 and 31) are caught. The survivors at 102 bins are the same three as at 80, and they have no test. On ECO 1's patched design (sign-off of ``nowra_dss_eco1``) the draw again catches 29 of 30 and 18 of 20, with the same three survivors, and the two mutants drawn in the changed front end are caught (first by the ``steer`` and ``trip`` runs). Two of them change no port at all, and the third changes ``READS`` only after 2^31 read bursts. The check simulates each mutant on a flattened netlist that keeps no internal signal names, and the testbench does not reach inside the design, so an internal assertion could not see them there either. Release 1.3's RTL changes moved the draw. Its mutant 0, one group's halving flag copy held low (``'!halve[g] && sample_near'`` stuck at 0), survived the locked bench, whose ``halving`` case puts droop into bins 0 to 31 only, so a stuck copy for any group from 4 to 12 went unseen. It is caught by a bench of its own beside the locked one, ``tb/extra/halving_groups_tb.sv`` (run ``halving_groups``), which puts droop into all 102 bins, drives bin 0 across 32768 once and reads back every ``BIN`` register and ``DEEPEST``. Copies with the flag held low in group 0, 6 or 12, or in all groups, each fail it. The survivors of release 1.3's draw (sign-off of ``nowra_dss_1100`` on commit c659048) are 26, 100 and 107, of the same kinds as the three below: the bin whose enable is held open is now bin 46, and mutant 107 is the old 106 on the same line.
 
 .. list-table::
    :header-rows: 1
@@ -191,11 +191,11 @@ The mutation check of the sign-off command was run with its default draw at ``PH
      - Change
      - Why no test catches it
    * - 26
-     - ``select`` stuck at 1 in the clock-gate enable ``rst | clear | halve | select`` of bin 14's accumulator
+     - ``select`` stuck at 1 in the clock-gate enable ``rst | clear | halve | select`` of bin 14's accumulator (in release 1.3's draw, bin 46's ``load`` stuck at 1, the same change)
      - The gate then opens in every cycle. In a cycle with no sample in the bin, no halving, no clear and no reset, the accumulator loads ``count + 0``, which is its own value, so ``BIN[14]``, ``DEEPEST`` and the halving stay as they are and only clock power rises. The interface note does not say when an accumulator's clock may run, so an assertion on the enable would only repeat the RTL. A trial of the ``halving``, ``sweep`` and ``workload`` runs, not kept, logged the AHB and AXI outputs in every cycle and gave the same log for the RTL and for this mutant.
    * - 100
      - bit 31 of the ``READS`` increment (``reads + burst_done``) stuck at 0
      - ``READS`` first differs at the 2^31st read burst. A burst has at least one R beat and R beats come at most once per clk_mem cycle, so that takes at least 4.3 s of simulated time, which is 12 to 20 hours at the bench's 60 to 100 us of simulated time per second. The counter can't be preset, because ``READS`` is read-only and ``SIG_CLEAR`` and the memory reset only set it to 0.
-   * - 106
+   * - 106 (107 in release 1.3's draw)
      - the hclk reset of ``u_ctl_ahb.u_mem_bridge.req`` lost (its ``if (rst)`` stuck at 0)
      - An AHB reset that cuts a memory-register access before its acknowledge then withdraws the request in the second hclk cycle of the back-end reset instead of the first. The memory domain sees the request for at least one hclk period in both cases, so the access completes in both, and the interface note leaves the effect of a cut access open. Within the shortest reset of four cycles the crossing is idle again, so the transfer after release is the same. A trial bench, not kept, placed 480 AHB resets of 3 to 6 cycles at 0 to 4 wait states into memory-register reads and writes. The request stayed high one cycle longer in 286 of them, and the AHB and AXI outputs were the same, cycle by cycle, on the RTL and on the mutant.

@@ -190,6 +190,15 @@ the operand gates, because at 0.909 ns that branch had too little setup slack to
 flow change for it. The pins stay at the middle of the north edge. The monitor inputs keep their hold cells
 and lose 91 ps of setup with the period, and stay 70 ps clear.
 
+Release 1.2 from its own commit
+-------------------------------
+
+The merge took the ECO's targets off the mainline, so release 1.2 is built from its own commit. A clean clone
+of db2b61a with an empty ``build/`` ran ``make gds eco-gds`` at eight threads in 4 minutes 48 seconds. Both
+databases came out the same, byte for byte, as at release 1.2 (``runs/release-1.2.rst``): release 1.1's
+``final.def`` 27d0e784 and ``synth.v`` ea5f88cc, and the ECO's ``final.def`` 045dc136, ``synth.v`` 98d2ae5a
+and ``patch.txt`` 4abeb190 (first eight digits of the SHA-1). Its sign-off was not run again.
+
 Estimate and result
 -------------------
 
