@@ -296,3 +296,13 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 6,879.2
      - ``speed-grade.rst``
+   * - release-1.3
+     - 148978d, clean clone, eight threads
+     - ``make signoff``: SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_1100``, own checks pass
+     - +59.9 at 1.1 GHz, +150.9 at 1.0 GHz
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 6,879.2
+     - ``release-1.3.rst``
