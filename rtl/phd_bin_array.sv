@@ -16,19 +16,15 @@ module phd_bin_array #(
 );
 
   // SAMPLE BIN
-  // The tag is decoded one edge ahead into its group of eight bins and its slot in the group, and both are
-  // registered, so that the accumulators and the halving flags start from flops and not from comparators.
-  // NO_BIN decodes to a slot past the last bin, or to no group. The decode has no reset of its own, because
-  // the tags are reset and a reset lasts at least four cycles.
-  logic [GROUPS-1:0] sample_group;
-  logic [7:0]        sample_slot;
+  // The tag is decoded one edge ahead into one select flag for each bin, so that the accumulators and the
+  // halving flags start from a flop of their own bin and not from a decode that all the bins share. NO_BIN
+  // sets no flag. The flags have no reset of their own, because the tags are reset and a reset lasts at least
+  // four cycles.
+  logic [PHASE_BINS-1:0] sample_select;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      sample_group[g] <= next_tag[TAG_W-1:3] == (TAG_W-3)'(g);
-    end
-    for (int s = 0; s < 8; s++) begin
-      sample_slot[s] <= next_tag[2:0] == 3'(s);
+    for (int b = 0; b < PHASE_BINS; b++) begin
+      sample_select[b] <= next_tag == TAG_W'(b);
     end
   end
 
@@ -45,7 +41,7 @@ module phd_bin_array #(
     logic        gated_clk;
     logic [15:0] count;
 
-    assign select = sample_group[b / 8] & sample_slot[b % 8];
+    assign select = sample_select[b];
     assign halving = halve[b / 8];
     assign selects[b] = select;
 
