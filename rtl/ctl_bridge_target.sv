@@ -15,6 +15,7 @@ module ctl_bridge_target #(
   output logic [31:0] ack_rdata,
   output logic        ack_error,
   output logic        up,
+  output logic        capture,   // the request is captured at the end of this cycle
 
   // ACCESS IN THIS DOMAIN
   output logic [13:0] addr,
@@ -62,7 +63,6 @@ module ctl_bridge_target #(
   // HANDSHAKE
   // An access that finishes after the request was withdrawn (an hclk reset) is not acknowledged.
   state_t state;
-  logic   capture;
   logic   answer;
 
   assign capture = state == IDLE && up && req_sync;

@@ -90,7 +90,7 @@ module ctl_core_regs
   input  logic [31:0]         hist_rdata,
 
   // BIN ACCUMULATORS
-  output logic [7:0]          bin_select,
+  output logic [PHASE_BINS-1:0] bin_select,   // one flag a bin
   input  logic [15:0]         bin_value
 );
 
@@ -100,6 +100,7 @@ module ctl_core_regs
   logic        write;
   logic        start;
   logic        waiting;
+  logic        capture;
   logic        done;
   logic [31:0] done_rdata;
   logic        done_error;
@@ -116,6 +117,7 @@ module ctl_core_regs
     .ack_rdata  (bridge_rdata),
     .ack_error  (bridge_error),
     .up         (bridge_ready),
+    .capture    (capture),
     .addr       (word),
     .wdata      (wdata),
     .write      (write),
@@ -319,7 +321,25 @@ module ctl_core_regs
   assign desc_wdata = wdata;
   assign hist_entry = word[9:1];
   assign hist_half = word[0];
-  assign bin_select = {1'b0, word[6:0]};
+
+  // BIN READ SELECT
+  // The bin of an access is decoded from the request as the bridge captures it, into one flag for each bin, so
+  // that the detector's read port selects from flops of its own and not from a decode of the captured address
+  // with a fan-out over all the bins. Indexes past the last bin set no flag and read 0.
+  logic select_clk;
+
+  cell_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int b = 0; b < PHASE_BINS; b++) begin
+      bin_select[b] <= bridge_addr[6:0] == 7'(b);
+    end
+  end
 
   // READ DATA
   logic [31:0] register_value;

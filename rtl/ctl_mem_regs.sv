@@ -59,6 +59,7 @@ module ctl_mem_regs
     .ack_rdata  (bridge_rdata),
     .ack_error  (),
     .up         (bridge_ready),
+    .capture    (),
     .addr       (word),
     .wdata      (wdata),
     .write      (write),

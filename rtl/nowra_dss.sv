@@ -149,7 +149,7 @@ module nowra_dss #(
   logic [23:0]      phase;
   logic [7:0]       deepest_bin;
   logic [15:0]      deepest_value;
-  logic [7:0]       bin_select;
+  logic [PHASE_BINS-1:0] bin_select;
   logic [15:0]      bin_value;
 
   // SCHEDULER TO EXPANDER

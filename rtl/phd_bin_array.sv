@@ -10,7 +10,7 @@ module phd_bin_array #(
   input  logic [TAG_W-1:0]         next_tag,
   input  logic [7:0]               sample_droop,
   input  logic                     clear,
-  input  logic [7:0]               bin_select,
+  input  logic [PHASE_BINS-1:0]    bin_select,   // one flag a bin
   output logic [15:0]              bin_value,
   output logic [16*PHASE_BINS-1:0] counts
 );
@@ -106,7 +106,7 @@ module phd_bin_array #(
   always_comb begin
     selected = '0;
     for (int b = 0; b < PHASE_BINS; b++) begin
-      selected = selected | (counts[16*b +: 16] & {16{bin_select == 8'(b)}});
+      selected = selected | (counts[16*b +: 16] & {16{bin_select[b]}});
     end
   end
 

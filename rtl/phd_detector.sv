@@ -31,7 +31,7 @@ module phd_detector #(
   input  logic             phase_write,
   input  logic [23:0]      write_data,
   input  logic             clear_bins,
-  input  logic [7:0]       bin_select,
+  input  logic [PHASE_BINS-1:0] bin_select,   // one flag a bin
   output logic [15:0]      bin_value,
 
   // RESULTS
