@@ -20,6 +20,12 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Clock gates that the RTL instantiates stay, also one whose enable synthesis finds constant.
 set_dont_touch [get_cells *u_icg]
 
+# AIM
+# Synthesis aims at 85% of each period. At its default aim, the full period, it left the phase detector's
+# tree met by 3 ps by its own estimate of the layout, which expects the buffer trees and sizes that layout
+# repair brings; at the start of the placement-stage repair the same paths missed 0.909 ns by 231 ps.
+set_layout_estimate -figures {aim 0.85}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # REPORTS
