@@ -272,8 +272,17 @@ module bsc_scheduler (
   logic       step_burst;
   logic       leave_descriptor;
 
-  assign walk_first = walk_pair == 8'd0;
-  assign pair_last = walk_pair == current_length;
+  // Whether the walk stands on the first or the last pair of its burst is held in flags of its own, each set
+  // from what the step below does, so that the next step starts from flops and not from compares of the
+  // position. Every branch computes the flags of the next position and length afresh, so they match the
+  // position from the first clock on, whatever they held before; the reset lasts at least four clocks.
+  logic first_flag;
+  logic last_flag;
+  logic walk_first_next;
+  logic pair_last_next;
+
+  assign walk_first = first_flag;
+  assign pair_last = last_flag;
   assign burst_last = walk_burst == current_repeats;
 
   // A trip skips the rest of the running burst unless the walk is already past it.
@@ -289,6 +298,8 @@ module bsc_scheduler (
     walk_burst_next = walk_burst;
     walk_wait_next = walk_wait;
     walk_end_next = walk_end;
+    walk_first_next = walk_pair == 8'd0;
+    pair_last_next = swap ? walk_pair == queued_length : walk_pair == current_length;
     if (end_now) begin
       walk_wait_next = 1'b0;
       walk_end_next = 1'b1;
@@ -300,9 +311,13 @@ module bsc_scheduler (
       walk_pair_next = 8'd0;
       walk_burst_next = 8'd0;
       walk_wait_next = 1'b0;
+      walk_first_next = 1'b1;
+      pair_last_next = queued_length == 8'd0;
     end else if (step_pair) begin
       walk_addr_next = walk_addr + current_stride;
       walk_pair_next = walk_pair + 8'd1;
+      walk_first_next = walk_pair == 8'hFF;
+      pair_last_next = walk_pair + 8'd1 == current_length;
     end else if (leave_descriptor) begin
       walk_wait_next = ~current_stop;
       walk_end_next = current_stop;
@@ -310,6 +325,8 @@ module bsc_scheduler (
       walk_addr_next = current_base;
       walk_pair_next = 8'd0;
       walk_burst_next = walk_burst + 8'd1;
+      walk_first_next = 1'b1;
+      pair_last_next = current_length == 8'd0;
     end
   end
 
@@ -327,6 +344,8 @@ module bsc_scheduler (
     walk_addr <= walk_addr_next;
     walk_pair <= walk_pair_next;
     walk_burst <= walk_burst_next;
+    first_flag <= walk_first_next;
+    last_flag <= pair_last_next;
   end
 
   // PATTERN READS
