@@ -47,12 +47,14 @@ module phd_max_tree #(
         if (((2*i+1) << (h-1)) < PHASE_BINS && h % 2 == 0) begin : right_group_parallel
           // A registered level's compare runs beside those of the level below it: each of the four pairings
           // of a left and a right grandchild is compared at once, and the lower level's picks select the one
-          // that holds. A stage then takes one compare and a select in place of two compare-selects.
+          // that holds. A stage then takes one compare and a select in place of two compare-selects. The four
+          // results are kept as wires, or synthesis shares them into one compare of the selected values, which
+          // puts the two compares back in a row.
           logic [15:0] left_low;
           logic [15:0] left_high;
           logic [15:0] right_low;
           logic [15:0] right_high;
-          logic [3:0]  right_wins;
+          (* keep *) logic [3:0] right_wins;
 
           assign left_low = level[h-1].node[2*i].left_value;
           assign left_high = level[h-1].node[2*i].right_value;
