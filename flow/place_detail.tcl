@@ -45,6 +45,14 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
+
+# START OF REPAIR
+# Setup as placement leaves it, with the design rules repaired and no cell yet sized for timing. The speed
+# grade's plan aims for the worst end here within about 5% of the period.
+report_worst_slack -max > $out_dir/place_detail_start.rpt
+report_tns >> $out_dir/place_detail_start.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end >> $out_dir/place_detail_start.rpt
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
 detailed_placement
