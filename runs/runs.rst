@@ -306,3 +306,133 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 6,879.2
      - ``release-1.3.rst``
+   * - grade-p05
+     - 7399ff1, 0.909 ns
+     - placement-stage start of repair, one select flag a bin
+     - -252.3 (start of repair)
+     - -36,370
+     - -
+     - -
+     - -
+     - 13,115.3 (synthesized)
+     - ``speed-grade.rst``
+   * - grade-p06
+     - 3127f4f, 0.909 ns
+     - placement-stage start of repair, BIN read flags
+     - -230.9 (start of repair)
+     - -21,275
+     - -
+     - -
+     - -
+     - 13,146.5 (synthesized)
+     - ``speed-grade.rst``
+   * - grade-p07
+     - dropped, 0.909 ns
+     - placement-stage start of repair, synthesis aim 90%
+     - -159.6 (start of repair)
+     - -2,815
+     - -
+     - -
+     - -
+     - 13,188.4 (synthesized)
+     - ``speed-grade.rst``
+   * - grade-p08
+     - 237412c, 0.909 ns
+     - routed, synthesis aim 85%
+     - -64.9 (start of repair); +58.5 routed
+     - -3,890 (start of repair); 0 routed
+     - +9.1
+     - 0
+     - 0
+     - 13,181.7 (synthesized)
+     - ``speed-grade.rst``
+   * - grade-p09
+     - dropped, 0.909 ns
+     - placement-stage start of repair, synthesis aim 80%
+     - -87.5 (start of repair)
+     - -1,748
+     - -
+     - -
+     - -
+     - 13,205.9 (synthesized)
+     - ``speed-grade.rst``
+   * - grade-p10
+     - f04015e, 0.909 ns
+     - placement-stage start of repair, walk flags
+     - -100.8 (start of repair)
+     - -1,835
+     - -
+     - -
+     - -
+     - 13,185.0 (synthesized)
+     - ``speed-grade.rst``
+   * - grade-p11
+     - da9a5f7, 0.909 ns
+     - routed, tree compares kept
+     - -27.7 (start of repair); above +70 routed
+     - -93.7 (start of repair); 0 routed
+     - +9.1
+     - 0
+     - 0
+     - 13,303.1 (synthesized)
+     - ``speed-grade.rst``
+   * - grade-run3
+     - 3838f7a, 0.909 ns, eight threads
+     - routed, same layout as p11; sign-off of nowra_dss_1100 with --record: FAIL on slew of a scan input (417 ps at SS)
+     - +77.1 (own timing)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,116.4
+     - ``speed-grade.rst``
+   * - grade-run4
+     - 9fb63ca, 0.909 ns, eight threads
+     - routed, scan inputs' slew repaired in the ECO stage; whole sign-off of both grades with --record: SIGNOFF PASS
+     - +84.1 at sign-off (1.1 GHz)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 7,116.4
+     - ``speed-grade.rst``
+   * - grade-p12
+     - from p11, 0.909 ns
+     - routed, tree compares kept above level 2 only
+     - -79.2 (start of repair)
+     - -1,845
+     - -
+     - -
+     - -
+     - 13,221.2 (synthesized), 52.4% utilization
+     - ``speed-grade.rst``
+   * - grade-p13
+     - from p11, 0.909 ns
+     - routed, BIN read port as in run2
+     - -192.0 (start of repair)
+     - -4,009
+     - -
+     - -
+     - -
+     - 13,272.7 (synthesized), 52.4% utilization
+     - ``speed-grade.rst``
+   * - grade-p14
+     - from p11, 0.909 ns
+     - placement-stage start of repair, BIN read flags by group and slot
+     - -90.9 (start of repair)
+     - -772
+     - -
+     - -
+     - -
+     - 13,280.0 (synthesized)
+     - ``speed-grade.rst``
+   * - grade-p15
+     - from p11, 0.909 ns
+     - placement-stage start of repair, p14 and the sample select by group and slot
+     - -131.8 (start of repair)
+     - -1,582
+     - -
+     - -
+     - -
+     - 13,263.7 (synthesized)
+     - ``speed-grade.rst``

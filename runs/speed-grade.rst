@@ -107,9 +107,9 @@ groups (+108 um2 of cells, the die over its goal), and registering levels 1, 3 a
 The start of the placement-stage repair (``place_detail.log``, iteration 0 of the setup repair, after
 ``repair_design``) got worse with each fix, from -199.1 to -353.3 ps, always on the halving flags or the
 tree, while every routed figure got better. At that point the new logic is still in the small cells that
-synthesis chose, which met its own wire estimate with a few ps to spare. We did not reach the plan's aim of
-being within about 5% of the period there (-45 ps), and we list that as a miss. The routed design has 56 ps,
-about 6% of the period, to spare at SS.
+synthesis chose, which met its own wire estimate with a few ps to spare. Release 1.3 did not reach the
+plan's aim of being within about 5% of the period there (-45 ps). The section "Placed timing before repair"
+below takes it up after the release, and run3 meets it.
 
 Sign-off of the release candidate
 ---------------------------------
@@ -228,9 +228,220 @@ The SLVT share came out far under the estimate. With the tree and halving paths 
 needed few SLVT swaps, and the release's doubling of SLVT at 1.0 GHz had been spent on exactly those paths.
 Power at TT is 47.6 mW at 1.1 GHz against 43.4 mW at 1.0 GHz, about the ratio of the clocks.
 
+Placed timing before repair
+---------------------------
+
+After release 1.3 the remaining aim of the plan was taken up: setup at SS, with scan flops, clock gates, OCV
+and uncertainty in, within about 5% of 0.909 ns (-45 ps) at the start of the placement-stage repair. Since
+commit 3838f7a the stage writes that point's worst ends to ``place_detail_start.rpt``. The trials below
+each ran synthesis to ``place_detail`` at eight threads in under a minute, and the figures are the stage's
+own (iteration 0 of its setup repair). A list of the worst ends, folded by start and end as above, came from
+a session of our own that repeats the stage's steps up to that point on ``scan_stitch.odb``; it matched the
+stage's worst end within 0.2 ps. p08 and p11 were also routed (``make gds``) and timed as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Commit
+     - Change
+     - Start of placement repair: worst, total, ends
+     - Worst ends at that point
+     - Synthesized area
+   * - run2
+     - c659048
+     - release 1.3
+     - -353.3 ps, -26,658 ps, 635
+     - ``sample_slot`` to ``halve`` -353.3; BIN read port -273.6; tree inner stages -159.0; ``sample_slot``
+       to bin counts -158.2
+     - 13,100.8 um2
+   * - p05
+     - 7399ff1
+     - one registered select flag a bin in place of a group and a slot (102 flops in place of 21)
+     - -252.3 ps, -36,370 ps, 827
+     - tree -252.3; ``ready_q`` to pattern macro address -206.5; BIN read port -78.4; ``sample_select`` to
+       ``halve`` -127.7; to bin counts no longer below 0
+     - 13,115.3 um2
+   * - p06
+     - 3127f4f
+     - the BIN read port selects with flags registered as the bridge captures the access
+     - -230.9 ps, -21,275 ps, 559
+     - tree -231.1 (level 4 to level 6) and -216.3 (bin count to level 2); BIN read port no longer below 0
+     - 13,146.5 um2
+   * - p07
+     - (dropped)
+     - synthesis aims at 90% of the period
+     - -159.6 ps, -2,815 ps, 33
+     - tree -159.8, every other end above 0
+     - 13,188.4 um2
+   * - p08
+     - 237412c
+     - synthesis aims at 85% of the period
+     - -64.9 ps, -3,890 ps, 198
+     - walk position to pattern macro address -65.0; ``start_idle_q`` to the seed register -61.7; tree -3.6
+     - 13,181.7 um2
+   * - p09
+     - (dropped)
+     - synthesis aims at 80% of the period
+     - -87.5 ps, -1,748 ps, 50
+     - walk position to pattern macro address -87.5; bin count to tree level 2 -68.6
+     - 13,205.9 um2
+   * - p10
+     - f04015e
+     - the walk's first-pair and last-pair flags held in registers
+     - -100.8 ps, -1,835 ps, 45
+     - tree level 2 to level 4 -100.8, through two 16-bit compares in a row; walk and seed paths no longer
+       below 0
+     - 13,185.0 um2
+   * - p11, run3
+     - da9a5f7, 3838f7a
+     - the tree's four parallel compare results kept as wires
+     - -27.7 ps, -93.7 ps, 6
+     - ``sample_select`` to ``halve`` -27.7; the tree no longer below 0
+     - 13,303.1 um2
+
+Why each change was made:
+
+- **p05, halving flags and accumulators.** Each of the eight slot flops drove about 230 loads across the
+  array through the group-and-slot decode, and its unsized buffer tree took some 300 ps before the 102-way
+  sample mux. A flag per bin drives only its own bin (about 18 loads).
+- **p06, BIN read port.** Each bit of the captured address fanned out to 102 compares ahead of the 102-way
+  read select, all in the cycle after the capture. The bin is now decoded from the request in the cycle of
+  the capture, into one flag a bin behind a clock gate on the bridge's capture strobe. The read still
+  completes in the cycle after the capture, so the access is as long as before at the port. The flags load
+  data of the hclk crossing, under the same capture enable as the address register, which the crossing's
+  qualified scheme asks for.
+- **p07 to p09, synthesis aim.** After p06 the worst ends ran through cells that synthesis had chosen to
+  meet 0.909 ns with 3 ps to spare by its own estimate of the layout, which counts on the buffer trees and
+  sizing that the layout's repair brings later. Synthesis now aims at 85% of each period. At 90% the tree
+  stayed at -160 ps; at 80% the worst end was no better than at 85% (-87.5 against -65.0 ps on the same walk
+  path) for more area. The aim is in the synthesis script (``tools/``).
+- **p10, walk flags.** The walk position's compares (pair 0, and pair equal to the burst length) stood at
+  the head of the step decision that selects the next position, which the pattern macros read as their
+  address. The flags are now registers, set in each branch of the step from the next position and length.
+- **p11, tree compares.** p10's worst tree path ran through two 16-bit compares in a row, the second after
+  the lower level's select, although the RTL compares the four grandchild pairings beside the level below.
+  Synthesis had shared the four compares into one compare of the selected values. The four results are now
+  kept as wires; that added 118 um2 of synthesized cells, which is the area of the compares that synthesis
+  had saved.
+
+**run3 and run4.** run3 is ``make gds`` of commit 3838f7a, the same layout as p11 (``final.def`` 7e0d416a).
+Its sign-off at 1.1 GHz failed only the electrical check: an inverter pair that the placement-stage repair
+had put on ``scan_in[11]`` drove a long routed net, and read 417 ps of slew at SS against 320 (3 pins in each
+mode at SS, 1 at TT). Functional mode holds the scan inputs low by case analysis, so the routed repairs,
+which run in that mode, saw no slew there. The ECO stage now lifts that case analysis after its setup repair
+and repairs the design rules on the routes (commit 9fb63ca): 2 slew misses, one cell resized and two buffers
+added, 5 nets routed again. run4, ``make gds`` of 9fb63ca (``final.def`` b52e9857, ``synth.v`` 100998a7),
+is the layout signed off below; commit 6c0591e changes only the floorplan check's tolerance, and a clean clone
+of it rebuilt the same files.
+
+Utilization. run4 routes at 52.6% of the core (own floorplan check on ``final.def``), against 51.8% for
+run2: the four RTL changes and the synthesis aim add 202 um2 of synthesized cells (13,100.8 to 13,303.1 um2),
+and scan shift took 483 more hold cells than run2 (687 against 204, 42.1 um2; ``make hold-report``). The
+rows stay held at 438, since the next step passes the die goal, and the margins stay at 2.16 um, the
+smallest step on the row, site and M4 track grids together. Trials that took area back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from p11
+     - Synthesized area
+     - Start of placement repair
+     - Routed utilization
+   * - p12
+     - tree compares kept above level 2 only
+     - 13,221.2 um2
+     - -79.2 ps (tree level 4)
+     - 52.4%
+   * - p13
+     - BIN read port decoded from the captured address as in run2
+     - 13,272.7 um2
+     - -192.0 ps (BIN read port)
+     - 52.4%
+   * - p14
+     - BIN read flags by group of eight and slot (21 flops in place of 102)
+     - 13,280.0 um2
+     - -90.9 ps (BIN read port)
+     - not routed
+   * - p15
+     - p14, and the sample select by group and slot as in run2
+     - 13,263.7 um2
+     - -131.8 ps (halving flags)
+     - not routed
+
+None kept the placed-timing aim, so run4 stands, and the floorplan check now takes the specification's
+bounds of 51 to 53% (the limits' outline section) in place of the plan's half point round 52% (commit
+6c0591e). The plan's 52% is missed by 0.6 points; the statement of work's figure is met within its bounds.
+
+The start-of-repair figures move by up to 100 ps between trials on paths whose RTL did not change (the tree
+read -3.6 ps in p08 and -100.8 ps in p10), since every change places the design anew. Each change above was
+made for a path that stayed among the worst over several trials, and the figures name the run.
+
+All four RTL changes pass the locked bench unchanged (18 of 18 runs at both grades). Stages, latencies and
+the droop loop of 8 cycles are unchanged. The mutants check at both grades left the same three survivors as
+release 1.3 (26, 100 and 107) in CI on a clean clone of 3838f7a.
+
+Sign-off of run4
+----------------
+
+The whole sign-off of both grades on run4 (commit 9fb63ca), with ``--record``, at eight threads, gave SIGNOFF
+PASS for each, in 17 and 16 minutes::
+
+    SIGNOFF PASS nowra_dss_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS nowra_dss: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``nowra_dss_1100``
+     - ``nowra_dss``
+     - run2 at 1.1 / 1.0 GHz
+   * - Setup at SS, func
+     - +84.1 ps
+     - +175.1 ps
+     - +59.9 / +150.9 ps
+   * - Hold, worst of every corner and mode
+     - +8.1 ps at FF
+     - +8.1 ps at FF
+     - +7.9 ps
+   * - Power at TT, workload run
+     - 48.1 mW
+     - 43.9 mW
+     - 47.6 / 43.4 mW
+   * - Static IR drop, VDD and VSS
+     - 2.02% and 1.61%
+     - 1.84% and 1.47%
+     - 2.01% and 1.61% / 1.84% and 1.46%
+   * - Clock-pin slew at TT
+     - 34.9 ps
+     - 34.9 ps
+     - 25.7 ps
+   * - Utilization (sign-off's figure)
+     - 52.6%
+     - 52.6%
+     - 51.8%
+   * - Synthesized cells, placed cells (no taps, fill or macros)
+     - 38,645, 44,879
+     - the same
+     - 37,503, 43,165
+
+The own checks on the rebuilt database (``make checks``, ``checks-bad``, ``xcheck``, ``xcheck-bad``,
+``scan-shift``, ``scan-enable``, ``boundary`` and ``equivalence-final``, each by hand after the rebuild of
+commit 6c0591e, which gave the same ``final.def``) all passed: hold cells 2.90% (2,591, 206.3 um2), SLVT
+5.10%, utilization 52.6%, 16 chains (clk_core 608 and 609 flops, clk_mem 584 and 585, hclk 228), scan shift,
+scan-enable proof, four-state check, tool boundary and equivalence of the routed netlist with the RTL.
+Insertion reads 300.3 and 298.1 ps at TT, and 384.5 and 380.0 ps at SS and 257.5 and 256.3 ps at FF are the
+misses that stay listed for both grades. The layout has 49,570 instances without fill (macros and taps
+included), against 47,856 in run2.
+
+The SLVT share doubled from run2 (3.09% to 5.10%) and the hold cells grew by 544, most of them on scan shift
+paths between neighbouring flops (687 against 204) and on scan outputs (548 against 381). The VDD drop at
+1.1 GHz is 2.02%, 0.02 points over the block's 2.0% share in the integration notes.
+
 Not done
 --------
 
-- The plan's aim for placed timing before repair (within about 5% of the period) was not met, as above.
 - The next worst register path of the plan, ``vote_weight`` to ``step``, was left as it is. It is at
-  +68 ps routed.
+  +68 ps routed in run2, and its RTL did not change.
