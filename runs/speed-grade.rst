@@ -443,5 +443,7 @@ paths between neighbouring flops (687 against 204) and on scan outputs (548 agai
 Not done
 --------
 
-- The next worst register path of the plan, ``vote_weight`` to ``step``, was left as it is. It is at
-  +68 ps routed in run2, and its RTL did not change.
+- The next worst register path of the plan, ``vote_weight`` to ``step``, was left as it is. It was at
+  +68 ps routed in run2, and in run4, with the same RTL, it is above +100 ps (our own timing at SS, in which
+  the worst end is the halving flags to the bin counts at +77.1 ps).
+- run4's higher SLVT share and hold-cell count were not traced further than the hold report's classes.
