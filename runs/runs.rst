@@ -436,3 +436,13 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - -
      - 13,263.7 (synthesized)
      - ``speed-grade.rst``
+   * - release-1.3.1
+     - b0fcb36, clean clone, eight threads
+     - ``make signoff``: SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_1100``, own checks pass; ``make handoff``
+     - +84.1 at 1.1 GHz, +175.1 at 1.0 GHz
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,116.4
+     - ``release-1.3.1.rst``
