@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/reroute.tcl
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -36,34 +37,12 @@ global_connect
 # pair on a scan input drove a long net and read 417 ps at SS against the 320 ps limit. The case analysis is
 # lifted here and the design rules repaired; each net of a new, resized or moved cell is routed again.
 unset_case_analysis [get_ports scan_in*]
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [cell_states]
 remove_fillers
 global_route -start_incremental
 repair_design
 detailed_placement
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "Scan input slew: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc [file normalize $out_dir/eco_route_drc.rpt] \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
-filler_placement $fill_cells
-global_connect
+puts "Scan input slew: [route_changes $before $out_dir/eco_route_drc.rpt] nets routed again"
 
 # CHECKPOINT
 write_db $out_dir/eco.odb

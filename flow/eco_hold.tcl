@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/reroute.tcl
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 set mode $::env(ECO_MODE)
@@ -32,15 +33,6 @@ set_max_transition $routed_hold_slew_limit [current_design]
 # HOLD REPAIR ON THE ROUTES
 # Only the ends that miss the margin get delay cells or new sizes. Each net of a new, resized or moved cell
 # loses its wires and is routed again from fresh guides.
-set block [ord::get_db_block]
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-
 # A round's new routes can leave an end under the margin again, so rounds go on until none is, three at most.
 for {set round 1} {$round <= 3} {incr round} {
   set worst [worst_slack -min]
@@ -55,24 +47,8 @@ for {set round 1} {$round <= 3} {incr round} {
   set_dont_use $hold_cells
   detailed_placement
 
-  set touched [dict create]
-  dict for {name state} [cell_states] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "Hold $mode: [dict size $touched] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc [file normalize $out_dir/${result}_route_drc.rpt] \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
-  filler_placement $fill_cells
-  global_connect
+  set routed [route_changes $before $out_dir/${result}_route_drc.rpt]
+  puts "Hold $mode: $routed nets routed again"
 
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out_dir/${result}_routed.spef
