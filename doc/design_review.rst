@@ -178,6 +178,46 @@ The speed grade's plan (Nowra-DSS plan, section Release 1.3) was reviewed once b
      - the bounds of ``core_rst_n`` and ``mem_rst_n`` follow the same period variables as the crossing bounds
      - the constraints as read at 1.1 GHz show 909 and 1,818 ps bounds (``runs/speed-grade.rst``)
 
+Release 1.4: hold, area and power recovery
+------------------------------------------
+
+The recovery plan (Nowra-DSS plan, section Release 1.4) was reviewed once before the first recovery layout. Each finding names the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A hold stage after the recovery step can take a recovered path under the setup floor: a port path recovered to +40 ps at SS that is routed again and given a delay cell of about 25 ps at SS ends near +15 ps with no later setup step.
+     - high
+     - swaps that change a footprint come before the last hold stage and the detailed route; on the routes only same-footprint SLVT-to-LVT swaps on data paths, at a floor of 40 ps at SS; hold repair of the placed and globally routed stages keeps 30 ps of setup at SS; hold is repaired last
+     - routed sign-off of both grades: setup at SS with no path at 1.1 GHz under +30 ps, hold at FF in both modes (``runs/recovery.rst``)
+   * - P2
+     - A rule of no worse insertion at any corner fails on any rebuilt tree, and the port-register skew, the clock figure nearest its allowance, was not on the list.
+     - medium
+     - insertion at TT inside the window and within 5 ps of release 1.3.1's, the SS and FF misses no more than 5 ps larger; port-register skew at SS on the no-worse list; the clock lever is gating at the enables, and the trees' buffer and method stay
+     - ``make checks`` (insertion, match, skew at three corners) and sign-off's ``clocks`` check, before and after (``runs/recovery.rst``)
+   * - P3
+     - The port budgets count from the mean scan_clk arrival, so a later scan_clk root moves the scan outputs' hold by nothing, and a chain ordered from its latest leaf to its earliest moves the deficit into the ports.
+     - medium
+     - the cause of the output hold cells is traced from the end flop's arrival against the mean before any fix; a reorder's cost counts the link, scan_in and scan_out deficits, each port taken as a flop at the mean
+     - the hold report by class before and after, and hold at FF in shift on every scan input and output (``runs/recovery.rst``)
+   * - P4
+     - No check sees the chain rules after a reorder: CI's scan check runs before it, and in shift every flop sees scan_clk, so a chain stepping between domains passes the shift simulation, equivalence and the scan-enable proof.
+     - medium
+     - each flop's domain comes from its functional tree's root; ``make signoff`` checks one domain a chain, lengths within one flop inside a domain and no chain ending on a synchronizer's first stage, on the routed netlist
+     - ``make scan-chains`` in ``make signoff``, and ``make scan-chains-bad``, which must see it refuse a chain that steps between domains
+   * - P5
+     - The macros have a typical view only, so a path through them reported at +30 ps can lose about 75 ps that is not modelled.
+     - medium
+     - recovery touches no cell on a path that starts or ends at a macro pin, and those paths keep at least release 1.3.1's slack; figures through the macros stay estimates
+     - ``make macro-paths`` on the routed database before and after (``runs/recovery.rst``)
+
 Surviving mutants
 -----------------
 

@@ -379,3 +379,186 @@ The estimate is for the layout at 1.1 GHz, before its first run, from the releas
    * - Utilization
      - 51.8%
      - 52%, the outline set from synthesis as before and within the die goal
+
+Release 1.4: hold, area and power recovery
+------------------------------------------
+
+Release 1.3.1 closed both grades on one layout, but its last timing fixes were paid for in cells and margin. Release 1.4 takes them back on the same function, floorplan and outline of 438 rows. The RTL stays frozen. A change needs a reason from a power or timing report, passes the locked bench unchanged and is one commit with its figures before and after.
+
+Release 1.3.1 measured again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are from the routed database of commit 9fb63ca (run4, the layout of release 1.3.1): the hold report (``make hold-report``), the cell mix (``make checks``), the macro paths (``make macro-paths``) and the sign-off of both grades.
+
+.. list-table:: Hold cells by class (fast corner, both modes)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area um2
+   * - input ports (clk_mem 659, hclk 104, clk_core 7)
+     - 770
+     - 67.4
+   * - scan shift between neighbours (630 clk_core to clk_core)
+     - 687
+     - 42.1
+   * - output ports in shift (axi_wdata 373, ahb_hrdata 96, axi_araddr 36)
+     - 548
+     - 48.0
+   * - clk_core to clk_mem
+     - 409
+     - 34.7
+   * - macro write data, address and control
+     - 166
+     - 13.5
+   * - other inside one domain
+     - 11
+     - 0.6
+   * - total
+     - 2,591 (2.90% of 7,116.4 um2)
+     - 206.3
+
+.. list-table:: Sign-off power on the workload at TT, mW
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``power_mw``
+     - 43.88
+     - 48.13
+   * - ``macro_power_mw``
+     - 37.77
+     - 41.43
+   * - standard cells (``power_mw`` less ``macro_power_mw``)
+     - 6.11
+     - 6.70
+   * - ``clock_power_mw``
+     - 3.13
+     - 3.44
+   * - ``sequential_power_mw``
+     - 2.40
+     - 2.63
+   * - ``combinational_power_mw``
+     - 0.58
+     - 0.63
+   * - ``leakage_power_mw`` (macros 0.90)
+     - 1.05
+     - 1.05
+
+.. list-table:: Area, Vt and static drop
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - SLVT share of cells (2,288 of 44,879)
+     - 5.10%
+     - 5.10%
+   * - Routed utilization
+     - 52.6%
+     - 52.6%
+   * - Static drop VDD, VSS (at ``u_bsc.u_desc.u_ram``)
+     - 1.84%, 1.47%
+     - 2.02%, 1.61%
+
+.. list-table:: Worst paths from and to the macros (``func``, routed), ps
+   :header-rows: 1
+
+   * - Macro
+     - Setup SS from
+     - Setup SS to
+     - Hold FF from
+     - Hold FF to
+   * - ``u_bsc.u_desc.u_ram``
+     - +485.1
+     - +335.4
+     - +168.5
+     - +15.5
+   * - ``u_oex.u_lane0.g_macro.u_pat0.u_ram``
+     - +337.4
+     - +126.4
+     - +145.6
+     - +12.5
+   * - ``u_oex.u_lane1.g_macro.u_pat1.u_ram``
+     - +389.5
+     - +131.2
+     - +154.2
+     - +11.3
+   * - ``u_oex.u_lane2.g_macro.u_pat2.u_ram``
+     - +424.4
+     - +149.2
+     - +160.6
+     - +11.9
+   * - ``u_oex.u_lane3.g_macro.u_pat3.u_ram``
+     - +365.2
+     - +147.1
+     - +158.0
+     - +9.3
+   * - ``u_swl.u_hist_even.u_ram``
+     - +81.0
+     - +81.0
+     - +155.4
+     - +11.9
+   * - ``u_swl.u_hist_odd.u_ram``
+     - +85.8
+     - +85.8
+     - +155.4
+     - +25.7
+
+Setup is at 0.909 ns. The histogram read-modify-write path (+81.0 ps) is the worst macro path and lies within 3 ps of the block's worst.
+
+Causes
+~~~~~~
+
+- Scan shift. On the routed database before hold repair, 478 scan links missed the routed hold margin of 9 ps at FF. 391 of them join two flops on the same clock leaf, where the tree adds no skew, and every one of those 391 is launched by an SLVT flop and captured by another: the 921 links from one SLVT ``SDFHx1`` to another on the same leaf have a median slack of 9.2 ps, the 7,460 between LVT flops 17.8 ps. 319 of the 390 deficits are under 1 ps. SLVT clock-to-output with a short link is the cause, not the leaf order. 1,024 of the 1,051 SLVT flops are the lanes' operand registers.
+- SLVT share. Of the 2,288 SLVT cells, 474 are clock buffers and 167 are clock gates, which stay. The operand registers capture the pattern macros' read data, so they sit on macro paths and stay too (finding P5). The other 596 logic cells and 27 flops sit on paths with at least 84 ps of setup at SS at 1.1 GHz, so most can go back to LVT. The share cannot fall under about 3.7% of cells while the operand registers keep their Vt.
+- Clock power. The deepest-bin tree (``u_phd.u_deepest``) holds 675 flops that are clocked every clk_core cycle while their outputs change about once in 7,000 cycles, because the bin counts behind them change only on a sample. They take 40% of all flop clock-pin toggles on the workload.
+- Output ports in shift. The 548 cells sit on 311 functional outputs (AXI and AHB), none on the scan outputs, and the tree stage of shift mode put them all in. In shift every output budget counts from the mean scan_clk arrival over all registers (227.1 ps at FF). The functional insertion buffers stand ahead of the clock muxes, where scan_clk does not pass them, so in shift the registers of clk_core arrive at 235.4 ps on average, those of clk_mem at 215.0 ps and those of hclk at 161.4 ps. An hclk output register 68 to 75 ps ahead of the mean misses hold on its own. A clk_mem one 20 ps ahead misses with the derate on the unshared clock path (17.4 ps) and the uncertainty. A later scan_clk root moves every register and the mean together and changes no output slack.
+- Static drop. The peak stays at the descriptor macro's pins, 14.1 mV at 1.1 GHz. Every other point of the die is under 9.3 mV, so only the grid that feeds that macro needs strengthening.
+- Utilization follows the hold cells and the repairs. The outline stays at 438 rows.
+
+Levers and estimate
+~~~~~~~~~~~~~~~~~~~
+
+- Vt recovery. After each setup repair (tree stage, global route, routed ECO) every SLVT cell on a data path becomes its LVT twin while the worst path through it keeps the setup floor of 30 ps at SS (40 ps on the routes). Clock buffers, clock gates and every cell on a path to or from a macro pin keep their Vt. On the routes only these same-footprint swaps are made, and hold is repaired after them. Every hold repair of a placed or globally routed stage keeps the 30 ps setup floor at SS.
+- Scan clock legs. The leg buffers that scan_clk passes ahead of each mux are added until the three domains' mean register arrivals in shift are as close as the buffer step allows, in place of the mux outputs. A timing trial on the routed database of release 1.3.1 that delayed the hclk leg by 74 ps and the clk_mem leg by 20 ps left about 39 output ports short of the routed margin, against 179 with the legs as they are.
+- Scan order. Chains are regrouped by clock leaf inside each chain after the tree, as before. Inside a leaf the next flop after an SLVT one is the nearest at least 4 um away, since on the routed database of release 1.3.1 such links missed the margin in about one case in a hundred, against half of those under 2 um. Each chain keeps its flops, its ends and its domain, so the chain rules hold by construction, and ``make scan-chains`` checks them on the routed netlist.
+- Clock gating. The tree's registered levels are clocked only in the cycle after their inputs may have changed, with one clock gate per level.
+- Grid. Straps or vias over the descriptor macro, within the routing capacity of the global route there.
+
+.. list-table:: Estimate for release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1
+     - Target
+     - Estimate
+   * - Hold cells
+     - 2,591, 2.90%
+     - at most 2,047 and 2.47%
+     - 1,900 to 2,050, about 2.4%
+   * - SLVT share
+     - 5.10%
+     - at most 3.1%
+     - 3.7 to 3.9%, a miss while the operand registers keep their Vt
+   * - Routed utilization
+     - 52.6%
+     - 51.5 to 52.5%
+     - 52.3 to 52.5%
+   * - Static drop VDD at 1.1 GHz
+     - 2.02%
+     - at most 2.0%
+     - 1.8 to 1.9%
+   * - Standard-cell power at 1.0 and 1.1 GHz
+     - 6.11, 6.70 mW
+     - at least 5% lower
+     - 15 to 25% lower
+   * - Setup at SS, 1.1 GHz
+     - +84.1 ps
+     - at least +30 ps
+     - +40 to +60 ps
+   * - Macro paths
+     - as above
+     - no worse
+     - unchanged within 2 ps, no cell on them touched by recovery
