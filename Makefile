@@ -22,7 +22,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  check-floorplan check-floorplan-bad handoff signoff equivalence-final clean FORCE $(STAGES)
+  scan-chains scan-chains-bad check-floorplan check-floorplan-bad handoff signoff equivalence-final clean FORCE $(STAGES)
 all: gds
 
 $(BUILD):
@@ -349,6 +349,27 @@ endef
 scan-enable: $(SCAN_ENABLE_NETLIST)
 	$(call scan_enable_check,$(SCAN_ENABLE_NETLIST))
 
+# SCAN CHAIN RULES
+# The chains are reordered after the trees, later than the placement that CI checks, so the rules are checked
+# again on the routed netlist. The bad case has 4 chains, one stepping from clk_core to clk_mem, clk_core
+# chains 2 flops apart, and one ending on a synchronizer's first stage.
+SCAN_CHAIN_NETLIST = $(FINAL).v
+SCAN_CHAIN_CHECK = python3 scripts/scan_chain_check.py --liberty $(SLOW_LIBERTY) \
+  --domains $(call setting,scan_domains) --asynchronous $(call setting,asynchronous_inputs)
+
+scan-chains: $(SCAN_CHAIN_NETLIST)
+	$(SCAN_CHAIN_CHECK) --netlist $(SCAN_CHAIN_NETLIST) --chains $(call setting,scan_chain_count)
+
+scan-chains-bad: | $(BUILD)
+	@if $(SCAN_CHAIN_CHECK) --netlist tests/cases/scan_chain_bad.v --chains 4 > $(BUILD)/scan_chains_bad.log 2>&1; then \
+	  echo "scan chain check passed chains that break the rules"; exit 1; fi
+	@grep -q "^FAIL chain domain: chain 2 steps from clk_core" $(BUILD)/scan_chains_bad.log \
+	  && grep -q "^FAIL chain length: clk_core chains" $(BUILD)/scan_chains_bad.log \
+	  && grep -q "^FAIL chain end: chain 3 ends on synchronizer first stage" $(BUILD)/scan_chains_bad.log \
+	  && ! grep -q "Traceback\|^FAIL netlist\|^FAIL chain structure\|^FAIL flop domain" $(BUILD)/scan_chains_bad.log \
+	  || { cat $(BUILD)/scan_chains_bad.log; exit 1; }
+	@echo "scan chain check refused the chains that break the rules, as it should"
+
 # SIGN-OFF
 # One clean rebuild to GDS at the faster grade, then the whole sign-off of the same layout at each grade, and the
 # own checks once on the database, each with its log under build/.
@@ -371,9 +392,11 @@ signoff:
 	$(MAKE) --no-print-directory xcheck xcheck-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory scan-shift >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory scan-enable >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory scan-chains >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory scan-chains-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory boundary >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory equivalence-final >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^XCHECK\|Verdict\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
+	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^SCAN CHAINS\|^XCHECK\|Verdict\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
 	exit $$failed
 
 # TOOL BOUNDARY
@@ -385,6 +408,7 @@ test:
 	python3 -m pytest -q model
 	$(MAKE) --no-print-directory boundary
 	$(MAKE) --no-print-directory xcheck xcheck-bad
+	$(MAKE) --no-print-directory scan-chains-bad
 	python3 scripts/grade_design.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench
 	signoff run signoff/$(DESIGN)_1100.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
