@@ -249,6 +249,18 @@ hold-report-bad: | $(BUILD)
 	  || { cat $(BUILD)/hold_report_bad.log; exit 1; }
 	@echo "hold report refused the cells that have no class, as it should"
 
+# MACRO PATHS
+# The worst setup path at the slow corner and hold path at the fast one from and to each macro, one session a
+# corner on the routed parasitics.
+.PHONY: macro-paths
+
+$(BUILD)/macro_paths_%.txt: $(FINAL).odb flow/macro_paths.tcl $(CONSTRAINTS)
+	STAGE_DIR=$(BUILD) CORNER=$* SPEF=$(FINAL).spef MACRO_FIGURES=$@ \
+	  $(LAYOUT) flow/macro_paths.tcl > $(BUILD)/macro_paths_$*.log 2>&1 || { tail -5 $(BUILD)/macro_paths_$*.log; rm -f $@; exit 1; }
+
+macro-paths: $(BUILD)/macro_paths_slow.txt $(BUILD)/macro_paths_fast.txt
+	@cat $^
+
 # HAND-OFF VIEWS
 # The Liberty views are written one mode and corner per session, since with several corners loaded a view
 # takes the slow corner's clock-to-output. They are timed without the port drivers of the constraints, each
