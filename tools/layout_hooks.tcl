@@ -25,9 +25,10 @@ proc hold_options {} {
 
 # SETUP REPAIR ON THE ROUTES
 # Each round repairs on extracted wires, routes the changed nets again and is kept only if it gains. Hold is
-# left to the hold stages: this repair added 1,464 delay cells where 8 ends missed hold.
-proc repair_routes {} {
-  repair_routed_timing -skip_hold -setup_margin $::setup_margin \
+# left to the hold stages: this repair added 1,464 delay cells where 8 ends missed hold. The margin is the
+# setup slack that the repair aims for.
+proc repair_routes {{margin 0}} {
+  repair_routed_timing -skip_hold -setup_margin $margin \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] -route_args [list -droute_time_limit 1200]
 }
 
