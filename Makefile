@@ -22,7 +22,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  scan-chains scan-chains-bad check-floorplan check-floorplan-bad handoff signoff equivalence-final clean FORCE $(STAGES)
+  scan-chains scan-chains-bad check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
 all: gds
 
 $(BUILD):
@@ -338,6 +338,30 @@ xcheck: | $(BUILD)
 xcheck-bad: | $(BUILD)
 	$(call four_state_check_bad,$(BUILD),$(XCHECK_FILES))
 
+# MAX TREE GATING
+# The clock-gated max tree runs against its reference at five seeds. The bad case holds each stage's gate
+# closed in turn, and every one of those runs must be refused on its comparison.
+MAX_TREE_FILES = rtl/cell_clock_gate.sv rtl/phd_max_tree.sv tb/xcheck/icg_model.sv tests/bench/max_tree_gating_tb.sv
+
+max-tree-gating: | $(BUILD)
+	@for seed in 1 2 3 4 5; do \
+	  log=$(BUILD)/max_tree_gating_$$seed.log; \
+	  $(SIMULATE_FOUR_STATE) --top max_tree_gating_tb $(MAX_TREE_FILES) +seed=$$seed > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	  grep -q "^MAX TREE GATING PASS" $$log && ! grep -q "FAIL" $$log || { tail -8 $$log; exit 1; }; \
+	  echo "seed $$seed: $$(grep "^checked" $$log)"; \
+	done
+
+max-tree-gating-bad: | $(BUILD)
+	@for stage in 0 1 2 3; do \
+	  log=$(BUILD)/max_tree_gating_bad_$$stage.log; \
+	  $(SIMULATE_FOUR_STATE) --top max_tree_gating_tb $(MAX_TREE_FILES) +seed=1 +hold_stage=$$stage > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	  grep -q "^MISMATCH" $$log && grep -q "^MAX TREE GATING FAIL$$" $$log && ! grep -q "PASS" $$log \
+	    || { echo "max tree check passed a gate held closed at stage $$stage"; tail -5 $$log; exit 1; }; \
+	done
+	@echo "max tree check refused every stage with its gate held closed, as it should"
+
 # SCAN SHIFT
 # Shifts a pattern through all 16 chains of the routed netlist, every flop starting unknown, with the chain
 # lengths that the tree stage left. The same run then feeds it the broken chains of the bad cases, and
@@ -420,6 +444,7 @@ test:
 	python3 -m pytest -q model
 	$(MAKE) --no-print-directory boundary
 	$(MAKE) --no-print-directory xcheck xcheck-bad
+	$(MAKE) --no-print-directory max-tree-gating max-tree-gating-bad
 	$(MAKE) --no-print-directory scan-chains-bad
 	python3 scripts/grade_design.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench

@@ -12,7 +12,8 @@ module phd_bin_array #(
   input  logic                     clear,
   input  logic [PHASE_BINS-1:0]    bin_select,   // one flag a bin
   output logic [15:0]              bin_value,
-  output logic [16*PHASE_BINS-1:0] counts
+  output logic [16*PHASE_BINS-1:0] counts,
+  output logic                     counts_changed   // a count was loaded at the last edge
 );
 
   // SAMPLE BIN
@@ -31,6 +32,7 @@ module phd_bin_array #(
   // ACCUMULATORS
   logic [GROUPS-1:0]     halve;
   logic [PHASE_BINS-1:0] selects;
+  logic [PHASE_BINS-1:0] loads;
 
   for (genvar b = 0; b < PHASE_BINS; b++) begin : bin
     logic        select;
@@ -49,6 +51,7 @@ module phd_bin_array #(
     assign base = halving ? {1'b0, count[15:1]} : count;
     assign sum = base + {8'd0, sample_droop & {8{select}}};
     assign load = rst | clear | halving | select;
+    assign loads[b] = load;
 
     cell_clock_gate u_gate (
       .clk         (clk),
@@ -66,6 +69,11 @@ module phd_bin_array #(
     end
 
     assign counts[16*b +: 16] = count;
+  end
+
+  // CHANGE FLAG
+  always_ff @(posedge clk) begin
+    counts_changed <= |loads;
   end
 
   // HALVING FLAG

@@ -114,29 +114,33 @@ module phd_detector #(
 
   // EDGE 5: BIN ACCUMULATORS
   logic [16*PHASE_BINS-1:0] counts;
+  logic                     counts_changed;
 
   phd_bin_array #(
     .PHASE_BINS (PHASE_BINS)
   ) u_bins (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .next_tag     (next_tag),
-    .sample_droop (droop),
-    .clear        (clear_bins),
-    .bin_select   (bin_select),
-    .bin_value    (bin_value),
-    .counts       (counts)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .next_tag       (next_tag),
+    .sample_droop   (droop),
+    .clear          (clear_bins),
+    .bin_select     (bin_select),
+    .bin_value      (bin_value),
+    .counts         (counts),
+    .counts_changed (counts_changed)
   );
 
   phd_max_tree #(
     .PHASE_BINS (PHASE_BINS)
   ) u_deepest (
-    .clk           (clk),
-    .rst           (rst),
-    .counts        (counts),
-    .deepest_bin   (deepest_bin),
-    .deepest_value (deepest_value)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .counts         (counts),
+    .counts_changed (counts_changed),
+    .deepest_bin    (deepest_bin),
+    .deepest_value  (deepest_value)
   );
 
   // EDGE 6: STEP WORD

@@ -6,10 +6,43 @@ module phd_max_tree #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic [16*PHASE_BINS-1:0] counts,
+  input  logic                     counts_changed,   // a count was loaded at the last edge
   output logic [7:0]               deepest_bin,
   output logic [15:0]              deepest_value
 );
+
+  // STAGE CLOCKS
+  // Each registered level has one clock gate. The first stage is clocked only in a cycle after a count was
+  // loaded and each later stage one cycle after the stage before it, because the counts change only during a
+  // window. Reset opens every gate, so the stages flush as before and the root takes its reset.
+  localparam int STAGES = (LEVELS + 1) / 2;
+
+  logic [STAGES-1:0] stage_enable;
+  logic [STAGES-1:0] stage_clk;
+  logic [STAGES-1:1] input_loaded;   // the stage before was clocked at the last edge
+
+  always_ff @(posedge clk) begin
+    for (int s = 1; s < STAGES; s++) begin
+      input_loaded[s] <= stage_enable[s-1];
+    end
+  end
+
+  for (genvar s = 0; s < STAGES; s++) begin : stage_gate
+    if (s == 0) begin : first
+      assign stage_enable[s] = rst | counts_changed;
+    end else begin : later
+      assign stage_enable[s] = rst | input_loaded[s];
+    end
+
+    cell_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+  end
 
   // COMPARE LEVELS
   // Level h holds the winner of each group of 2^h bins and its offset in h bits inside the group. Every second
@@ -76,7 +109,7 @@ module phd_max_tree #(
         assign value = '0;
         assign offset = '0;
       end else if (h == LEVELS) begin : root
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[STAGES-1]) begin
           if (rst) begin
             value <= '0;
             offset <= '0;
@@ -86,7 +119,7 @@ module phd_max_tree #(
           end
         end
       end else if (h % 2 == 0) begin : stage
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[h/2-1]) begin
           value <= next_value;
           offset <= next_offset;
         end
