@@ -24,6 +24,14 @@ files = ["tb/nowra_bench_pkg.sv", "tb/ahb_master.sv", "tb/extra/halving_groups_t
 inc = []
 plusargs = ["+test=halving_groups"]
 
+# Every node of the registered levels 2, 4 and 6 is loaded in turn so that each of its four parallel compares
+# decides DEEPEST, won, lost and tied, with the two counts apart in bit 8 and in their low bytes.
+[[extra_bench]]
+top = "deepest_pairs_tb"
+files = ["tb/nowra_bench_pkg.sv", "tb/ahb_master.sv", "tests/bench/deepest_pairs_tb.sv"]
+inc = []
+plusargs = ["+test=deepest_pairs"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
