@@ -54,7 +54,8 @@ synth: $(BUILD)/synth.v
 define stage
 $(BUILD)/$(1).sig: $(BUILD)/$(2).sig FORCE
 	$$(call write_signature,$(BUILD)/$(2).sig flow/$(1).tcl $(SETTINGS) $(CONSTRAINTS) $$(if $$(shell grep -l LAYOUT_HOOKS flow/$(1).tcl),$(LAYOUT_HOOKS)) \
-	  $$(if $$(shell grep -l flow/reroute.tcl flow/$(1).tcl),flow/reroute.tcl))
+	  $$(if $$(shell grep -l flow/reroute.tcl flow/$(1).tcl),flow/reroute.tcl) \
+	  $$(if $$(shell grep -l flow/vt_recovery.tcl flow/$(1).tcl),flow/vt_recovery.tcl))
 
 $(BUILD)/$(or $(4),$(1)).odb: $(BUILD)/$(1).sig | $(BUILD)/$(3)
 	STAGE_DIR=$(BUILD) SYNTH_NETLIST=$(BUILD)/synth.v \

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/vt_recovery.tcl
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -243,8 +244,9 @@ report_clock_skew -scenes typical -digits 1
 # The delay cells are barred from every other repair and taken for hold alone. For its area HB4xp67 gives
 # about 1.7 times the delay of BUFx2 at the fast corner.
 repair_timing -setup -setup_margin $setup_margin
+recover_vt $recovery_floor $out_dir/cts_vt.rpt
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor {*}[hold_options]
 set_dont_use $hold_cells
 detailed_placement
 global_connect

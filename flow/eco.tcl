@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/reroute.tcl
+source flow/vt_recovery.tcl
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -28,8 +29,14 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 # SETUP REPAIR ON THE ROUTES
-repair_routes
+# The routed repair aims at the floor with its margin for sign-off, so that Vt recovery below has slack to use
+# and no path at SS ends under the floor.
+repair_routes $recovery_floor
 global_connect
+
+# VT RECOVERY ON THE ROUTES
+# Only same-footprint swaps are made here, so no wire moves, and hold is repaired after them.
+recover_vt $recovery_floor $out_dir/eco_vt.rpt
 
 # SLEW ON THE SCAN INPUTS
 # Functional mode holds the scan inputs low by case analysis, so their nets carry no slew in this session and

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/vt_recovery.tcl
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -29,8 +30,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+recover_vt $recovery_floor $out_dir/route_global_vt.rpt
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}[hold_options]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor {*}[hold_options]
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_global_congestion.rpt

@@ -92,6 +92,10 @@ set setup_margin 0
 set hold_margin 5                  ;# ps, on estimated wires
 set routed_hold_margin 9           ;# ps on extracted wires, which leaves sign-off about 7 ps at FF for timing at the chip level
 set routed_hold_slew_limit 150      ;# ps at FF, where slews are about half those at SS, under the 320 ps Liberty limit
+# The floor for setup at SS at 1.1 GHz is 30 ps, and hold repair may not take a path under it. Vt recovery and
+# the routed setup repair aim 10 ps above it, for the difference between the flow's timing and sign-off's.
+set setup_floor 30
+set recovery_floor 40
 
 # ROUTING
 set signal_layers M2-M7            ;# M1 carries the cell pins
