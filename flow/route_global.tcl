@@ -29,7 +29,7 @@ report_worst_slack -min
 # REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells
 recover_vt $recovery_floor $out_dir/route_global_vt.rpt
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor {*}[hold_options]
