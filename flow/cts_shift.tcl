@@ -21,10 +21,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 # SCAN CLOCK LEGS
-# scan_clk reaches the three clock muxes from one port on the west edge, over wires of very different length,
-# so in shift mode the trees would start up to 60 ps apart. Each mux gets a buffer of the tree's type beside it,
-# and the leg that arrives first gets one more buffer at a time while that narrows the spread of the mux
-# outputs at the slow corner.
+# scan_clk reaches the three clock muxes from one port on the west edge, and each tree below its mux has a
+# different depth, since the functional insertion buffers stand ahead of the muxes where scan_clk does not pass
+# them. In shift mode every port budget counts from the mean arrival over all registers, so a domain whose
+# registers see scan_clk early needs delay cells at each of its outputs. Each mux gets a buffer of the tree's
+# type beside it, and the leg whose registers arrive first on average gets one more buffer at a time while
+# that narrows the spread of the domains' mean arrivals at the slow corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_net [[$block findBTerm scan_clk] getNet]
@@ -36,38 +38,79 @@ dict for {mux pins} $legs {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name scan_clk_leg -net_name scan_clk_leg_net
 }
 
-proc mux_arrivals {muxes} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach mux $muxes {
-    set output [get_pins -of_objects [get_cells $mux] -filter "direction == output"]
-    lappend arrivals [get_property $output arrival_max_rise]
+# The registers of each mux, found through the clock buffers and gates below it.
+proc registers_below {mux} {
+  set output [lindex [lmap iterm [$mux getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set nets [list [$output getNet]]
+  set registers {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDFH} $master]} {
+        lappend registers [$inst getName]
+      } elseif {[regexp {^(BUF|ICG)} $master]} {
+        foreach next [$inst getITerms] {
+          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} { lappend nets [$next getNet] }
+        }
+      }
+    }
   }
-  return $arrivals
+  return $registers
 }
 
 set muxes [dict keys $legs]
+set clock_pins [dict create]
+foreach mux $muxes {
+  dict set clock_pins $mux [get_pins [lmap name [registers_below [$block findInst $mux]] { string cat $name /CLK }]]
+}
+
+proc mean_arrivals {muxes clock_pins} {
+  estimate_parasitics -placement
+  set means {}
+  foreach mux $muxes {
+    set pins [dict get $clock_pins $mux]
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    lappend means [expr {$total / [llength $pins]}]
+  }
+  return $means
+}
+
+# Each step tries the tree's buffer and the smaller trim buffers on the earliest leg and keeps the one that
+# narrows the spread most, so that the last step is not the tree buffer's full 20 ps.
 for {set added 0} {$added < 20} {incr added} {
-  set arrivals [mux_arrivals $muxes]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set earliest [lsearch -exact -real $arrivals [tcl::mathfunc::min {*}$arrivals]]
+  set means [mean_arrivals $muxes $clock_pins]
+  set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+  set earliest [lsearch -exact -real $means [tcl::mathfunc::min {*}$means]]
   set mux [$block findInst [lindex $muxes $earliest]]
   foreach iterm [$mux getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [string match scan_clk_leg* [$net getName]]} { set leg $net }
   }
   lassign [$mux getLocation] x y
-  trial_begin
-  insert_buffer -buffer_cell $clock_buffer -net [$leg getName] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name scan_clk_leg -net_name scan_clk_leg_net
-  set next [mux_arrivals $muxes]
-  if {[tcl::mathfunc::max {*}$next] - [tcl::mathfunc::min {*}$next] >= $latest - [tcl::mathfunc::min {*}$arrivals]} {
+  set best ""
+  set best_spread $spread
+  foreach cell [concat $clock_buffer $insertion_trim_buffers] {
+    trial_begin
+    insert_buffer -buffer_cell $cell -net [$leg getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name scan_clk_leg -net_name scan_clk_leg_net
+    set next [mean_arrivals $muxes $clock_pins]
     trial_end 0
-    break
+    set next_spread [expr {[tcl::mathfunc::max {*}$next] - [tcl::mathfunc::min {*}$next]}]
+    if {$next_spread < $best_spread} {
+      set best $cell
+      set best_spread $next_spread
+    }
   }
-  trial_end 1
+  if {$best eq ""} break
+  insert_buffer -buffer_cell $best -net [$leg getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name scan_clk_leg -net_name scan_clk_leg_net
 }
-puts "Scan clock: mux outputs at [lmap arrival [mux_arrivals $muxes] { format %.1f $arrival }] ps, $added leg buffers added"
+puts "Scan clock: mean register arrivals [lmap mean [mean_arrivals $muxes $clock_pins] { format %.1f $mean }] ps, $added leg buffers added"
 detailed_placement
 
 # HOLD REPAIR
