@@ -115,8 +115,9 @@ detailed_placement
 # SCAN ORDER BY CLOCK LEAF
 # Neighbours on a chain that hang on different branches of a tree see the full derate on both branches, and
 # their scan inputs then need hold cells. Inside each chain the flops are grouped by the cell that drives their
-# clock pin, the groups kept in the order in which the chain first meets them. The first and last flop stay, so
-# that the ports, the chain lengths and the end away from any synchronizer are as stitched.
+# clock pin, the groups kept in the order in which the chain first meets them. Inside a group the flops go
+# from the latest clock arrival to the earliest, so that no link captures later than it launches. The first and
+# last flop stay, so that the ports, the chain lengths and the end away from any synchronizer are as stitched.
 proc clock_driver {inst} {
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
@@ -152,10 +153,16 @@ close $order_file
 
 set order_file [open $out_dir/scan_order_cts.txt w]
 set moved 0
+estimate_parasitics -placement
 dict for {index members} $chains {
   set groups [dict create]
   foreach inst [lrange $members 1 end-1] { dict lappend groups [clock_driver $inst] $inst }
-  set ordered [concat [lindex $members 0] {*}[dict values $groups] [lindex $members end]]
+  set ordered [list [lindex $members 0]]
+  foreach group [dict values $groups] {
+    set timed [lmap inst $group { list [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] $inst }]
+    foreach entry [lsort -real -decreasing -index 0 $timed] { lappend ordered [lindex $entry 1] }
+  }
+  lappend ordered [lindex $members end]
   for {set position 1} {$position < [llength $ordered]} {incr position} {
     set inst [lindex $ordered $position]
     set previous [[[lindex $ordered [expr {$position - 1}]] findITerm QN] getNet]
