@@ -33,6 +33,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# DESCRIPTOR MACRO GRID
+# The descriptor macro sits in the south-west corner, 7 to 24 um west of the first M9 strap, and had the worst
+# drop. Its M7 straps stand at 6 um so that three columns carry the current down from M8. A macro grid that
+# names a layer cuts the core straps of that layer over the instance. So this grid places every M7 strap over
+# the macro itself, and leaves M6 to the core grid, whose straps must run on to the M7 strap beside the M9 strap.
+set descriptor_macro u_bsc.u_desc.u_ram
+set descriptor_m7_pitch 6.0        ;# the closest that a VDD and VSS pair at the core spacing allows
+define_pdn_grid -name descriptor -voltage_domains CORE -macro -instances $descriptor_macro -halo 1.0
+add_pdn_stripe -grid descriptor -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid descriptor -layer M7 -width 0.544 -spacing 2.4 -pitch $descriptor_m7_pitch -offset 0.0 \
+  -starts_with GROUND
+add_pdn_connect -grid descriptor -layers {M4 M5}
+add_pdn_connect -grid descriptor -layers {M5 M6}
+add_pdn_connect -grid descriptor -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid descriptor -layers {M7 M8} -cut_pitch 0.114
+
 # MACRO GRID
 # The fakerams take their supply on horizontal M4 stripes, so M5 straps cross each macro and join the M6
 # straps of the core grid. Their halo is narrower than that of the rows, so that every row keeps core straps.
