@@ -47,11 +47,7 @@ set slvt_limit 35.0                ;# percent of standard cells
 # FLOORPLAN
 set aspect_ratio 2.0
 set target_utilization 0.52
-# The specification's outline bounds utilization at 51 and 53% (the limits' outline section, from the die
-# goal). The plan held it within half a point of 52% until the faster grade's fixes of placed timing took
-# the routed figure to 52.6% on rows held at the die goal (runs/speed-grade.rst), so the check now takes the
-# specification's bounds.
-set utilization_tolerance 0.01
+set utilization_tolerance 0.005
 set utilization_to_come 0.02        ;# the trees and hold repair added 1.3 points after placement at 80 bins
 set cell_growth 1.142              ;# cell area after routing over that of synthesis with scan flops, measured at 102 bins
 set core_margin 2.16
