@@ -38,18 +38,20 @@ global_connect
 # Only same-footprint swaps are made here, so no wire moves, and hold is repaired after them.
 recover_vt $recovery_floor $out_dir/eco_vt.rpt
 
-# SLEW ON THE SCAN INPUTS
-# Functional mode holds the scan inputs low by case analysis, so their nets carry no slew in this session and
-# the repairs pass over them, while sign-off reads their slew in both modes: at commit 3838f7a an inverter
-# pair on a scan input drove a long net and read 417 ps at SS against the 320 ps limit. The case analysis is
-# lifted here and the design rules repaired; each net of a new, resized or moved cell is routed again.
-unset_case_analysis [get_ports scan_in*]
+# SLEW ON THE SCAN NETS
+# Functional mode holds the scan inputs, scan_en and test_mode constant by case analysis, and shift mode
+# holds the last two, so their nets carry no slew in either session and the repairs pass over them, while
+# sign-off reads their slew in both modes. At commit 3838f7a an inverter pair on a scan input read 417 ps at
+# SS against the 320 ps limit, and at commit 2e4e879 a branch of the scan_en tree read 328 ps at 68 scan
+# enables. The case analysis is lifted here and the design rules repaired; each net of a new, resized or
+# moved cell is routed again.
+unset_case_analysis [get_ports {scan_in* scan_en test_mode}]
 set before [cell_states]
 remove_fillers
 global_route -start_incremental
 repair_design
 detailed_placement
-puts "Scan input slew: [route_changes $before $out_dir/eco_route_drc.rpt] nets routed again"
+puts "Scan net slew: [route_changes $before $out_dir/eco_route_drc.rpt] nets routed again"
 
 # CHECKPOINT
 write_db $out_dir/eco.odb
