@@ -207,12 +207,13 @@ proc try_root_buffer {clock cell} {
 }
 
 estimate_parasitics -placement
+set aim $insertion_target
 foreach clock $report_clocks {
   set arrival [mean_clock_arrival $clock typical]
   set added 0
   while {$added < 30} {
     set next [try_root_buffer $clock $clock_buffer]
-    if {$next > $insertion_target} {
+    if {$next > $aim} {
       trial_end 0
       break
     }
@@ -221,13 +222,16 @@ foreach clock $report_clocks {
     incr added
   }
 
-  # A step of the tree's buffer moves the mean by about 20 ps. The last step, from just under the target, is
-  # the one of the tree's buffer or of a smaller buffer of the same Vt that lands nearest.
+  # A step of the tree's buffer moves the mean by about 20 ps. The last step, from just under the aim, is
+  # the one of the tree's buffer or of a smaller buffer of the same Vt that lands nearest. clk_core aims at the
+  # target, and the other trees at the arrival that clk_core reached, so that the match does not take the
+  # remainder of two separate steps.
   set last ""
   foreach cell [concat $insertion_trim_buffers $clock_buffer] {
     set next [try_root_buffer $clock $cell]
     trial_end 0
-    if {abs($next - $insertion_target) < abs($arrival - $insertion_target)} {
+    puts [format "Clock tree: %s with %s at the root would reach %.1f ps" $clock $cell $next]
+    if {abs($next - $aim) < abs($arrival - $aim)} {
       set last $cell
       set arrival $next
     }
@@ -239,6 +243,7 @@ foreach clock $report_clocks {
   }
   puts [format "Clock tree: %s mean arrival %.1f ps at the typical corner, %d root buffers added, the last %s" \
     $clock $arrival $added [expr {$last eq "" ? "none" : $last}]]
+  if {$clock eq "clk_core"} { set aim $arrival }
 }
 detailed_placement
 

@@ -106,8 +106,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set clock_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5            ;# clock wires priced as M5 at 19 ohm/um, not the platform's 51
 set report_clocks {clk_core clk_mem hclk}
-set insertion_target 310           ;# ps at the typical corner on estimated wires, about 10 to 20 ps over the routed tree
-set insertion_trim_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set insertion_target 308           ;# ps at the typical corner on estimated wires, 7 to 13 ps over the routed tree
+set insertion_trim_buffers [lmap size {2 3 4 5 6f 8 10 12} { string cat BUFx $size _ASAP7_75t_SL }]
 set tree_skew_limit 30             ;# ps, the tree builder's own bound
 set macro_clock_levels 1           ;# tree levels above the nearest register leaf that clock each macro
 set leaf_slew_aim 50               ;# ps at the register clock pins, 10 ps inside the 60 ps limit at TT
