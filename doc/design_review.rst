@@ -221,7 +221,7 @@ The recovery plan (Nowra-DSS plan, section Release 1.4) was reviewed once before
 Surviving mutants
 -----------------
 
-The mutation check of the sign-off command was run with its default draw at ``PHASE_BINS`` 64 and 80, and again at 102. At each size it catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. At 102 bins two mutants of the draw were replaced by new ones. Mutant 6 (the ``answer`` condition of the memory bridge's target) was proved to change no output, and mutant 2 (``fetch_zero`` stuck at 0 in the logger) was set aside without proof, by the command's rule for a change that reaches only a RAM's pins or reads that no output uses. Both replacements (mutants 30 and 31) are caught. The survivors at 102 bins are the same three as at 80, and they have no test. On ECO 1's patched design (sign-off of ``nowra_dss_eco1``) the draw again catches 29 of 30 and 18 of 20, with the same three survivors, and the two mutants drawn in the changed front end are caught (first by the ``steer`` and ``trip`` runs). Two of them change no port at all, and the third changes ``READS`` only after 2^31 read bursts. The check simulates each mutant on a flattened netlist that keeps no internal signal names, and the testbench does not reach inside the design, so an internal assertion could not see them there either. Release 1.3's RTL changes moved the draw. Its mutant 0, one group's halving flag copy held low (``'!halve[g] && sample_near'`` stuck at 0), survived the locked bench, whose ``halving`` case puts droop into bins 0 to 31 only, so a stuck copy for any group from 4 to 12 went unseen. It is caught by a bench of its own beside the locked one, ``tb/extra/halving_groups_tb.sv`` (run ``halving_groups``), which puts droop into all 102 bins, drives bin 0 across 32768 once and reads back every ``BIN`` register and ``DEEPEST``. Copies with the flag held low in group 0, 6 or 12, or in all groups, each fail it. The survivors of release 1.3's draw (sign-off of ``nowra_dss_1100`` on commit c659048) are 26, 100 and 107, of the same kinds as the three below: the bin whose enable is held open is now bin 46, and mutant 107 is the old 106 on the same line. Release 1.3.1's RTL changes left the draw as it was: on commit 9fb63ca mutant 0 is caught by the ``halving_groups`` run, and 26, 100 and 107 survive (sign-off of ``nowra_dss_1100``).
+The mutation check of the sign-off command was run with its default draw at ``PHASE_BINS`` 64 and 80, and again at 102. At each size it catches 29 of 30 mutants over all modules and 18 of 20 in control logic, against bars of 26 and 14. At 102 bins two mutants of the draw were replaced by new ones. Mutant 6 (the ``answer`` condition of the memory bridge's target) was proved to change no output, and mutant 2 (``fetch_zero`` stuck at 0 in the logger) was set aside without proof, by the command's rule for a change that reaches only a RAM's pins or reads that no output uses. Both replacements (mutants 30 and 31) are caught. The survivors at 102 bins are the same three as at 80, and they have no test. On ECO 1's patched design (sign-off of ``nowra_dss_eco1``) the draw again catches 29 of 30 and 18 of 20, with the same three survivors, and the two mutants drawn in the changed front end are caught (first by the ``steer`` and ``trip`` runs). Two of them change no port at all, and the third changes ``READS`` only after 2^31 read bursts. The check simulates each mutant on a flattened netlist that keeps no internal signal names, and the testbench does not reach inside the design, so an internal assertion could not see them there either. Release 1.3's RTL changes moved the draw. Its mutant 0, one group's halving flag copy held low (``'!halve[g] && sample_near'`` stuck at 0), survived the locked bench, whose ``halving`` case puts droop into bins 0 to 31 only, so a stuck copy for any group from 4 to 12 went unseen. It is caught by a bench of its own beside the locked one, ``tb/extra/halving_groups_tb.sv`` (run ``halving_groups``), which puts droop into all 102 bins, drives bin 0 across 32768 once and reads back every ``BIN`` register and ``DEEPEST``. Copies with the flag held low in group 0, 6 or 12, or in all groups, each fail it. The survivors of release 1.3's draw (sign-off of ``nowra_dss_1100`` on commit c659048) are 26, 100 and 107, of the same kinds as the three below: the bin whose enable is held open is now bin 46, and mutant 107 is the old 106 on the same line. Release 1.3.1's RTL changes left the draw as it was: on commit 9fb63ca mutant 0 is caught by the ``halving_groups`` run, and 26, 100 and 107 survive (sign-off of ``nowra_dss_1100``). Release 1.4's clock gates in the deepest-bin tree moved the draw once more. Its mutant 9, bit 8 of a level-4 compare of the tree held at 0, passed the locked bench and the ``halving_groups`` bench, because neither loads the tree's groups in the orders that decide those compares. It is caught by a second bench of our own, ``tests/bench/deepest_pairs_tb.sv`` (run ``deepest_pairs``), which loads every node of the registered levels 2, 4 and 6 so that each of its four parallel compares decides ``DEEPEST``, won, lost and tied. On commit ffbcd18 the survivors are again 26, 100 and 107 (sign-off of both grades).
 
 .. list-table::
    :header-rows: 1

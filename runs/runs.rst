@@ -446,3 +446,103 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 7,116.4
      - ``release-1.3.1.rst``
+   * - recovery-t1
+     - from b0fcb36, Vt recovery
+     - routed
+     - +40.1 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,112.0, 2,546 hold cells, SLVT 3.78%
+     - ``recovery.rst``
+   * - recovery-t3
+     - t1, repair of failing paths alone before the detailed route
+     - routed
+     - +35.4 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,098.9, 2,545 hold cells, 52.5%
+     - ``recovery.rst``
+   * - recovery-t4
+     - t3 without the tree stage's placed hold repair
+     - routed
+     - +34.8 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,106.5, 2,591 hold cells
+     - ``recovery.rst``
+   * - recovery-t5
+     - t3, scan legs on the domains' means
+     - routed
+     - +34.8 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,068.9, 2,250 hold cells, 52.4%
+     - ``recovery.rst``
+   * - recovery-t6
+     - t5, tree and sample-select clock gates
+     - routed
+     - -108.1 (start of repair), +33.3 (flow)
+     - -3,219 (start)
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,094.1, 2,293 hold cells
+     - ``recovery.rst``
+   * - recovery-t7
+     - t5, finer leg trims, chain order by arrival
+     - routed
+     - +34.4 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,066.2, 2,103 hold cells
+     - ``recovery.rst``
+   * - recovery-t8
+     - t5, tree clock gates
+     - routed
+     - -27.4 (start of repair), +27.3 (flow)
+     - -
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,081.7, 2,201 hold cells
+     - ``recovery.rst``
+   * - run5
+     - 2e4e879 (t10)
+     - whole sign-off at 1.1 GHz: FAIL on electrical (scan_en slew 327.6 ps)
+     - +47.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 7,084.5, 2,229 hold cells
+     - ``recovery.rst``
+   * - recovery-t11
+     - t10, 4 um after an SLVT flop on a chain
+     - routed
+     - +40.1 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,071.9, 2,530 hold cells
+     - ``recovery.rst``
+   * - run6
+     - ffbcd18 (t12)
+     - whole sign-off with ``--record``, SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_1100``; own checks pass
+     - +48.5 at 1.1 GHz, +139.5 at 1.0 GHz
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,090.5, 2,299 hold cells
+     - ``recovery.rst``
