@@ -3,7 +3,17 @@ Nowra-DSS integration notes
 
 Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 245.16 x 122.58 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
 
-What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. They describe release 1.3.1, whose layout is the routed database of commit 9fb63ca. Release 1.3.1 has the ports, registers and budgets of release 1.3, the monitor mask of release 1.2 included, and is signed off at two speed grades. Every figure stands in one of the tables below, which names the database and the report or session it was taken from.
+What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. They describe release 1.4, whose layout is the routed database of commit ffbcd18. Release 1.4 has the ports, registers and budgets of release 1.3.1, the monitor mask of release 1.2 included, and is timed at two speed grades on one layout. Its changes lie inside the block (Hand-off views read for integration, section Release 1.4), and the figures that the chip reads moved with the new layout. Every figure stands in one of the tables below, which names the database and the report or session it was taken from.
+
+The sign-off gives ``SIGNOFF PASS`` on this database at both grades. Release 1.4 is still not signed off, because these misses stay listed as pending:
+
+- the insertion of clk_core and clk_mem at SS and FF, outside the window of 280 to 350 ps that is met at TT (see Clocks)
+- 2,299 hold cells (2.53% of the standard-cell area), against the release's aim of at most 2,047 cells and 2.47%
+- an SLVT share of 3.80%, against the aim of at most 3.1%
+- clock figures that are worse than release 1.3.1's, although within the specification (the clk_core to clk_mem match is 3.7 ps at TT against 2.2 ps, and the clk_core skew at SS 26.4 ps against 24.1 ps)
+- the macro paths, whose hold at FF into pattern macros 1 and 2 fell to 10.5 and 10.1 ps (11.3 and 11.9 ps in release 1.3.1)
+
+None of them changes a port, a budget or a view. Apart from the insertion window, each of them lies within the specification's limits.
 
 Speed grades
 ------------
@@ -45,7 +55,7 @@ The block takes three functional clocks and a scan clock, each at its own port. 
 
 Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees are built from SLVT BUFx16f to about 300 ps at TT, where the window of 280 to 350 ps is judged. The measured insertion grows about 1.28 times from TT to SS and falls to about 0.86 times at FF, so it holds the window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps. The seven macros, all on clk_core, are clocked one tree level above their nearest register leaf and are not counted in the register rows. Insertion does not depend on the grade.
 
-.. list-table:: Clock figures, routed database of commit 9fb63ca (ps)
+.. list-table:: Clock figures, routed database of commit ffbcd18 (ps)
    :header-rows: 1
 
    * - Figure
@@ -53,61 +63,61 @@ Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) an
      - TT
      - FF
    * - clk_core mean insertion
-     - 384.5
-     - 300.3
-     - 257.5
+     - 380.8
+     - 297.0
+     - 254.4
    * - clk_core earliest to latest register
-     - 372.0 to 396.1
-     - 289.8 to 310.0
-     - 246.2 to 266.1
+     - 368.6 to 395.0
+     - 288.0 to 308.9
+     - 246.2 to 265.4
    * - clk_core port registers, furthest from the mean
-     - 9.5
-     - 8.1
-     - 7.3
+     - 7.2
+     - 6.3
+     - 6.9
    * - clk_mem mean insertion
-     - 380.0
-     - 298.1
-     - 256.3
+     - 375.2
+     - 293.3
+     - 251.4
    * - clk_mem earliest to latest register
-     - 373.0 to 384.0
-     - 290.7 to 301.7
-     - 248.3 to 260.6
+     - 369.5 to 382.5
+     - 288.5 to 299.8
+     - 247.0 to 257.8
    * - clk_mem port registers, furthest from the mean
-     - 4.6
-     - 3.2
-     - 3.0
+     - 7.3
+     - 6.6
+     - 6.4
    * - hclk mean insertion
-     - 396.3
-     - 307.8
-     - 262.6
+     - 392.1
+     - 303.6
+     - 258.3
    * - hclk earliest to latest register
-     - 391.8 to 401.1
-     - 304.3 to 312.5
-     - 259.5 to 267.5
+     - 388.0 to 395.7
+     - 299.9 to 306.5
+     - 254.7 to 261.1
    * - hclk port registers, furthest from the mean
-     - 4.4
-     - 4.4
-     - 4.7
+     - 3.7
+     - 3.2
+     - 3.2
    * - clk_core to clk_mem paths, setup slack at 1.0 / 1.1 GHz
-     - 296.4 / 205.4
-     - 487.9 / 396.9
-     - 588.1 / 497.1
+     - 283.1 / 192.1
+     - 486.5 / 395.5
+     - 593.4 / 502.4
    * - clk_core to clk_mem paths, hold slack (both grades)
-     - 55.9
-     - 31.2
-     - 10.8
+     - 45.6
+     - 24.5
+     - 9.7
    * - clk_mem to clk_core paths, setup slack at 1.0 / 1.1 GHz
-     - 215.7 / 124.7
-     - 439.9 / 348.9
-     - 559.5 / 468.5
+     - 215.1 / 124.1
+     - 440.4 / 349.4
+     - 562.6 / 471.6
    * - clk_mem to clk_core paths, hold slack (both grades)
-     - 107.9
-     - 69.2
-     - 42.1
+     - 95.3
+     - 59.1
+     - 36.4
 
-The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. They include the delay of the clock port's driver in the block's constraints (a BUFx4), which the Liberty views leave out. Without it the means are 4.4 to 5.2 ps lower at SS and about 1 ps lower at FF, so a cluster register clocked at the mean of the table, behind a port with a sharp edge, sees its edge that much after the block's registers (see Port budgets below for the effect on the margins).
+The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. They include the delay of the clock port's driver in the block's constraints (a BUFx4), which the Liberty views leave out. Timed without it and with a 20 ps edge at the clock ports, the means are 5.1 (clk_core), 5.0 (clk_mem) and 6.5 ps (hclk) lower at SS and 1.0 to 1.6 ps lower at FF. A cluster register clocked at the mean of the table, behind a port with a sharp edge, therefore sees its edge that much after the block's registers (see Port budgets below for the effect on the margins).
 
-The crossing rows come from flat timing of the routed database with the hand-off SPEF and the functional SDC of each grade, one corner per session. The hold slacks are the same at both grades, and each setup slack is 91 ps smaller at 1.1 GHz, which is exactly the shorter core period. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack. The two ports must therefore be aligned within 10.8 ps one way and 42.1 ps the other at FF.
+The crossing rows come from flat timing of the routed database with the hand-off SPEF and the functional SDC of each grade, one corner per session. The hold slacks are the same at both grades, and each setup slack is 91 ps smaller at 1.1 GHz, which is exactly the shorter core period. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack. The two ports must therefore be aligned within 9.7 ps one way and 36.4 ps the other at FF.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -146,11 +156,11 @@ The block's constraints give every timed port a budget on its clock. Clock uncer
      - 4,000 / 0
      - 4,000 / 0
 
-Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDCs each input and output delay names a clock pin as its ``-reference_pin``. For the functional clocks it is the clock pin of a register whose arrival matches the mean at SS, where the pin is chosen, and lies within 1.4 ps of it at the other corners. The shift files also name a register's clock pin (``u_phd.u_bins.bin[33].count[7]$_SDFF_PP0_/CLK``), whose arrival lies within 1.4 ps of the mean rising arrival of the flops in shift at every corner. In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
+Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDCs each input and output delay names a clock pin as its ``-reference_pin``. For the functional clocks it is the clock pin of a register whose arrival matches the mean at SS, where the pin is chosen, and lies within 2.2 ps of it at the other corners. The shift files also name a register's clock pin (``u_oex.u_lane3.g_operand[0].bits[38]$_DFF_P_/CLK``), whose arrival lies within 0.9 ps of the mean rising arrival of the flops in shift at every corner. In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
 
 The budgets therefore hold at the chip when the cluster's registers at each port see their edge at the block's mean insertion. If a cluster register is clocked later than that mean, the difference is added to the setup margin of the block's outputs and taken from their hold margin, and for the block's inputs the other way round. The block's own port registers lie within the spreads given in the table above. The margins that are left are these:
 
-.. list-table:: Margin of the worst pin against its budget (ps), Liberty views of the routed database of commit 9fb63ca, clock and data slew 20 ps, load 4 fF
+.. list-table:: Margin of the worst pin against its budget (ps), Liberty views of the routed database of commit ffbcd18, clock and data slew 20 ps, load 4 fF
    :header-rows: 1
 
    * - Ports
@@ -158,35 +168,35 @@ The budgets therefore hold at the chip when the cluster's registers at each port
      - Setup or late output at SS, 1.1 GHz
      - Hold or early output at FF, both grades
    * - ``mon_code``
-     - 224.3
-     - 133.3
-     - 31.1
+     - 175.3
+     - 84.3
+     - 35.6
    * - ``vec_ready``
-     - 225.9
-     - 134.9
-     - 34.9
+     - 170.2
+     - 79.2
+     - 34.7
    * - ``vec_valid``, operands
-     - 268.0
-     - 177.0
-     - 11.7
+     - 267.9
+     - 176.9
+     - 11.2
    * - AXI inputs
-     - 701.9
-     - 519.9
-     - 37.2
+     - 702.4
+     - 520.4
+     - 33.3
    * - AXI outputs
-     - 850.5
-     - 668.5
-     - 44.5
+     - 912.4
+     - 730.4
+     - 25.8
    * - AHB inputs
-     - 2,686.5
-     - 2,248.5
-     - 33.6
+     - 2,726.3
+     - 2,288.3
+     - 33.9
    * - AHB outputs
-     - 2,522.2
-     - 2,084.2
-     - 122.3
+     - 2,746.7
+     - 2,308.7
+     - 32.6
 
-Every margin is counted from the mean of the clock report, through the arcs of the views, which hold the 5% OCV (see Hand-off views). SS is the worst corner for every setup and late margin, and FF for every hold and early margin. The margins at every corner are in the hand-off record (Hand-off views read for integration, section Release 1.3.1). Note that the early output of the vector port at FF has 11.7 ps, so a cluster register on ``vec_op_a`` or ``vec_op_b`` may see its edge at most that much after the block's mean insertion, less the 1 ps of the port driver above.
+Every margin is counted from the mean of the clock report, through the arcs of the views, which hold the 5% OCV (see Hand-off views). SS is the worst corner for every setup and late margin, and FF for every hold and early margin. The margins at every corner are in the hand-off record (Hand-off views read for integration, section Release 1.4). Note that the early output of the vector port at FF has 11.2 ps (``vec_op_a[506]``), so a cluster register on ``vec_op_a`` or ``vec_op_b`` may see its edge at most that much after the block's mean insertion, less the 1.1 ps of the port driver above. The setup margins of ``mon_code`` and ``vec_ready`` at 1.1 GHz are 84.3 and 79.2 ps, 49.0 and 55.7 ps less than in release 1.3.1.
 
 Resets
 ------
@@ -249,18 +259,18 @@ Scan
 
 Every flop of the block is a scan flop, and the 16 chains stay inside one clock domain each. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Every stage inverts, so a chain of odd length delivers the complement of what was shifted in.
 
-.. list-table:: Scan chains, routed database of commit 9fb63ca
+.. list-table:: Scan chains, routed database of commit ffbcd18
    :header-rows: 1
 
    * - Chains
      - Domain
      - Length (flops each)
-   * - 0, 3, 6
-     - clk_core
-     - 608
-   * - 1, 2, 4, 5, 7 to 9
+   * - 0 to 8
      - clk_core
      - 609
+   * - 9
+     - clk_core
+     - 610
    * - 10
      - clk_mem
      - 584
@@ -271,9 +281,9 @@ Every flop of the block is a scan flop, and the 16 chains stay inside one clock 
      - hclk
      - 228
 
-The lengths are those of the scan stitching report, in the order that the clock tree stage left them, 9,239 flops in all. The longest chain (609 flops) sets the shift time of one pattern at 100 MHz, 6.09 us.
+The lengths are those of the routed database, in the order that the clock tree stage left them, 9,243 flops in all. Inside each clock leaf the chain follows the clock arrival. The longest chain (610 flops) sets the shift time of one pattern at 100 MHz, 6.10 us.
 
-In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through the clock muxes, and ``scan_en`` is 1, so every flop takes its scan input and every clock gate is open. The tester must hold ``clk_core``, ``clk_mem`` and ``hclk`` low meanwhile. The scan ports are timed on scan_clk with the budgets of the shift row above, each input behind the BUFx2 driver that the block's constraints assume. The scan inputs also hold without that driver. With a sharp edge at the pins and at ``scan_clk``, the worst, ``scan_in[2]`` into the head of chain 2, has +31.4 ps of hold at SS and +6.3 ps at FF, against +67.8 and +15.2 ps behind the BUFx2 (Hand-off views read for integration, section Release 1.3.1). The chip times the scan inputs with the hold arcs of the shift views, like any other input. In functional mode the chip holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in functional mode.
+In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through the clock muxes, and ``scan_en`` is 1, so every flop takes its scan input and every clock gate is open. The tester must hold ``clk_core``, ``clk_mem`` and ``hclk`` low meanwhile. The scan ports are timed on scan_clk with the budgets of the shift row above, each input behind the BUFx2 driver that the block's constraints assume. The chip must drive every scan input through a BUFx2 or a weaker cell. Without that driver and with a sharp edge at the pins and at ``scan_clk``, ``scan_in[1]`` into the head of chain 1 misses hold by 4.9 ps at SS and 2.4 ps at FF, against +46.4 and +18.6 ps behind the BUFx2, and ``scan_in[7]`` keeps only 0.1 ps at FF (Hand-off views read for integration, section Release 1.4). Release 1.3.1 held without the driver, and release 1.4 does not. The chip times the scan inputs with the hold arcs of the shift views, like any other input. In functional mode the chip holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in functional mode.
 
 ``test_mode`` and ``scan_en`` are held constant by case analysis in both modes, so the block times no path from either of them. Note that the clock mux is a plain mux and that ``scan_en`` reaches every flop and clock gate through a buffer tree. Both may therefore change only while all four clocks are stopped low. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode of the block.
 
@@ -282,7 +292,7 @@ Power
 
 The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitch of the chip grid. Each M9 strap runs the height of the core (y from 2.151 to 120.429 um) and each M8 strap its width (x from 2.16 to 243.0 um). The die grew by 1.08 um in x and 0.54 um in y from release 1.1, which lengthened the straps, and their centres did not move. Positions are strap centres in block coordinates:
 
-.. list-table:: Supply pins, LEF view of the routed database of commit 9fb63ca
+.. list-table:: Supply pins, LEF view of the routed database of commit ffbcd18
    :header-rows: 1
 
    * - Layer
@@ -298,36 +308,36 @@ The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitc
      - y = 26.16, 66.16, 106.16
      - y = 22.16, 62.16, 102.16
 
-The block expects the chip's M9 and M8 straps to continue its own at these positions, so that every block strap is held along its whole length, and the chip's bumps to feed the M9 straps from above. Below M8 the block's grid is its own: M7 straps at 10 um, M6 and M5 straps, M5 straps across each macro to reach its M4 pins, and the M1 and M2 follow-pins.
+The block expects the chip's M9 and M8 straps to continue its own at these positions, so that every block strap is held along its whole length, and the chip's bumps to feed the M9 straps from above. Below M8 the block's grid is its own: M7 straps at 10 um, M7 straps of its own over the descriptor macro, M6 and M5 straps, M5 straps across each macro to reach its M4 pins, and the M1 and M2 follow-pins.
 
 The static drop limit of 3% per rail covers the chip's grid from the bumps to the block's pins and the block's own grid below them, since the two drops add. We share it as 2.0% (14 mV) for the block and 1.0% (7 mV) for the chip's grid from the bumps to the block's pins, each per rail, at the typical corner (0.7 V), where the drop is analysed. The block's own drop was found with its supply held at the M9 pins.
 
-.. list-table:: Power and static drop, routed database of commit 9fb63ca (sign-off power and IR checks of each grade)
+.. list-table:: Power and static drop, routed database of commit ffbcd18 (sign-off power and IR checks of each grade)
    :header-rows: 1
 
    * - Figure
      - 1.0 GHz
      - 1.1 GHz
    * - Block power on the workload, TT
-     - 43.9 mW
-     - 48.1 mW
+     - 42.6 mW
+     - 46.7 mW
    * - Block's own drop on VDD
-     - 1.84% (12.88 mV)
-     - 2.02% (14.12 mV)
+     - 1.74% (12.2 mV)
+     - 1.91% (13.4 mV)
    * - Block's own drop on VSS
-     - 1.47% (10.3 mV)
-     - 1.61% (11.2 mV)
+     - 1.44% (10.1 mV)
+     - 1.58% (11.0 mV)
 
-The drop includes 3 mW for each 256x128 macro and 2 mW for each 256x64 macro, as the specification asks, and rests on the macros' typical-only views, so it is an estimate. The worst drop on both rails and at both grades lies at the descriptor macro (``u_bsc.u_desc.u_ram``). The block's own sign-off judges its drop against the whole 3%, and both grades pass there, so the 2.0% share is held by reading the drop figure against it whenever the views are refreshed.
+The drop includes 3 mW for each 256x128 macro and 2 mW for each 256x64 macro, as the specification asks, and rests on the macros' typical-only views, so it is an estimate. The worst drop on both rails and at both grades lies at the descriptor macro (``u_bsc.u_desc.u_ram``), which now has M7 straps of its own. The block's own sign-off judges its drop against the whole 3%, so the 2.0% share is held by reading the drop figure against it whenever the views are refreshed.
 
-At 1.0 GHz the block holds its share on both rails. At 1.1 GHz its VDD drop is 2.02% (14.12 mV), just over the 2.0% share, because the block draws more power at the faster clock. The grid has not been changed for it. Until it is, the chip's grid from the bumps to the block's VDD pins must stay within 0.98% (6.88 mV) at the faster grade, so that the two drops together stay within 3%. VSS stays within its share at both grades.
+The block holds its 2.0% share on both rails at both grades, with 1.91% on VDD at 1.1 GHz as its largest drop. The chip's grid from the bumps to the block's pins therefore has its 1.0% share (7 mV) per rail again at both grades. This replaces the 0.98% (6.88 mV) on VDD at 1.1 GHz that release 1.3.1 asked for, when the block's own drop there was 2.02%.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed database into ``build/nowra_dss/handoff``.
 
-.. list-table:: Hand-off views, routed database of commit 9fb63ca
+.. list-table:: Hand-off views, routed database of commit ffbcd18
    :header-rows: 1
 
    * - File
@@ -358,9 +368,9 @@ Hand-off views
      - hold cells classed by the path they fix, with the clock figures
      - both modes, FF
 
-A ``func.sdc`` or ``shift.sdc`` beside these files is left from release 1.1. ``make handoff`` no longer writes them, they name the reference pins of release 1.1's netlist, and they must not be used.
+The folder also holds the log of each writer. A ``func.sdc`` or ``shift.sdc`` found beside older copies of these files is left from release 1.1, names the reference pins of release 1.1's netlist, and must not be used.
 
-Each Liberty view is written in a session of its own with one corner loaded, from the mode's constraints without their port drivers, so the chip's own drivers and loads apply. Every view has the same 1,893 signal pins and two supply pins, and its cell area is the die area (30,051.713 um2). The views carry no power figures. The views are written with the periods of the 1.1 GHz grade. The functional view at SS, written again from the same database with the periods of the 1.0 GHz grade, differs from the hand-off file only in the minimum periods of ``clk_mem`` and ``hclk``, by less than 0.001 ps, which is rounding of the other periods. No arc of the views depends on the grade. The chip applies its own periods and the reset bounds of its grade (see Resets).
+Each Liberty view is written in a session of its own with one corner loaded, from the mode's constraints without their port drivers, so the chip's own drivers and loads apply. Every view has the same 1,893 signal pins and two supply pins, and its cell area is the die area (30,051.713 um2). The views carry no power figures. The views are written with the periods of the 1.1 GHz grade. In release 1.3.1 the functional view at SS, written again with the periods of the 1.0 GHz grade, differed from the hand-off file only in the minimum periods of ``clk_mem`` and ``hclk``, by less than 0.001 ps. No arc of the views depends on the grade. The chip applies its own periods and the reset bounds of its grade (see Resets).
 
 All the arcs of the views hold the block's 5% OCV, and the chip must not derate them again. The setup and hold arcs and the minimum periods hold it, and the 10% derate of the macros, as they did in release 1.1. The clock-to-output arcs and the clock-tree arcs are now scaled by 1.05 for their late tables and by 0.95 for their early ones, the derates of the constraints. A chip that derates every instance must set the derate of the block's instances to 1.0. This replaces the rule of release 1.1, whose views lacked the derate on their delay arcs and which the chip had to derate itself.
 
@@ -373,28 +383,39 @@ All the arcs of the views hold the block's 5% OCV, and the chip must not derate 
    * - Release 1.1 view (commit 792d903), without the derate
      - 589.2
      - 549.0
-   * - Release 1.3.1 timing model before scaling
-     - 534.2
-     - 496.0
-   * - Release 1.3.1 view (commit 9fb63ca)
-     - 560.9
-     - 471.2
-   * - Flat session on the release 1.3.1 database and SPEF, 5% derates
-     - 561.6
-     - 472.1
+   * - Release 1.4 timing model before scaling
+     - 545.7
+     - 514.4
+   * - Release 1.4 view (commit ffbcd18)
+     - 573.0
+     - 488.6
+   * - Flat session on the release 1.4 database and SPEF, 5% derates
+     - 573.8
+     - 489.8
    * - Same session, derates removed
-     - 534.9
-     - 497.0
+     - 546.5
+     - 515.6
 
-The view agrees with the derated flat timing to within 1.0 ps. Note that the scaling is exact only while every cell and net on those paths carries the same derate. The view script takes one ratio of derated to underated timing per pin and edge, so a path on which some cells or nets carry another derate would be scaled by a mixed ratio. A check compares each view with its unscaled model and refuses any delay table that is not exactly 1.05 or 0.95 of it. Every view of release 1.3.1 passed it, with 2,788 late and 2,788 early tables in each functional view and 2,816 of each in each shift view.
+The view agrees with the derated flat timing to within 1.2 ps. Note that the scaling is exact only while every cell and net on those paths carries the same derate. The view script takes one ratio of derated to underated timing per pin and edge, so a path on which some cells or nets carry another derate would be scaled by a mixed ratio. A check compares each view with its unscaled model and refuses any delay table that is not exactly 1.05 or 0.95 of it. Every view of release 1.4 passed it, with 2,788 late and 2,788 early tables in each functional view and 2,816 of each in each shift view.
 
 All seven memories are fakeram macros with a typical view only, which serves every corner with a 10% derate. Every figure that rests on them is an estimate. These are the minimum periods of the Liberty views wherever a path through a macro sets them (``clk_core`` at TT and FF, ``scan_clk`` at every corner), the block's power and its drop. The port arcs, the insertion and the crossing figures do not pass through a macro. The kit has no layout for the fakerams, so their cells in the GDS are empty, and the chip's GDS merge must accept them as the block's does.
 
-The SDCs name the block's ports, its clocks, the fakeram library cells of the derates and, as reference pins, one clock pin per clock in the netlist. They serve for timing the block's netlist alone. With the Liberty views the chip writes its own constraints. The shift views time every register, those behind clock gates included, because ``scan_en`` held at 1 opens every gate. Note that some timers pass no rising clock edge through a gate whose enable is held by case analysis. OpenSTA is such a timer. Given the netlist and the hand-off shift SDC of release 1.3.1, it passes only the falling edge to 14 of the 16 chain heads and to 7,463 of the 9,239 flops.
+The SDCs name the block's ports, its clocks, the fakeram library cells of the derates and, as reference pins, one clock pin per clock in the netlist. They serve for timing the block's netlist alone. With the Liberty views the chip writes its own constraints. The shift views time every register, those behind clock gates included, because ``scan_en`` held at 1 opens every gate.
+
+Note that OpenSTA, and OpenROAD which carries it, passes no rising clock edge through a clock gate whose ``SE`` or ``ENA`` is held at 1 by case analysis. Every ASAP7 clock gate has one rising CLK to GCLK arc without a ``when`` condition and falling arcs with conditions, and OpenSTA disables the unconditional arc once a conditional one is true. Given the hand-off netlist and shift SDC of release 1.4, it passes only the falling edge of ``scan_clk`` to 8,138 of the 9,243 flops and to 13 of the 16 chain heads (all but those of chains 3, 7 and 10), and none of their shift checks is timed there. The cause is the timer, not the constraints. The router's timer gives every flop the rising edge, and the block's sign-off times the paths between gated flops in shift on the rising edge. The smallest case that shows it (one clock gate, two flops and a buffer) is kept in ``runs/sta-gate-edge/``.
+
+A chip team that times the block's shift netlist in OpenSTA can replace the case analysis on ``scan_en`` with these two lines:
+
+::
+
+    set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+    set_false_path -from [get_ports scan_en]
+
+OpenSTA then gives all 9,243 flops and all 16 chain heads the rising edge. They are a workaround for that timer and not a change of the block's constraints. In the router's timer they change no timed path (the same 11,620 endpoints with the same slacks at SS and FF), and the hand-off SDC keeps its case analysis on the port.
 
 In the shift views only the 16 ``scan_in`` pins and the functional inputs with real paths in shift carry setup and hold arcs, the latter all into clock-gate enables. The paths into the flops' data inputs, which the shift constraints set false, are left out of the views by disabling the flops' data-input checks when the views are written.
 
 Monitor mask
 ------------
 
-Release 1.2 added the register ``MON_MASK`` at 0x00A0 in the core domain (RW, reset 0), and releases 1.3 and 1.3.1 keep it in the mainline (Nowra-DSS interface, section Droop monitors). Setting bit ``m`` leaves monitor ``m`` out of the minimum. A core reset clears the mask, so software writes it again after each core reset, as it does the offsets. With the mask at 0 the block behaves as release 1.1, and release 1.1 answers an access to 0x00A0 with ERROR. Software that must run on both can tell them apart by that response.
+Release 1.2 added the register ``MON_MASK`` at 0x00A0 in the core domain (RW, reset 0), and releases 1.3 to 1.4 keep it in the mainline (Nowra-DSS interface, section Droop monitors). Setting bit ``m`` leaves monitor ``m`` out of the minimum. A core reset clears the mask, so software writes it again after each core reset, as it does the offsets. With the mask at 0 the block behaves as release 1.1, and release 1.1 answers an access to 0x00A0 with ERROR. Software that must run on both can tell them apart by that response.
