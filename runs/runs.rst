@@ -546,3 +546,13 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 7,090.5, 2,299 hold cells
      - ``recovery.rst``
+   * - release-1.4
+     - 1fd8932, clean clone, eight threads
+     - ``make signoff``: SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_1100``, own checks pass; ``make handoff``
+     - +48.5 at 1.1 GHz, +139.5 at 1.0 GHz
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,090.5
+     - ``release-1.4.rst``
