@@ -54,4 +54,4 @@ Both grades pass the same 29 checks. Their figures equal those of the ``--record
 What stays open
 ---------------
 
-``signoff/pending`` lists, with their figures and causes, the insertion window at SS and FF for both grades, and four of the recovery's aims: hold cells (2,299 and 2.53% against 2,047 and 2.47%), the SLVT share (3.80% against 3.1%), the clock figures that were to be no worse than release 1.3.1's (match, domain skew and clk_mem's port-register skew), and the macro paths whose slack fell with the new placement. The design is therefore not signed off. Release 1.3.1 stays buildable from commit b0fcb36 with ``make signoff``.
+``signoff/pending`` lists, with their figures and causes, the insertion window at SS and FF for both grades, and four of the recovery's aims: hold cells (2,299 and 2.53% against 2,047 and 2.47%), the SLVT share (3.80% against 3.1%), the clock figures that were to be no worse than release 1.3.1's (match, domain skew and clk_mem's port-register skew), and the macro paths whose slack fell with the new placement. The design is therefore not signed off. Release 1.3.1 is left as it was released, at commit b0fcb36; it was not rebuilt again for this release.
