@@ -39,6 +39,10 @@ set repair_corners {slow fast}
 # RVT cells are read only as the port drivers of the constraints.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Synthesis maps registers in LVT only. Its own estimate of the vector port's paths (450 ps of output delay)
+# made it map the 1,024 operand registers and 32 more in SLVT, where the routed paths from them had 283 ps of
+# setup at SS at 1.1 GHz; layout repair gives a register SLVT where its paths need it.
+set synthesis_dont_use_cells {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 
 # CELL MIX
 set hold_area_limit 8.0            ;# percent of standard-cell area
