@@ -6,7 +6,7 @@ set_thread_count $thread_count
 # The first library sets the units, so the slow LVT cells come first and the macros last.
 foreach lib [concat [dict get $corner_libs slow] $macro_libs] { read_liberty $lib }
 read_lef [concat $tech_lef $cell_lefs $macro_lefs]
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $synthesis_dont_use_cells]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # REGISTERS
