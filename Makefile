@@ -55,7 +55,8 @@ define stage
 $(BUILD)/$(1).sig: $(BUILD)/$(2).sig FORCE
 	$$(call write_signature,$(BUILD)/$(2).sig flow/$(1).tcl $(SETTINGS) $(CONSTRAINTS) $$(if $$(shell grep -l LAYOUT_HOOKS flow/$(1).tcl),$(LAYOUT_HOOKS)) \
 	  $$(if $$(shell grep -l flow/reroute.tcl flow/$(1).tcl),flow/reroute.tcl) \
-	  $$(if $$(shell grep -l flow/vt_recovery.tcl flow/$(1).tcl),flow/vt_recovery.tcl))
+	  $$(if $$(shell grep -l flow/vt_recovery.tcl flow/$(1).tcl),flow/vt_recovery.tcl) \
+	  $$(if $$(shell grep -l flow/macro_guard.tcl flow/$(1).tcl),flow/macro_guard.tcl))
 
 $(BUILD)/$(or $(4),$(1)).odb: $(BUILD)/$(1).sig | $(BUILD)/$(3)
 	STAGE_DIR=$(BUILD) SYNTH_NETLIST=$(BUILD)/synth.v \
@@ -81,7 +82,7 @@ $(eval $(call stage,eco,route_detail,route_detail.odb))
 # writes the final database.
 define hold_stage
 $(BUILD)/hold_$(1).sig: $(BUILD)/$(2).sig FORCE
-	$$(call write_signature,$(BUILD)/$(2).sig flow/eco_hold.tcl flow/reroute.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),$(1))
+	$$(call write_signature,$(BUILD)/$(2).sig flow/eco_hold.tcl flow/reroute.tcl flow/macro_guard.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),$(1))
 
 $(BUILD)/$(3).odb: $(BUILD)/hold_$(1).sig | $(BUILD)/$(2).odb
 	STAGE_DIR=$(BUILD) ECO_MODE=$(1) ECO_FROM=$(2) ECO_TO=$(3) \

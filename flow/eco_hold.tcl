@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/reroute.tcl
+source flow/macro_guard.tcl
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 set mode $::env(ECO_MODE)
@@ -30,6 +31,9 @@ read_sdc constraints/$mode.sdc
 # to a slew limit that keeps its nets under the limit at SS.
 set_max_transition $routed_hold_slew_limit [current_design]
 
+# In functional mode the paths into and out of the macros are held at their aims (flow/macro_guard.tcl).
+if {$mode eq "func"} { guard_macro_paths hold $routed_hold_margin }
+
 # HOLD REPAIR ON THE ROUTES
 # Only the ends that miss the margin get delay cells or new sizes. Each net of a new, resized or moved cell
 # loses its wires and is routed again from fresh guides.
@@ -54,6 +58,8 @@ for {set round 1} {$round <= 3} {incr round} {
   write_spef $out_dir/${result}_routed.spef
   read_spef $out_dir/${result}_routed.spef
 }
+
+if {$mode eq "func"} { unguard_macro_paths hold }
 
 # CHECKS
 check_placement -verbose

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/vt_recovery.tcl
+source flow/macro_guard.tcl
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
@@ -29,7 +30,9 @@ report_worst_slack -min
 # REPAIR
 global_route -start_incremental
 repair_design
+guard_macro_paths setup $setup_margin
 repair_timing -setup -setup_margin $setup_margin -few_cells
+unguard_macro_paths setup
 recover_vt $recovery_floor $out_dir/route_global_vt.rpt
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor {*}[hold_options]
