@@ -16,7 +16,7 @@ export CLK_CORE_PERIOD := $(call setting,clk_core_period)
 export CLK_MEM_PERIOD := $(call setting,clk_mem_period)
 export HCLK_PERIOD := $(call setting,hclk_period)
 STAGES = floorplan scan_swap power_grid place_global scan_stitch place_detail place_shift \
-  cts cts_shift route_global route_detail eco hold_func hold_shift
+  cts cts_shift route_global route_detail clock_trim eco hold_func hold_shift
 PLACED = $(BUILD)/place_shift
 FINAL = $(BUILD)/final
 CORNERS = slow typical fast
@@ -76,7 +76,8 @@ $(eval $(call stage,cts,place_shift,place_shift.odb))
 $(eval $(call stage,cts_shift,cts,cts.odb))
 $(eval $(call stage,route_global,cts_shift,cts_shift.odb))
 $(eval $(call stage,route_detail,route_global,route_global.odb))
-$(eval $(call stage,eco,route_detail,route_detail.odb))
+$(eval $(call stage,clock_trim,route_detail,route_detail.odb))
+$(eval $(call stage,eco,clock_trim,clock_trim.odb))
 
 # Hold is repaired on the routes one mode at a time, each in a session of its own; the shift mode's stage
 # writes the final database.
@@ -123,7 +124,7 @@ gds: $(FINAL).gds $(FINAL).v
 # REPORTS
 # make timing-STAGE reports slack per clock in both modes: placed stages on estimated wires, the global route
 # on its routes, the detailed route extracted, and the final database with its SPEF.
-parasitics_of = $(strip $(if $(filter route_global,$(1)),global_routing,$(if $(filter route_detail,$(1)),extract,\
+parasitics_of = $(strip $(if $(filter route_global,$(1)),global_routing,$(if $(filter route_detail clock_trim,$(1)),extract,\
   $(if $(filter final,$(1)),$(FINAL).spef,placement))))
 
 timing-%: $(BUILD)/%.odb

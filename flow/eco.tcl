@@ -13,7 +13,7 @@ set out_dir $::env(STAGE_DIR)
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat [dict get $corner_libs slow] $macro_libs] { read_liberty $lib }
-read_db $out_dir/route_detail.odb
+read_db $out_dir/clock_trim.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
