@@ -2,12 +2,10 @@ source flow/settings.tcl
 set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 
-# CLOCK MATCH ON THE ROUTES
-# The tree stage matches clk_mem's mean arrival to clk_core's on estimated wires, and the routed trees land
-# apart: on the routes of trial t13 (runs/recovery.rst) clk_core read 8.3 ps and clk_mem 11.6 ps under their estimates, a
-# match of 3.6 ps at TT against 2.2 ps at release 1.3.1. The root buffers of the earlier tree are taken from
-# SLVT to their LVT twins here, one at a time while the match at the typical corner shrinks. A twin has the
-# same footprint and pins, so no wire moves, and each swap adds about 1.5 ps at TT.
+# DESIGN AT THE TYPICAL CORNER
+# The routed trees land a few ps off the match that the tree stage made on estimated wires (3.8 ps at TT in
+# trial t15). Root buffers of the earlier tree go from SLVT to their LVT twins, one at a time while the match
+# at TT shrinks. A twin has the same footprint, so no wire moves.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat [dict get $corner_libs typical] $macro_libs] { read_liberty $lib }
@@ -19,6 +17,7 @@ read_spef $out_dir/clock_trim.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+# ROOT BUFFER SWAPS
 set block [ord::get_db_block]
 set db [ord::get_db]
 proc match {} { expr {[mean_clock_arrival clk_core] - [mean_clock_arrival clk_mem]} }
@@ -28,7 +27,8 @@ set earlier [expr {$before > 0 ? "clk_mem" : "clk_core"}]
 set candidates {}
 foreach inst [$block getInsts] {
   if {[string match ${earlier}_insertion* [$inst getName]] && [regexp {^(.*)_SL$} [[$inst getMaster] getName] -> stem]} {
-    lappend candidates $inst [$db findMaster ${stem}_L]
+    set twin [$db findMaster ${stem}_L]
+    if {$twin ne "NULL"} { lappend candidates $inst $twin }
   }
 }
 if {[llength $candidates] == 0} { error "clock trim: no SLVT root buffer on $earlier" }

@@ -1,13 +1,8 @@
 # MACRO PATH GUARD
-# The macros have a typical view only, so a path into or out of one can lose delay that the timer does not
-# see (design review, finding P5), and release 1.4 keeps each macro's paths at no less slack than release
-# 1.3.1 had: setup at SS and hold at FF, into the macro and out of it. A repair stops at its margin, and a
-# macro path above the margin is left as the placement and routes make it. While a guard is on, the timer
-# sees each macro's paths with the aim taken off their slack, so the repair holds them at the aim:
-# - paths into a macro, by an uncertainty on the macro's clock pin that adds the aim to the constraints' own;
-# - paths out of it, by a derate on the macro that adds the aim to its clock-to-output (late, for setup) or
-#   takes it off (early, for hold).
-# A guard is put on for one repair and taken off before anything else reads slack. An aim of 0 puts no guard.
+# The macros have a typical view only (design review, finding P5), and their paths are held at release 1.3.1's
+# slack. A repair stops at its margin, so while a guard is on the timer sees each macro path with its aim
+# taken off: by an uncertainty on the macro's clock pin for paths into it, and by a derate of its
+# clock-to-output for paths out of it (late for setup, early for hold). An aim of 0 sets no guard.
 proc macro_guard_cells {} {
   set cells {}
   foreach name [dict keys $::macro_path_aims] {
@@ -18,7 +13,6 @@ proc macro_guard_cells {} {
   return $cells
 }
 
-# check is setup or hold; margin is the slack that the repair keeps on top of what it sees.
 proc guard_macro_paths {check margin} {
   foreach {name cell} [macro_guard_cells] {
     lassign [dict get $::macro_path_aims $name] setup_from setup_to hold_from hold_to
