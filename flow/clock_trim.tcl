@@ -17,9 +17,55 @@ read_spef $out_dir/clock_trim.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# ROOT BUFFER SWAPS
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# LEAF SWAPS
+# The earliest register of a domain sets its skew. Its clock driver, a leaf buffer or a clock gate, goes to
+# its LVT twin while the skew at TT shrinks, 20 drivers a domain at most, and the match is trimmed after.
+proc sink_latencies {clock} {
+  set latencies {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set master [get_property [get_property [get_cells -of_objects $pin] liberty_cell] name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} continue
+    lappend latencies [list [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}] $pin]
+  }
+  return [lsort -real -index 0 $latencies]
+}
+
+proc clock_driver {pin} {
+  set output [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $output] != 1} { return NULL }
+  return [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $output]]]
+}
+
+foreach clock {clk_core clk_mem} {
+  set latencies [sink_latencies $clock]
+  set skew_before [expr {[lindex $latencies end 0] - [lindex $latencies 0 0]}]
+  set skew $skew_before
+  set swapped {}
+  while {[llength $swapped] < 20} {
+    set driver [clock_driver [lindex $latencies 0 1]]
+    if {$driver eq "NULL" || ![regexp {^(.*)_SL$} [[$driver getMaster] getName] -> stem]} break
+    set twin [$db findMaster ${stem}_L]
+    if {$twin eq "NULL"} break
+    set old [$driver getMaster]
+    $driver swapMaster $twin
+    set trial [sink_latencies $clock]
+    set trial_skew [expr {[lindex $trial end 0] - [lindex $trial 0 0]}]
+    if {$trial_skew >= $skew} {
+      $driver swapMaster $old
+      break
+    }
+    lappend swapped [$driver getName]
+    set latencies $trial
+    set skew $trial_skew
+  }
+  puts [format "Clock trim: %s skew %.1f ps at TT on the routes, %.1f ps after %d leaf drivers went to LVT%s" \
+    $clock $skew_before $skew [llength $swapped] [expr {[llength $swapped] ? " ([join $swapped {, }])" : ""}]]
+}
+
+# ROOT BUFFER SWAPS
 proc match {} { expr {[mean_clock_arrival clk_core] - [mean_clock_arrival clk_mem]} }
 
 set before [match]
