@@ -200,7 +200,7 @@ The recovery plan (Nowra-DSS plan, section Release 1.4) was reviewed once before
    * - P2
      - A rule of no worse insertion at any corner fails on any rebuilt tree, and the port-register skew, the clock figure nearest its allowance, was not on the list.
      - medium
-     - insertion at TT inside the window and within 5 ps of release 1.3.1's, the SS and FF misses no more than 5 ps larger; port-register skew at SS on the no-worse list; the clock lever is gating at the enables, and the trees' buffer and method stay
+     - insertion at TT inside the window and within 5 ps of release 1.3.1's, the SS and FF misses no more than 5 ps larger; port-register skew at SS on the no-worse list; the clock lever is gating at the enables, and the trees' buffer and method stay; from release 1.4.1 the match is trimmed on the routes, where root buffers of the earlier tree go from SLVT to their LVT twins (stage ``clock_trim``)
      - ``make checks`` (insertion, match, skew at three corners) and sign-off's ``clocks`` check, before and after (``runs/recovery.rst``)
    * - P3
      - The port budgets count from the mean scan_clk arrival, so a later scan_clk root moves the scan outputs' hold by nothing, and a chain ordered from its latest leaf to its earliest moves the deficit into the ports.
@@ -215,8 +215,8 @@ The recovery plan (Nowra-DSS plan, section Release 1.4) was reviewed once before
    * - P5
      - The macros have a typical view only, so a path through them reported at +30 ps can lose about 75 ps that is not modelled.
      - medium
-     - recovery touches no cell on a path that starts or ends at a macro pin, and those paths keep at least release 1.3.1's slack; figures through the macros stay estimates
-     - ``make macro-paths`` on the routed database before and after (``runs/recovery.rst``)
+     - recovery touches no cell on a path that starts or ends at a macro pin, and those paths keep at least release 1.3.1's slack; from release 1.4.1 the global route's setup repair and the functional mode's routed hold repair see each macro path with its release 1.3.1 figure taken off its slack (``flow/macro_guard.tcl``); figures through the macros stay estimates
+     - ``make macro-paths`` on the routed database before and after (``runs/recovery.rst``, sections Macro paths and Second round)
 
 Surviving mutants
 -----------------

@@ -3,17 +3,14 @@ Nowra-DSS integration notes
 
 Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 245.16 x 122.58 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
 
-What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. They describe release 1.4, whose layout is the routed database of commit ffbcd18. Release 1.4 has the ports, registers and budgets of release 1.3.1, the monitor mask of release 1.2 included, and is timed at two speed grades on one layout. Its changes lie inside the block (Hand-off views read for integration, section Release 1.4), and the figures that the chip reads moved with the new layout. Every figure stands in one of the tables below, which names the database and the report or session it was taken from.
+What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. They describe release 1.4.1, whose layout is the routed database of commit 93bb473. Release 1.4.1 has the ports, registers, budgets, constraints, floorplan and outline of release 1.4, the monitor mask of release 1.2 included, and is timed at two speed grades on one layout. Its changes lie inside the block (Hand-off views read for integration, section Release 1.4.1). The pins were placed anew with the layout, so the LEF view must be taken again, and the figures that the chip reads moved with it. Every figure stands in one of the tables below, which names the database and the report or session it was taken from.
 
-The sign-off gives ``SIGNOFF PASS`` on this database at both grades. Release 1.4 is still not signed off, because these misses stay listed as pending:
+The sign-off gives ``SIGNOFF PASS`` on this database at both grades. Release 1.4.1 is still not signed off, because these misses stay listed as pending:
 
 - the insertion of clk_core and clk_mem at SS and FF, outside the window of 280 to 350 ps that is met at TT (see Clocks)
-- 2,299 hold cells (2.53% of the standard-cell area), against the release's aim of at most 2,047 cells and 2.47%
-- an SLVT share of 3.80%, against the aim of at most 3.1%
-- clock figures that are worse than release 1.3.1's, although within the specification (the clk_core to clk_mem match is 3.7 ps at TT against 2.2 ps, and the clk_core skew at SS 26.4 ps against 24.1 ps)
-- the macro paths, whose hold at FF into pattern macros 1 and 2 fell to 10.5 and 10.1 ps (11.3 and 11.9 ps in release 1.3.1)
+- the even histogram macro's shortest path out of it, its own read-modify-write loop, which holds 154.8 ps at FF against 155.4 ps in release 1.3.1
 
-None of them changes a port, a budget or a view. Apart from the insertion window, each of them lies within the specification's limits.
+None of them changes a port, a budget or a view. Apart from the insertion window, each of them lies within the specification's limits. The hold cells (1,808, 2.08% of the standard-cell area) and the SLVT share (1.44%) now meet the release's aims of at most 2,047 cells, 2.47% and 3.1%, and the domain skew at SS (23.6 ps for clk_core and 10.7 ps for clk_mem) is under release 1.3.1's 24.1 and 11.0 ps.
 
 Speed grades
 ------------
@@ -53,9 +50,9 @@ Clocks
 
 The block takes three functional clocks and a scan clock, each at its own port. ``clk_core`` (1.0 or 1.1 GHz) and ``clk_mem`` (half of it) come from the same PLL, and every rising edge of ``clk_mem`` must meet a rising edge of ``clk_core`` at the two ports. The block does not divide ``clk_core`` itself. The paths between the two domains are timed inside the block as ordinary synchronous paths of one core period, with the two ports aligned, so any offset between the ports is taken from the margins in the crossing rows of the table below. ``hclk`` is asynchronous to both, and every path between hclk and the other domains passes a handshake with a two-flop synchronizer. ``scan_clk`` (100 MHz) is used only in shift.
 
-Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees are built from SLVT BUFx16f to about 300 ps at TT, where the window of 280 to 350 ps is judged. The measured insertion grows about 1.28 times from TT to SS and falls to about 0.86 times at FF, so it holds the window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps. The seven macros, all on clk_core, are clocked one tree level above their nearest register leaf and are not counted in the register rows. Insertion does not depend on the grade.
+Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees are built from SLVT BUFx16f to about 300 ps at TT, where the window of 280 to 350 ps is judged. After the detailed route the clock drivers of each domain's earliest registers (9 in clk_core, 20 in clk_mem) and two root buffers of clk_mem are swapped to their LVT twins. This narrows each domain and brings the two trees within 0.6 ps of each other at every corner. The measured insertion grows about 1.28 times from TT to SS and falls to about 0.86 times at FF, so it holds the window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps. The seven macros, all on clk_core, are clocked one tree level above their nearest register leaf and are not counted in the register rows. Insertion does not depend on the grade.
 
-.. list-table:: Clock figures, routed database of commit ffbcd18 (ps)
+.. list-table:: Clock figures, routed database of commit 93bb473 (ps)
    :header-rows: 1
 
    * - Figure
@@ -63,61 +60,61 @@ Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) an
      - TT
      - FF
    * - clk_core mean insertion
-     - 380.8
-     - 297.0
-     - 254.4
+     - 383.4
+     - 299.3
+     - 256.2
    * - clk_core earliest to latest register
-     - 368.6 to 395.0
-     - 288.0 to 308.9
-     - 246.2 to 265.4
+     - 375.5 to 399.1
+     - 293.1 to 312.4
+     - 249.2 to 268.0
    * - clk_core port registers, furthest from the mean
      - 7.2
-     - 6.3
-     - 6.9
+     - 5.5
+     - 5.6
    * - clk_mem mean insertion
-     - 375.2
-     - 293.3
-     - 251.4
+     - 384.0
+     - 299.3
+     - 255.6
    * - clk_mem earliest to latest register
-     - 369.5 to 382.5
-     - 288.5 to 299.8
-     - 247.0 to 257.8
+     - 379.8 to 390.5
+     - 296.3 to 305.3
+     - 251.9 to 261.7
    * - clk_mem port registers, furthest from the mean
-     - 7.3
-     - 6.6
-     - 6.4
-   * - hclk mean insertion
-     - 392.1
-     - 303.6
-     - 258.3
-   * - hclk earliest to latest register
-     - 388.0 to 395.7
-     - 299.9 to 306.5
-     - 254.7 to 261.1
-   * - hclk port registers, furthest from the mean
      - 3.7
-     - 3.2
-     - 3.2
+     - 2.9
+     - 3.0
+   * - hclk mean insertion
+     - 389.3
+     - 301.7
+     - 256.8
+   * - hclk earliest to latest register
+     - 386.5 to 392.2
+     - 299.2 to 303.9
+     - 254.5 to 258.9
+   * - hclk port registers, furthest from the mean
+     - 2.8
+     - 2.2
+     - 2.1
    * - clk_core to clk_mem paths, setup slack at 1.0 / 1.1 GHz
-     - 283.1 / 192.1
-     - 486.5 / 395.5
-     - 593.4 / 502.4
+     - 294.6 / 203.6
+     - 489.0 / 398.0
+     - 593.2 / 502.2
    * - clk_core to clk_mem paths, hold slack (both grades)
-     - 45.6
-     - 24.5
-     - 9.7
+     - 43.8
+     - 21.7
+     - 9.2
    * - clk_mem to clk_core paths, setup slack at 1.0 / 1.1 GHz
-     - 215.1 / 124.1
-     - 440.4 / 349.4
-     - 562.6 / 471.6
+     - 197.3 / 106.3
+     - 425.4 / 334.4
+     - 552.7 / 461.7
    * - clk_mem to clk_core paths, hold slack (both grades)
-     - 95.3
-     - 59.1
-     - 36.4
+     - 103.2
+     - 64.9
+     - 36.8
 
-The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. They include the delay of the clock port's driver in the block's constraints (a BUFx4), which the Liberty views leave out. Timed without it and with a 20 ps edge at the clock ports, the means are 5.1 (clk_core), 5.0 (clk_mem) and 6.5 ps (hclk) lower at SS and 1.0 to 1.6 ps lower at FF. A cluster register clocked at the mean of the table, behind a port with a sharp edge, therefore sees its edge that much after the block's registers (see Port budgets below for the effect on the margins).
+The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. They include the delay of the clock port's driver in the block's constraints (a BUFx4), which the Liberty views leave out. Timed without it and with a 20 ps edge at the clock ports, the means are 4.8 (clk_core), 4.2 (clk_mem) and 5.3 ps (hclk) lower at SS and 0.7 to 1.2 ps lower at FF. A cluster register clocked at the mean of the table, behind a port with a sharp edge, therefore sees its edge that much after the block's registers (see Port budgets below for the effect on the margins).
 
-The crossing rows come from flat timing of the routed database with the hand-off SPEF and the functional SDC of each grade, one corner per session. The hold slacks are the same at both grades, and each setup slack is 91 ps smaller at 1.1 GHz, which is exactly the shorter core period. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack. The two ports must therefore be aligned within 9.7 ps one way and 36.4 ps the other at FF.
+The crossing rows come from flat timing of the routed database with the hand-off SPEF and the functional SDC of each grade, one corner per session. The hold slacks are the same at both grades, and each setup slack is 91 ps smaller at 1.1 GHz, which is exactly the shorter core period. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack. The two ports must therefore be aligned within 9.2 ps one way and 36.8 ps the other at FF.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -156,11 +153,11 @@ The block's constraints give every timed port a budget on its clock. Clock uncer
      - 4,000 / 0
      - 4,000 / 0
 
-Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDCs each input and output delay names a clock pin as its ``-reference_pin``. For the functional clocks it is the clock pin of a register whose arrival matches the mean at SS, where the pin is chosen, and lies within 2.2 ps of it at the other corners. The shift files also name a register's clock pin (``u_oex.u_lane3.g_operand[0].bits[38]$_DFF_P_/CLK``), whose arrival lies within 0.9 ps of the mean rising arrival of the flops in shift at every corner. In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
+Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDCs each input and output delay names a clock pin as its ``-reference_pin``. For the functional clocks it is the clock pin of a register whose arrival matches the mean at SS, where the pin is chosen, and lies within 0.7 ps of it at the other corners. The shift files also name a register's clock pin (``u_oex.u_lane3.g_operand[0].bits[53]$_DFF_P_/CLK``). Its arrival matches the mean rising arrival of the flops in shift at SS but lies 2.8 ps before it at TT and 4.7 ps before it at FF, because the register's leaf driver is LVT. A session that times the shift netlist with these files at FF therefore launches the scan inputs that much earlier, which is taken from their hold (see Scan). In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
 
 The budgets therefore hold at the chip when the cluster's registers at each port see their edge at the block's mean insertion. If a cluster register is clocked later than that mean, the difference is added to the setup margin of the block's outputs and taken from their hold margin, and for the block's inputs the other way round. The block's own port registers lie within the spreads given in the table above. The margins that are left are these:
 
-.. list-table:: Margin of the worst pin against its budget (ps), Liberty views of the routed database of commit ffbcd18, clock and data slew 20 ps, load 4 fF
+.. list-table:: Margin of the worst pin against its budget (ps), Liberty views of the routed database of commit 93bb473, clock and data slew 20 ps, load 4 fF
    :header-rows: 1
 
    * - Ports
@@ -168,35 +165,35 @@ The budgets therefore hold at the chip when the cluster's registers at each port
      - Setup or late output at SS, 1.1 GHz
      - Hold or early output at FF, both grades
    * - ``mon_code``
-     - 175.3
-     - 84.3
-     - 35.6
+     - 186.2
+     - 95.2
+     - 33.5
    * - ``vec_ready``
-     - 170.2
-     - 79.2
-     - 34.7
+     - 180.9
+     - 89.9
+     - 44.3
    * - ``vec_valid``, operands
-     - 267.9
-     - 176.9
-     - 11.2
+     - 242.3
+     - 151.3
+     - 15.2
    * - AXI inputs
-     - 702.4
-     - 520.4
-     - 33.3
+     - 637.0
+     - 455.0
+     - 35.8
    * - AXI outputs
-     - 912.4
-     - 730.4
-     - 25.8
+     - 901.3
+     - 719.3
+     - 26.8
    * - AHB inputs
-     - 2,726.3
-     - 2,288.3
-     - 33.9
+     - 2,699.9
+     - 2,261.9
+     - 33.6
    * - AHB outputs
-     - 2,746.7
-     - 2,308.7
-     - 32.6
+     - 2,740.2
+     - 2,302.2
+     - 39.0
 
-Every margin is counted from the mean of the clock report, through the arcs of the views, which hold the 5% OCV (see Hand-off views). SS is the worst corner for every setup and late margin, and FF for every hold and early margin. The margins at every corner are in the hand-off record (Hand-off views read for integration, section Release 1.4). Note that the early output of the vector port at FF has 11.2 ps (``vec_op_a[506]``), so a cluster register on ``vec_op_a`` or ``vec_op_b`` may see its edge at most that much after the block's mean insertion, less the 1.1 ps of the port driver above. The setup margins of ``mon_code`` and ``vec_ready`` at 1.1 GHz are 84.3 and 79.2 ps, 49.0 and 55.7 ps less than in release 1.3.1.
+Every margin is counted from the mean of the clock report, through the arcs of the views, which hold the 5% OCV (see Hand-off views). SS is the worst corner for every setup and late margin, and FF for every hold and early margin. The margins at every corner are in the hand-off record (Hand-off views read for integration, section Release 1.4.1). Note that the early output of the vector port at FF has 15.2 ps (``vec_op_a[262]``), so a cluster register on ``vec_op_a`` or ``vec_op_b`` may see its edge at most that much after the block's mean insertion, less the 1.0 ps of the port driver above. The setup margins of ``mon_code`` and ``vec_ready`` at 1.1 GHz are 95.2 and 89.9 ps, 10.9 and 10.7 ps more than in release 1.4. The late margin of the vector port at SS fell by 25.6 ps, because the operand registers are LVT now. The setup margin of the AXI inputs fell by 65.4 ps. Both stay far above the smallest setup margins.
 
 Resets
 ------
@@ -259,7 +256,7 @@ Scan
 
 Every flop of the block is a scan flop, and the 16 chains stay inside one clock domain each. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Every stage inverts, so a chain of odd length delivers the complement of what was shifted in.
 
-.. list-table:: Scan chains, routed database of commit ffbcd18
+.. list-table:: Scan chains, routed database of commit 93bb473
    :header-rows: 1
 
    * - Chains
@@ -283,7 +280,7 @@ Every flop of the block is a scan flop, and the 16 chains stay inside one clock 
 
 The lengths are those of the routed database, in the order that the clock tree stage left them, 9,243 flops in all. Inside each clock leaf the chain follows the clock arrival. The longest chain (610 flops) sets the shift time of one pattern at 100 MHz, 6.10 us.
 
-In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through the clock muxes, and ``scan_en`` is 1, so every flop takes its scan input and every clock gate is open. The tester must hold ``clk_core``, ``clk_mem`` and ``hclk`` low meanwhile. The scan ports are timed on scan_clk with the budgets of the shift row above, each input behind the BUFx2 driver that the block's constraints assume. The chip must drive every scan input through a BUFx2 or a weaker cell. Without that driver and with a sharp edge at the pins and at ``scan_clk``, ``scan_in[1]`` into the head of chain 1 misses hold by 4.9 ps at SS and 2.4 ps at FF, against +46.4 and +18.6 ps behind the BUFx2, and ``scan_in[7]`` keeps only 0.1 ps at FF (Hand-off views read for integration, section Release 1.4). Release 1.3.1 held without the driver, and release 1.4 does not. The chip times the scan inputs with the hold arcs of the shift views, like any other input. In functional mode the chip holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in functional mode.
+In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through the clock muxes, and ``scan_en`` is 1, so every flop takes its scan input and every clock gate is open. The tester must hold ``clk_core``, ``clk_mem`` and ``hclk`` low meanwhile. The scan ports are timed on scan_clk with the budgets of the shift row above, each input behind the BUFx2 driver that the block's constraints assume. Every scan input also holds without that driver and with a sharp edge at the pins and at ``scan_clk``. The worst is ``scan_in[5]`` into the head of chain 5, with +17.2 ps at SS and +10.2 ps at FF, against +12.5 and +6.4 ps behind the BUFx2, all timed from the reference pin of the shift files (Hand-off views read for integration, section Release 1.4.1). The chip may therefore drive the scan inputs with any cell. Release 1.4 needed the BUFx2 on ``scan_in[1]``, and release 1.4.1 holds without it, as release 1.3.1 did. The chip times the scan inputs with the hold arcs of the shift views, like any other input. In functional mode the chip holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in functional mode.
 
 ``test_mode`` and ``scan_en`` are held constant by case analysis in both modes, so the block times no path from either of them. Note that the clock mux is a plain mux and that ``scan_en`` reaches every flop and clock gate through a buffer tree. Both may therefore change only while all four clocks are stopped low. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode of the block.
 
@@ -292,7 +289,7 @@ Power
 
 The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitch of the chip grid. Each M9 strap runs the height of the core (y from 2.151 to 120.429 um) and each M8 strap its width (x from 2.16 to 243.0 um). The die grew by 1.08 um in x and 0.54 um in y from release 1.1, which lengthened the straps, and their centres did not move. Positions are strap centres in block coordinates:
 
-.. list-table:: Supply pins, LEF view of the routed database of commit ffbcd18
+.. list-table:: Supply pins, LEF view of the routed database of commit 93bb473
    :header-rows: 1
 
    * - Layer
@@ -312,32 +309,32 @@ The block expects the chip's M9 and M8 straps to continue its own at these posit
 
 The static drop limit of 3% per rail covers the chip's grid from the bumps to the block's pins and the block's own grid below them, since the two drops add. We share it as 2.0% (14 mV) for the block and 1.0% (7 mV) for the chip's grid from the bumps to the block's pins, each per rail, at the typical corner (0.7 V), where the drop is analysed. The block's own drop was found with its supply held at the M9 pins.
 
-.. list-table:: Power and static drop, routed database of commit ffbcd18 (sign-off power and IR checks of each grade)
+.. list-table:: Power and static drop, routed database of commit 93bb473 (sign-off power and IR checks of each grade)
    :header-rows: 1
 
    * - Figure
      - 1.0 GHz
      - 1.1 GHz
    * - Block power on the workload, TT
-     - 42.6 mW
-     - 46.7 mW
+     - 42.4 mW
+     - 46.5 mW
    * - Block's own drop on VDD
-     - 1.74% (12.2 mV)
-     - 1.91% (13.4 mV)
+     - 1.75% (12.2 mV)
+     - 1.92% (13.4 mV)
    * - Block's own drop on VSS
      - 1.44% (10.1 mV)
-     - 1.58% (11.0 mV)
+     - 1.58% (11.1 mV)
 
-The drop includes 3 mW for each 256x128 macro and 2 mW for each 256x64 macro, as the specification asks, and rests on the macros' typical-only views, so it is an estimate. The worst drop on both rails and at both grades lies at the descriptor macro (``u_bsc.u_desc.u_ram``), which now has M7 straps of its own. The block's own sign-off judges its drop against the whole 3%, so the 2.0% share is held by reading the drop figure against it whenever the views are refreshed.
+The drop includes 3 mW for each 256x128 macro and 2 mW for each 256x64 macro, as the specification asks, and rests on the macros' typical-only views, so it is an estimate. The worst drop on both rails and at both grades lies at the descriptor macro (``u_bsc.u_desc.u_ram``), which has had M7 straps of its own since release 1.4. The block's own sign-off judges its drop against the whole 3%, so the 2.0% share is held by reading the drop figure against it whenever the views are refreshed.
 
-The block holds its 2.0% share on both rails at both grades, with 1.91% on VDD at 1.1 GHz as its largest drop. The chip's grid from the bumps to the block's pins therefore has its 1.0% share (7 mV) per rail again at both grades. This replaces the 0.98% (6.88 mV) on VDD at 1.1 GHz that release 1.3.1 asked for, when the block's own drop there was 2.02%.
+The block holds its 2.0% share on both rails at both grades. Its largest drop is 1.92% (13.4 mV) on VDD at 1.1 GHz, 0.6 mV under the share and 0.003 points above release 1.4's. The chip's grid from the bumps to the block's pins therefore keeps its 1.0% share (7 mV) per rail at both grades, as in release 1.4. Release 1.3.1 had asked for 0.98% (6.88 mV) on VDD at 1.1 GHz, when the block's own drop there was 2.02%.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed database into ``build/nowra_dss/handoff``.
 
-.. list-table:: Hand-off views, routed database of commit ffbcd18
+.. list-table:: Hand-off views, routed database of commit 93bb473
    :header-rows: 1
 
    * - File
@@ -383,26 +380,26 @@ All the arcs of the views hold the block's 5% OCV, and the chip must not derate 
    * - Release 1.1 view (commit 792d903), without the derate
      - 589.2
      - 549.0
-   * - Release 1.4 timing model before scaling
-     - 545.7
-     - 514.4
-   * - Release 1.4 view (commit ffbcd18)
-     - 573.0
-     - 488.6
-   * - Flat session on the release 1.4 database and SPEF, 5% derates
-     - 573.8
-     - 489.8
+   * - Release 1.4.1 timing model before scaling
+     - 576.1
+     - 536.4
+   * - Release 1.4.1 view (commit 93bb473)
+     - 605.0
+     - 509.6
+   * - Flat session on the release 1.4.1 database and SPEF, 5% derates
+     - 605.7
+     - 510.7
    * - Same session, derates removed
-     - 546.5
-     - 515.6
+     - 576.9
+     - 537.5
 
-The view agrees with the derated flat timing to within 1.2 ps. Note that the scaling is exact only while every cell and net on those paths carries the same derate. The view script takes one ratio of derated to underated timing per pin and edge, so a path on which some cells or nets carry another derate would be scaled by a mixed ratio. A check compares each view with its unscaled model and refuses any delay table that is not exactly 1.05 or 0.95 of it. Every view of release 1.4 passed it, with 2,788 late and 2,788 early tables in each functional view and 2,816 of each in each shift view.
+The view agrees with the derated flat timing to within 1.1 ps. The arcs are 21 to 32 ps longer than release 1.4's (573.0 / 488.6 ps), because the registers behind the port are LVT now. Note that the scaling is exact only while every cell and net on those paths carries the same derate. The view script takes one ratio of derated to underated timing per pin and edge, so a path on which some cells or nets carry another derate would be scaled by a mixed ratio. A check compares each view with its unscaled model and refuses any delay table that is not exactly 1.05 or 0.95 of it. Every view of release 1.4.1 passed it, with 2,788 late and 2,788 early tables in each functional view and 2,816 of each in each shift view.
 
 All seven memories are fakeram macros with a typical view only, which serves every corner with a 10% derate. Every figure that rests on them is an estimate. These are the minimum periods of the Liberty views wherever a path through a macro sets them (``clk_core`` at TT and FF, ``scan_clk`` at every corner), the block's power and its drop. The port arcs, the insertion and the crossing figures do not pass through a macro. The kit has no layout for the fakerams, so their cells in the GDS are empty, and the chip's GDS merge must accept them as the block's does.
 
 The SDCs name the block's ports, its clocks, the fakeram library cells of the derates and, as reference pins, one clock pin per clock in the netlist. They serve for timing the block's netlist alone. With the Liberty views the chip writes its own constraints. The shift views time every register, those behind clock gates included, because ``scan_en`` held at 1 opens every gate.
 
-Note that OpenSTA, and OpenROAD which carries it, passes no rising clock edge through a clock gate whose ``SE`` or ``ENA`` is held at 1 by case analysis. Every ASAP7 clock gate has one rising CLK to GCLK arc without a ``when`` condition and falling arcs with conditions, and OpenSTA disables the unconditional arc once a conditional one is true. Given the hand-off netlist and shift SDC of release 1.4, it passes only the falling edge of ``scan_clk`` to 8,138 of the 9,243 flops and to 13 of the 16 chain heads (all but those of chains 3, 7 and 10), and none of their shift checks is timed there. The cause is the timer, not the constraints. The router's timer gives every flop the rising edge, and the block's sign-off times the paths between gated flops in shift on the rising edge. The smallest case that shows it (one clock gate, two flops and a buffer) is kept in ``runs/sta-gate-edge/``.
+Note that OpenSTA, and OpenROAD which carries it, passes no rising clock edge through a clock gate whose ``SE`` or ``ENA`` is held at 1 by case analysis. Every ASAP7 clock gate has one rising CLK to GCLK arc without a ``when`` condition and falling arcs with conditions, and OpenSTA disables the unconditional arc once a conditional one is true. Given the hand-off netlist and shift SDC of release 1.4.1, it passes only the falling edge of ``scan_clk`` to 8,138 of the 9,243 flops and to 15 of the 16 chain heads (all but that of chain 10), and none of their shift checks is timed there. The cause is the timer, not the constraints. The router's timer gives every flop the rising edge, and the block's sign-off times the paths between gated flops in shift on the rising edge. The smallest case that shows it (one clock gate, two flops and a buffer) is kept in ``runs/sta-gate-edge/``.
 
 A chip team that times the block's shift netlist in OpenSTA can replace the case analysis on ``scan_en`` with these two lines:
 
@@ -418,4 +415,4 @@ In the shift views only the 16 ``scan_in`` pins and the functional inputs with r
 Monitor mask
 ------------
 
-Release 1.2 added the register ``MON_MASK`` at 0x00A0 in the core domain (RW, reset 0), and releases 1.3 to 1.4 keep it in the mainline (Nowra-DSS interface, section Droop monitors). Setting bit ``m`` leaves monitor ``m`` out of the minimum. A core reset clears the mask, so software writes it again after each core reset, as it does the offsets. With the mask at 0 the block behaves as release 1.1, and release 1.1 answers an access to 0x00A0 with ERROR. Software that must run on both can tell them apart by that response.
+Release 1.2 added the register ``MON_MASK`` at 0x00A0 in the core domain (RW, reset 0), and releases 1.3 to 1.4.1 keep it in the mainline (Nowra-DSS interface, section Droop monitors). Setting bit ``m`` leaves monitor ``m`` out of the minimum. A core reset clears the mask, so software writes it again after each core reset, as it does the offsets. With the mask at 0 the block behaves as release 1.1, and release 1.1 answers an access to 0x00A0 with ERROR. Software that must run on both can tell them apart by that response.

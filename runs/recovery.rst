@@ -417,10 +417,292 @@ Scan chains (finding P4)
 
 ``make scan-chains`` on run6's routed netlist: 16 chains, clk_core 10 x 608/609, clk_mem 5 x 584/585, hclk 1 x 228, one functional domain a chain, none ending on one of the 560 synchronizer first stages. ``make scan-chains-bad`` refuses the committed case that steps from clk_core to clk_mem, and ``make scan-shift``, ``make scan-enable`` and ``make equivalence-final`` pass on the same netlist.
 
+Second round: release 1.4.1
+---------------------------
+
+Release 1.4 left four aims open: hold cells, SLVT share, the no-worse clock figures and the macro paths. A second round traced four causes behind them and changed the flow four times. Its layout is run8 (commit 93bb473). The RTL, constraints, floorplan and outline are those of release 1.4.
+
+- **SLVT registers from synthesis.** Synthesis mapped the 1,024 operand registers and 32 other registers in SLVT (run6's ``synth.v``: 1,056 ``DFFHQNx*_ASAP7_75t_SL``). Its estimate of the layout took the vector port as the latest path (``the latest path runs from u_bsc.vec_valid$_SDFF_PP0_/QN to vec_valid``), while on run6 the operand registers' outputs to ``vec_op_a`` and ``vec_op_b`` had 283 ps of setup at SS at 1.1 GHz (sign-off's ``slack`` report). Those registers launched 528 of the 602 scan-shift hold cells and made up 1,024 of the 1,699 SLVT cells. Synthesis now maps every register in LVT (commits 57531e9 and 929815e), and the layout's repair may still give a register SLVT where its paths need it. No recovery step touches a macro path for this: the registers are LVT from synthesis on.
+- **Macro paths left at the placement.** The setup repair stops at its margin, so a macro path far above it is left where the placement puts it. On t13 the paths into the pattern macros read 90.9 to 129.2 ps. ``flow/macro_guard.tcl`` takes each macro's release 1.3.1 figure off the slack that the repair sees, by a clock pin uncertainty for paths into the macro and a derate of its clock-to-output for paths out of it. It is on for the global route's setup repair (setup) and for the functional mode's routed hold repair (hold), commit fbd5b4c.
+- **Clock match on the routes.** The tree stage matches the trees on estimated wires, and the routed trees landed 3.6 to 3.8 ps apart at TT. The new stage ``clock_trim`` swaps root buffers of the earlier tree from SLVT to their LVT twins on the routes while the match at TT shrinks, commit fff453c. Each swap adds about 1.5 ps at TT and moves no wire. On run7 it swapped two clk_mem root buffers::
+
+    Clock trim: clk_core to clk_mem 3.8 ps at TT on the routes, 0.3 ps after 2 root buffers of clk_mem went to LVT (clk_mem_insertion3022, clk_mem_insertion3031)
+
+- **Domain skew on the routes.** Each domain's skew is set by its earliest and latest registers. On run7 at SS the earliest clk_core registers hung on one leaf buffer and three of the bins' clock gates, 1 to 2 ps ahead of the rest, and the earliest clk_mem registers on the clock gates of two configuration registers. Before the match trim, ``clock_trim`` now takes the clock driver of each domain's earliest register, a leaf buffer or a clock gate, to its LVT twin while the domain's skew at TT shrinks, at most 20 drivers a domain (commit 93bb473). On run8::
+
+    Clock trim: clk_core skew 21.9 ps at TT on the routes, 19.3 ps after 9 leaf drivers went to LVT (clkbuf_leaf_0__09989_, ...)
+    Clock trim: clk_mem skew 11.3 ps at TT on the routes, 9.0 ps after 20 leaf drivers went to LVT (clkbuf_leaf_4__10137_, ...)
+    Clock trim: clk_core to clk_mem 3.4 ps at TT on the routes, -0.0 ps after 2 root buffers of clk_mem went to LVT (clk_mem_insertion3022, clk_mem_insertion3028)
+
+.. list-table:: Trials of the second round, each a whole build to GDS at eight threads (figures of the flow and the own checks)
+   :header-rows: 1
+
+   * - Trial
+     - What changed
+     - Hold cells
+     - Hold area
+     - SLVT
+     - Utilization
+     - Setup (flow)
+   * - t13
+     - run6's flow, registers in LVT from synthesis
+     - 1,727
+     - 2.02%
+     - 1.37%
+     - 52.3%
+     - +45.7
+   * - t14
+     - t13, macro guard in the setup repairs of placement, tree and global route
+     - 1,948
+     - 2.26%
+     - 4.11%
+     - 52.5%
+     - +44.0
+   * - t15
+     - t13, macro guard in the global route's setup repair alone, clock trim
+     - 1,728
+     - 2.02%
+     - 1.51%
+     - 52.3%
+     - +47.8
+   * - t16
+     - t15, macro guard for hold too, the histogram macros' paths out of them included
+     - 1,894
+     - 2.15%
+     - 1.51%
+     - 52.3%
+     - +47.8
+   * - t17 (run7)
+     - t16 with the histogram macros' read-modify-write loops aimed at as paths into the macros only
+     - 1,809
+     - 2.08%
+     - 1.51%
+     - 52.3%
+     - +47.8
+   * - t18
+     - t17, the tree builder's skew bound at 20 ps in place of 30
+     - 1,961
+     - 2.18%
+     - 2.04%
+     - 52.8%
+     - +44.8
+   * - t19 (run8)
+     - t17, the earliest registers' clock drivers in LVT on the routes
+     - 1,808
+     - 2.08%
+     - 1.44%
+     - 52.3%
+     - +44.0
+
+What each decided:
+
+- t13: registers in LVT took the hold cells to 1,727 (scan shift 602 to 219) and SLVT to 1.37%. A partial sign-off at 1.1 GHz (``slack``, ``electrical``, ``power``) passed with +57.7 ps of setup at SS and +7.8 ps of hold at FF, and standard-cell power of 5.12 mW. The placement-stage repair now starts at -38.0 ps (``place_detail_start.rpt``), against -27.4 ps on run6 and the speed grade's aim of about -45 ps, because the LVT registers' clock-to-output is slower. The macro paths and the match stayed missed.
+- t14: with the guard on in all three setup repairs, the placement stage's repair found 88 failing ends and, as it does once any end fails before detailed routing, sized cells on every path (8,014 resized, 4,763 of them by Vt). The paths into the pattern macros came out at 195.4 to 229.1 ps, far over their aims, and SLVT at 4.11%. The guard was kept to the global route's repair, whose ``-few_cells`` sizes only cells of failing paths.
+- t15: with the guard in the global route's repair every setup aim was met, into the pattern macros at 153.1 to 200.4 ps. The global routes read the paths slower than the detailed routes do, so the paths land over their aims. The clock trim took the match to 0.3 ps at TT. Sign-off's ``clocks`` check at 1.1 GHz passed, with port-register skew at SS of 7.3 ps (clk_core), 2.8 (clk_mem), 2.7 (hclk) and 13.1 (scan_clk), and clock-pin slew 24.3 ps at TT. Six hold figures at FF were 0.6 to 8.1 ps under release 1.3.1's: out of the descriptor macro, pattern macros 0 and 1 and the even histogram macro, and into pattern macro 2 and the odd histogram macro.
+- t16: with the hold guard every hold figure met its aim, but the repair put delay cells on the histogram macros' read-modify-write loops, whose shortest path out of the macro runs back into it. A delay cell gives about 20 ps at FF and took the loops' setup at SS from 110.9 and 111.4 ps to 70.5 and 50.1 ps, under their aims of 81.0 and 85.8 ps.
+- t17: the loops are aimed at as paths into the macros only. Every macro figure meets its aim but one: the even histogram macro's shortest path out of it, its own loop, holds 154.8 ps at FF against 155.4 ps at release 1.3.1. As run7 (commit fff453c) it had the whole sign-off of both grades with ``--record``, which gave SIGNOFF PASS for both: setup at SS +145.1 ps at 1.0 GHz and +54.1 ps at 1.1 GHz, hold +7.7 ps at FF, standard-cell power 4.67 and 5.11 mW. Its domain skew at SS, 25.8 ps (clk_core) and 12.6 ps (clk_mem), stayed over release 1.3.1's.
+- t18: a skew bound of 20 ps took the domain skew at SS to 19.6 ps (clk_core) and 11.7 ps (clk_mem), but the trees grew. Insertion at SS rose to 388.8 and 390.6 ps, a clk_mem miss 10.6 ps over release 1.3.1's, utilization reached 52.8% and the flow's routed hold read -1.6 ps. It was not kept.
+- t19: the leaf trim took the skew at SS to 23.6 ps (clk_core) and 10.7 ps (clk_mem), under release 1.3.1's, with insertion at SS 383.4 and 384.0 ps and the match at 0.6, 0.0 and 0.6 ps. It is run8, the layout of release 1.4.1.
+
+Before and after, second round
+------------------------------
+
+Release 1.3.1 is run4, release 1.4 run6 and release 1.4.1 run8 (commit 93bb473), signed off with ``--record`` at both grades (``runs/signoff.csv``). The own checks ran on the same database, and ``make macro-paths`` and ``make hold-report`` give the tables below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - run4
+     - run6
+     - run8
+   * - Hold cells
+     - at most 2,047 and 2.47%
+     - 2,591, 2.90%
+     - 2,299, 2.53%
+     - 1,808, 2.08% (146.3 um2)
+   * - SLVT share
+     - at most 3.1%
+     - 5.10%
+     - 3.80%
+     - 1.44% (637 of 44,165)
+   * - Routed utilization
+     - 51.5 to 52.5%
+     - 52.6%
+     - 52.5%
+     - 52.3%
+   * - Placed instances
+     - within a few hundred of 49,570
+     - 49,570
+     - 49,430
+     - 48,856
+   * - Placed setup before repair
+     - within about 5% of 0.909 ns
+     - -27.7 ps
+     - -27.4 ps
+     - -38.0 ps
+   * - Standard-cell area
+     -
+     - 7,116.4 um2
+     - 7,090.5 um2
+     - 7,027.8 um2
+   * - Standard-cell power at TT, 1.0 GHz
+     - at least 5% under run4
+     - 6.11 mW
+     - 4.83 mW
+     - 4.66 mW (-23.8%)
+   * - Standard-cell power at TT, 1.1 GHz
+     - at least 5% under run4
+     - 6.70 mW
+     - 5.30 mW
+     - 5.10 mW (-23.8%)
+   * - Static drop VDD, VSS, 1.0 GHz
+     - at most 2.0%
+     - 1.84%, 1.47%
+     - 1.74%, 1.44%
+     - 1.75%, 1.44%
+   * - Static drop VDD, VSS, 1.1 GHz
+     - at most 2.0%
+     - 2.02%, 1.61%
+     - 1.91%, 1.58%
+     - 1.92%, 1.58%
+   * - Setup at SS, 1.0 GHz and 1.1 GHz
+     - no path under +30 ps at 1.1 GHz
+     - +175.1, +84.1 ps
+     - +139.5, +48.5 ps
+     - +141.2, +50.2 ps
+   * - Hold at FF, both modes
+     - closed
+     - +8.1 ps
+     - +8.1 ps
+     - +7.8 ps
+
+The placed setup before repair fell by 10.6 ps, because the registers on the halving paths are LVT now. It stays within the speed grade's aim, and the routed setup at 1.1 GHz rose by 1.7 ps. The instance count is 714 under run4's, with 783 fewer hold cells. The pins were placed anew by the floorplan stage from the new netlist, on the same edges and layers, so the chip takes the new LEF (``runs/handoff.rst``).
+
+.. list-table:: Hold cells by class, ``make hold-report`` at the fast corner, both modes
+   :header-rows: 1
+
+   * - Class
+     - run6
+     - run8
+     - Cause in run8
+   * - input ports
+     - 943
+     - 806
+     - The AXI read data inputs have a minimum input delay of 0 ps, counted from the mean arrival with no common-path credit. ``beat_data`` takes 645 cells at its 256 registers.
+   * - scan shift
+     - 602
+     - 228
+     - Links between neighbours on one clock leaf (145 in clk_core, 71 in clk_mem) with LVT clock-to-output.
+   * - clk_core to clk_mem
+     - 433
+     - 484
+     - The trees share no clock path. With the match at 0.0 ps in place of 3.7 ps at TT, clk_mem captures later, and ``seed_copy`` takes 2 cells at 252 registers.
+   * - output ports (shift)
+     - 117
+     - 67
+     - ``axi_wdata``, whose registers sit in another tree than the reference pin
+   * - macro address, write data and control
+     - 181
+     - 166
+     - the macros' 50 ps of hold at every corner
+   * - other inside one domain
+     - 23
+     - 57
+     - 23 on lane 1's hold register, whose paths out of pattern macro 1 are held at release 1.3.1's 154.2 ps of hold
+   * - total
+     - 2,299 (179.6 um2)
+     - 1,808 (146.3 um2)
+     -
+
+.. list-table:: Macro paths, ``make macro-paths`` (functional mode, 0.909 ns), run4 / run8; setup at SS, hold at FF (ps)
+   :header-rows: 1
+
+   * - Macro
+     - Setup from
+     - Setup to
+     - Hold from
+     - Hold to
+   * - ``u_bsc.u_desc.u_ram``
+     - 485.1 / 511.3
+     - 335.4 / 377.4
+     - 168.5 / 169.8
+     - 15.5 / 24.5
+   * - pattern macro 0
+     - 337.4 / 369.8
+     - 126.4 / 153.1
+     - 145.6 / 147.1
+     - 12.5 / 15.4
+   * - pattern macro 1
+     - 389.5 / 413.5
+     - 131.2 / 169.9
+     - 154.2 / 155.4
+     - 11.3 / 12.6
+   * - pattern macro 2
+     - 424.4 / 440.9
+     - 149.2 / 189.2
+     - 160.6 / 162.4
+     - 11.9 / 13.3
+   * - pattern macro 3
+     - 365.2 / 375.2
+     - 147.1 / 200.4
+     - 158.0 / 164.4
+     - 9.3 / 11.0
+   * - ``u_swl.u_hist_even.u_ram``
+     - 81.0 / 110.9
+     - 81.0 / 110.9
+     - 155.4 / 154.8, missed
+     - 11.9 / 25.6
+   * - ``u_swl.u_hist_odd.u_ram``
+     - 85.8 / 111.4
+     - 85.8 / 111.4
+     - 156.1 / 157.6
+     - 25.7 / 27.3
+
+.. list-table:: Clock figures, ``make checks`` (three corners) and sign-off's ``clocks`` check at 1.1 GHz (ps)
+   :header-rows: 1
+
+   * - Figure
+     - run4
+     - run6
+     - run8
+   * - insertion at TT, clk_core and clk_mem
+     - 300.3, 298.1
+     - 297.0, 293.3
+     - 299.3, 299.3
+   * - insertion at SS
+     - 384.5, 380.0
+     - 380.8, 375.2
+     - 383.4, 384.0
+   * - insertion at FF
+     - 257.5, 256.3
+     - 254.4, 251.4
+     - 256.2, 255.6
+   * - match at TT, SS, FF
+     - 2.2, 4.5, 1.2
+     - 3.7, 5.6, 3.0
+     - 0.0, 0.6, 0.6
+   * - domain skew at SS, clk_core, clk_mem, hclk
+     - 24.1, 11.0, 9.3
+     - 26.4, 13.1, 7.7
+     - 23.6, 10.7, 5.7
+   * - port-register skew at SS, clk_core, clk_mem, hclk, scan_clk
+     - 9.7, 4.5, 4.6, 100.3
+     - 8.3, 7.5, 3.4, 8.8
+     - 7.2, 3.4, 2.7, 12.8
+   * - clock-pin slew at TT
+     - 34.9
+     - 25.9
+     - 24.3
+
+The clk_mem miss at SS is 4.0 ps larger than release 1.3.1's, within the 5 ps allowed, because the trims add delay to clk_mem's root and leaves.
+
 Not done or unchecked
 ---------------------
 
-- The routed hold stages time the fast corner alone, as sign-off does one corner a session, so they do not hold the 30 ps setup margin at SS inside the repair. Sign-off's setup at SS after them (+48.5 ps at 1.1 GHz) shows that no path went under the floor.
-- The hold target was missed after the attempts above, and the SLVT target cannot be met while the operand registers keep their Vt.
+- The routed hold stages time the fast corner alone, as sign-off does one corner a session, so they do not hold the 30 ps setup margin at SS inside the repair. Sign-off's setup at SS after them (+48.5 ps on run6 and +50.2 ps on run8 at 1.1 GHz) shows that no path went under the floor.
+- The even histogram macro's loop holds 154.8 ps at FF out of the macro against 155.4 ps at release 1.3.1, and stays listed in ``signoff/pending``. The hold cells and the SLVT share, missed at run6, are met at run8.
+- The clock trims are judged at TT in one session. SS and FF follow them in ``make checks`` but are not aimed at. The hand-off shift SDCs take the register nearest the mean at SS as their reference, and on run8 its leaf buffer is one that the skew trim made LVT, so at FF it stands 4.7 ps ahead of the mean and the scan inputs read about 3.5 ps less hold against it (``runs/handoff.rst``). No guard keeps the trims off the reference's leaf.
 - The shift constraints' reference register is the one nearest the mean arrival, and trial t11 showed that a small change can move it into another tree and cost 400 delay cells. No guard was built for it.
 - The drops and power figures rest on the macros' typical-only power, and the macro paths on their typical-only timing.

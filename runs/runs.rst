@@ -556,3 +556,73 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 7,090.5
      - ``release-1.4.rst``
+   * - recovery-t13
+     - from b8ef655, registers in LVT from synthesis
+     - routed; partial sign-off at 1.1 GHz (slack, electrical, power) passed
+     - -38.0 (start of repair), +45.7 (flow), +57.7 (sign-off)
+     - 0
+     - +9.1 (flow), +7.8 (sign-off)
+     - 0
+     - 0
+     - 7,021.2, 1,727 hold cells, SLVT 1.37%
+     - ``recovery.rst``
+   * - recovery-t14
+     - t13, macro guard in three setup repairs
+     - routed
+     - +44.0 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,080.3, 1,948 hold cells, SLVT 4.11%
+     - ``recovery.rst``
+   * - recovery-t15
+     - t13, macro guard on the global routes, clock trim
+     - routed; sign-off's clocks check at 1.1 GHz passed
+     - +47.8 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,023.0, 1,728 hold cells, SLVT 1.51%
+     - ``recovery.rst``
+   * - recovery-t16
+     - t15, macro guard for hold
+     - routed
+     - +47.8 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,032.7, 1,894 hold cells, SLVT 1.51%
+     - ``recovery.rst``
+   * - recovery-t18
+     - t17, tree skew bound 20 ps
+     - routed; utilization 52.8% fails the floorplan check
+     - +44.8 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 7,164.4, 1,961 hold cells, SLVT 2.04%
+     - ``recovery.rst``
+   * - run7
+     - fff453c (t17)
+     - whole sign-off with ``--record``, SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_1100``; own checks pass
+     - +54.1 at 1.1 GHz, +145.1 at 1.0 GHz
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 7,027.7, 1,809 hold cells, SLVT 1.51%
+     - ``recovery.rst``
+   * - run8
+     - 93bb473 (t19), leaf drivers of the earliest registers in LVT
+     - whole sign-off with ``--record``, SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_1100``; own checks pass
+     - +50.2 at 1.1 GHz, +141.2 at 1.0 GHz
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,027.8, 1,808 hold cells, SLVT 1.44%
+     - ``recovery.rst``
