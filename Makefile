@@ -315,6 +315,68 @@ handoff_views = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/handoff
 
 handoff: $(call handoff_views,$(BUILD))
 
+# HAND-OFF READING
+# The figures of the integration reading, from the routed database and hand-off folder as they stand. The target
+# never builds them, so it has no prerequisite in $(BUILD) and checks its inputs itself. Each session times one
+# corner with one hand-off constraint file as written, without its port drivers (a 20 ps edge at every input), or
+# with the scan enable held on the flops' SE pins in place of the port (the OpenSTA workaround of the
+# integration notes).
+.PHONY: handoff-reading handoff-reading-bad
+READING = $(BUILD)/handoff_reading
+READING_INPUTS = final.odb final.spef handoff $(foreach corner,$(CORNERS),clocks_$(corner).txt views_func_$(corner).model.lib)
+READING_SESSIONS = $(foreach corner,$(CORNERS),func_1000:$(corner) func_1100:$(corner) func_1100_sharp:$(corner) \
+  shift_1100:$(corner)) $(foreach corner,slow fast,shift_1100_sharp:$(corner) shift_1100_workaround:$(corner))
+OPENSTA = sta -no_init -exit
+OPENROAD = openroad -no_init -exit
+
+handoff-reading: | $(BUILD)
+	@for input in $(READING_INPUTS); do \
+	  [ -e $(BUILD)/$$input ] || { echo "handoff-reading: $(BUILD)/$$input is missing; make gds, make checks and make handoff write the inputs, and this target builds none of them"; exit 1; }; \
+	done
+	rm -rf $(READING)
+	mkdir -p $(READING)
+	cp $(BUILD)/handoff/func_1000.sdc $(BUILD)/handoff/func_1100.sdc $(BUILD)/handoff/shift_1100.sdc $(READING)/
+	grep -v set_driving_cell $(READING)/func_1100.sdc > $(READING)/func_1100_sharp.sdc
+	grep -v set_driving_cell $(READING)/shift_1100.sdc > $(READING)/shift_1100_sharp.sdc
+	grep -v "^set_case_analysis 1 \[get_ports {scan_en}\]$$" $(READING)/shift_1100.sdc > $(READING)/shift_1100_workaround.sdc
+	echo 'set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]' \
+	  >> $(READING)/shift_1100_workaround.sdc
+	echo 'set_false_path -from [get_ports scan_en]' >> $(READING)/shift_1100_workaround.sdc
+	for session in $(READING_SESSIONS); do \
+	  sdc=$${session%:*}; corner=$${session#*:}; name=$(READING)/$${sdc}_$$corner; \
+	  case $$sdc in *_sharp) sharp=1 ;; *) sharp=0 ;; esac; \
+	  STAGE_DIR=$(BUILD) SPEF=$(BUILD)/handoff/$(DESIGN).spef CORNER=$$corner MODE=$${sdc%%_*} SHARP_EDGES=$$sharp \
+	    READING_SDC=$(READING)/$$sdc.sdc READING_FIGURES=$$name.txt READING_PATHS=$$name.rpt \
+	    $(LAYOUT) flow/handoff_reading.tcl > $$name.log 2>&1 || { tail -5 $$name.log; exit 1; }; \
+	done
+	for sdc in shift_1100 shift_1100_workaround; do \
+	  LIBERTY="$(SLOW_LIBERTY)" NETLIST=$(BUILD)/handoff/$(DESIGN).v DESIGN=$(DESIGN) READING_SDC=$(READING)/$$sdc.sdc \
+	    READING_FIGURES=$(READING)/edges_$$sdc.txt $(OPENSTA) flow/handoff_edges.tcl > $(READING)/edges_$$sdc.log 2>&1 \
+	    || { tail -5 $(READING)/edges_$$sdc.log; exit 1; }; \
+	done
+	cd runs/sta-gate-edge && for sdc in icg_rise icg_rise_flop_se; do \
+	  log=$(abspath $(READING))/gate_edge; lefs=$(dir $(call setting,tech_lef)); \
+	  export LIB_DIR=$(call setting,lib_dir) SDC=$$sdc.sdc; \
+	  $(OPENSTA) run.tcl > $${log}_opensta_$$sdc.log 2>&1 \
+	    && LEF_DIR=$$lefs $(OPENROAD) run.tcl > $${log}_openroad_$$sdc.log 2>&1 \
+	    && LEF_DIR=$$lefs $(LAYOUT) run.tcl > $${log}_router_$$sdc.log 2>&1 || { echo "smallest case failed with $$sdc.sdc"; exit 1; }; \
+	done
+	python3 scripts/handoff_reading.py --reading $(READING) --handoff $(BUILD)/handoff \
+	  --clocks $(foreach corner,$(CORNERS),$(BUILD)/clocks_$(corner).txt) \
+	  --models $(foreach corner,$(CORNERS),$(BUILD)/views_func_$(corner).model.lib) --output $(READING)/summary.txt
+	@cat $(READING)/summary.txt
+
+# The bad case is a view whose vec_valid has lost its early clock-to-output group, read against budgets that
+# include mon_code[0], which the view does not carry.
+handoff-reading-bad: | $(BUILD)
+	@if python3 scripts/handoff_views.py tests/cases/handoff_margins_bad.lib --clocks tests/cases/clocks_bad_slow.txt \
+	  --constraints tests/cases/handoff_margins_bad.sdc > $(BUILD)/handoff_margins_bad.log 2>&1; then \
+	  echo "margin reader passed a view without early arcs"; exit 1; fi
+	@grep -q "^FAIL vec_valid: 1 late and 0 early" $(BUILD)/handoff_margins_bad.log \
+	  && grep -q "^FAIL mon_code: no port" $(BUILD)/handoff_margins_bad.log \
+	  && ! grep -q Traceback $(BUILD)/handoff_margins_bad.log || { cat $(BUILD)/handoff_margins_bad.log; exit 1; }
+	@echo "margin reader refused the view without early arcs, as it should"
+
 # FOUR-STATE RESET CHECK
 # The RTL runs from unknown state with every input known; no control output may stay unknown once the
 # resets have acted. With +no_reset the resets never assert, and the check must refuse that. $(1) is the

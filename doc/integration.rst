@@ -193,7 +193,7 @@ The budgets therefore hold at the chip when the cluster's registers at each port
      - 2,302.2
      - 39.0
 
-Every margin is counted from the mean of the clock report, through the arcs of the views, which hold the 5% OCV (see Hand-off views). SS is the worst corner for every setup and late margin, and FF for every hold and early margin. The margins at every corner are in the hand-off record (Hand-off views read for integration, section Release 1.4.1). Note that the early output of the vector port at FF has 15.2 ps (``vec_op_a[262]``), so a cluster register on ``vec_op_a`` or ``vec_op_b`` may see its edge at most that much after the block's mean insertion, less the 1.0 ps of the port driver above. The setup margins of ``mon_code`` and ``vec_ready`` at 1.1 GHz are 95.2 and 89.9 ps, 10.9 and 10.7 ps more than in release 1.4. The late margin of the vector port at SS fell by 25.6 ps, because the operand registers are LVT now. The setup margin of the AXI inputs fell by 65.4 ps. Both stay far above the smallest setup margins.
+Every margin is counted from the mean of the clock report, through the arcs of the views, which hold the 5% OCV (see Hand-off views). SS is the worst corner for every setup and late margin, and FF for every hold and early margin. The margins at every corner are in the hand-off record (Hand-off views read for integration, section Release 1.4.1). Note that the early output of the vector port at FF has 15.2 ps (``vec_op_a[262]``), so a cluster register on ``vec_op_a`` or ``vec_op_b`` may see its edge at most that much after the block's mean insertion, less the 0.9 ps of the port driver above. The setup margins of ``mon_code`` and ``vec_ready`` at 1.1 GHz are 95.2 and 89.9 ps, 10.9 and 10.7 ps more than in release 1.4. The late margin of the vector port at SS fell by 25.6 ps, because the operand registers are LVT now. The setup margin of the AXI inputs fell by 65.4 ps. Both stay far above the smallest setup margins.
 
 Resets
 ------
