@@ -511,6 +511,7 @@ test:
 	$(MAKE) --no-print-directory xcheck xcheck-bad
 	$(MAKE) --no-print-directory max-tree-gating max-tree-gating-bad
 	$(MAKE) --no-print-directory scan-chains-bad
+	$(MAKE) --no-print-directory handoff-reading-bad
 	python3 scripts/grade_design.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench
 	signoff run signoff/$(DESIGN)_1100.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
