@@ -31,35 +31,39 @@ read_sdc constraints/$mode.sdc
 # to a slew limit that keeps its nets under the limit at SS.
 set_max_transition $routed_hold_slew_limit [current_design]
 
-# In functional mode the paths into and out of the macros are held at their aims (flow/macro_guard.tcl).
-if {$mode eq "func"} { guard_macro_paths hold $routed_hold_margin }
-
 # HOLD REPAIR ON THE ROUTES
 # Only the ends that miss the margin get delay cells or new sizes. Each net of a new, resized or moved cell
 # loses its wires and is routed again from fresh guides.
 # A round's new routes can leave an end under the margin again, so rounds go on until none is, three at most.
-for {set round 1} {$round <= 3} {incr round} {
-  set worst [worst_slack -min]
-  puts [format "Hold %s: round %d starts at %.2f ps" $mode $round $worst]
-  if {$worst >= $routed_hold_margin} break
+# In functional mode the paths into and out of the macros are held at their aims (flow/macro_guard.tcl), in
+# two passes: with both guards on at once, a histogram macro's read-modify-write loop, which runs out of the
+# macro and back in, would carry both aims.
+set passes [expr {$mode eq "func" ? {into out} : {none}}]
+foreach pass $passes {
+  if {$pass ne "none"} { guard_macro_paths hold $routed_hold_margin $pass }
+  for {set round 1} {$round <= 3} {incr round} {
+    set worst [worst_slack -min]
+    puts [format "Hold %s: round %d starts at %.2f ps" $mode $round $worst]
+    if {$worst >= $routed_hold_margin} break
 
-  remove_fillers
-  set before [cell_states]
-  global_route -start_incremental
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $routed_hold_margin {*}[hold_options]
-  set_dont_use $hold_cells
-  detailed_placement
+    remove_fillers
+    set before [cell_states]
+    global_route -start_incremental
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $routed_hold_margin {*}[hold_options]
+    set_dont_use $hold_cells
+    detailed_placement
 
-  set routed [route_changes $before $out_dir/${result}_route_drc.rpt]
-  puts "Hold $mode: $routed nets routed again"
+    set routed [route_changes $before $out_dir/${result}_route_drc.rpt]
+    puts "Hold $mode: $routed nets routed again"
 
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out_dir/${result}_routed.spef
-  read_spef $out_dir/${result}_routed.spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/${result}_routed.spef
+    read_spef $out_dir/${result}_routed.spef
+  }
+
+  if {$pass ne "none"} { unguard_macro_paths hold }
 }
-
-if {$mode eq "func"} { unguard_macro_paths hold }
 
 # CHECKS
 check_placement -verbose

@@ -13,7 +13,7 @@ proc macro_guard_cells {} {
   return $cells
 }
 
-proc guard_macro_paths {check margin} {
+proc guard_macro_paths {check margin {sides {into out}}} {
   foreach {name cell} [macro_guard_cells] {
     lassign [dict get $::macro_path_aims $name] setup_from setup_to hold_from hold_to
     if {$check eq "setup"} {
@@ -23,16 +23,16 @@ proc guard_macro_paths {check margin} {
       lassign [list $hold_from $hold_to $::macro_hold_uncertainty $::macro_early_derate -early -1] \
         from to uncertainty derate side sign
     }
-    if {$to > 0} {
+    if {$to > 0 && "into" in $sides} {
       set guard [expr {max(0.0, $to - $margin + [dict get $::macro_guard_cushion $check])}]
       set_clock_uncertainty -$check [expr {$uncertainty + $guard}] [get_pins $name/clk]
     }
-    if {$from > 0} {
+    if {$from > 0 && "out" in $sides} {
       set guard [expr {max(0.0, $from - $margin + [dict get $::macro_guard_cushion $check])}]
       set_timing_derate $side -cell_delay [expr {$derate + $sign * $guard / $::macro_clock_to_output}] $cell
     }
   }
-  puts "Macro guard on for $check in [dict size $::macro_path_aims] macros"
+  puts "Macro guard on for $check, paths [join $sides { and }] the [dict size $::macro_path_aims] macros"
 }
 
 proc unguard_macro_paths {check} {

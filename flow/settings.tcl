@@ -101,18 +101,17 @@ set recovery_floor 40
 # Each macro's worst slack at release 1.3.1 (make macro-paths on its routed database, run4): setup at SS at
 # 1.1 GHz out of the macro and into it, then hold at FF out of it and into it. Release 1.4 keeps them as aims
 # (flow/macro_guard.tcl): setup in the global route's repair, hold in the functional mode's routed hold repair.
-# A histogram macro's worst paths out of it run back into it, its read-modify-write, so they are aimed at as
-# paths into the macro alone: at its release 1.3.1 hold out of the macro (155.4 and 156.1 ps at FF), the
-# repair put a delay cell on the loop, which gives about 20 ps at FF and took 40 to 60 ps of its setup at SS
-# (trial t16).
+# A histogram macro's worst paths out of it run back into it, its read-modify-write, so its setup is aimed at
+# once, as a path into the macro, and the routed hold repair puts on the guards of paths into and out of the
+# macros in passes of their own.
 set macro_path_aims {
   u_bsc.u_desc.u_ram                 {485.1 335.4 168.5 15.5}
   u_oex.u_lane0.g_macro.u_pat0.u_ram {337.4 126.4 145.6 12.5}
   u_oex.u_lane1.g_macro.u_pat1.u_ram {389.5 131.2 154.2 11.3}
   u_oex.u_lane2.g_macro.u_pat2.u_ram {424.4 149.2 160.6 11.9}
   u_oex.u_lane3.g_macro.u_pat3.u_ram {365.2 147.1 158.0 9.3}
-  u_swl.u_hist_even.u_ram            {0 81.0 0 11.9}
-  u_swl.u_hist_odd.u_ram             {0 85.8 0 25.7}
+  u_swl.u_hist_even.u_ram            {0 81.0 155.4 11.9}
+  u_swl.u_hist_odd.u_ram             {0 85.8 156.1 25.7}
 }
 # ps over the aim: for setup, the detailed routes and extraction that follow the global route; for hold, the
 # repair's own rounds on extracted routes
