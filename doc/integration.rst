@@ -3,14 +3,9 @@ Nowra-DSS integration notes
 
 Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 245.16 x 122.58 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
 
-What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. They describe release 1.4.1, whose layout is the routed database of commit 93bb473. Release 1.4.1 has the ports, registers, budgets, constraints, floorplan and outline of release 1.4, the monitor mask of release 1.2 included, and is timed at two speed grades on one layout. Its changes lie inside the block (Hand-off views read for integration, section Release 1.4.1). The pins were placed anew with the layout, so the LEF view must be taken again, and the figures that the chip reads moved with it. Every figure stands in one of the tables below, which names the database and the report or session it was taken from.
+What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. They describe release 1.4.1, whose layout is the routed database of commit e5ef048. Release 1.4.1 has the ports, registers, budgets, constraints, floorplan and outline of release 1.4, the monitor mask of release 1.2 included, and is timed at two speed grades on one layout. Its changes lie inside the block (Hand-off views read for integration, section Release 1.4.1). The pins were placed anew with the layout, so the LEF view must be taken again, and the figures that the chip reads moved with it. Every figure stands in one of the tables below, which names the database and the report or session it was taken from.
 
-The sign-off gives ``SIGNOFF PASS`` on this database at both grades. Release 1.4.1 is still not signed off, because these misses stay listed as pending:
-
-- the insertion of clk_core and clk_mem at SS and FF, outside the window of 280 to 350 ps that is met at TT (see Clocks)
-- the even histogram macro's shortest path out of it, its own read-modify-write loop, which holds 154.8 ps at FF against 155.4 ps in release 1.3.1
-
-None of them changes a port, a budget or a view. Apart from the insertion window, each of them lies within the specification's limits. The hold cells (1,808, 2.08% of the standard-cell area) and the SLVT share (1.44%) now meet the release's aims of at most 2,047 cells, 2.47% and 3.1%, and the domain skew at SS (23.6 ps for clk_core and 10.7 ps for clk_mem) is under release 1.3.1's 24.1 and 11.0 ps.
+The sign-off gives ``SIGNOFF PASS`` on this database at both grades. Release 1.4.1 is still not signed off, because the insertion of clk_core and clk_mem at SS and FF stays outside the window of 280 to 350 ps that is met at TT (see Clocks) and is listed as pending. It changes no port, budget or view. The hold cells (1,810, 2.08% of the standard-cell area) and the SLVT share (1.44%) now meet the release's aims of at most 2,047 cells, 2.47% and 3.1%, and the domain skew at SS (23.6 ps for clk_core and 10.7 ps for clk_mem) is under release 1.3.1's 24.1 and 11.0 ps. Every path into or out of a macro holds at least release 1.3.1's slack.
 
 Speed grades
 ------------
@@ -52,7 +47,7 @@ The block takes three functional clocks and a scan clock, each at its own port. 
 
 Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees are built from SLVT BUFx16f to about 300 ps at TT, where the window of 280 to 350 ps is judged. After the detailed route the clock drivers of each domain's earliest registers (9 in clk_core, 20 in clk_mem) and two root buffers of clk_mem are swapped to their LVT twins. This narrows each domain and brings the two trees within 0.6 ps of each other at every corner. The measured insertion grows about 1.28 times from TT to SS and falls to about 0.86 times at FF, so it holds the window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps. The seven macros, all on clk_core, are clocked one tree level above their nearest register leaf and are not counted in the register rows. Insertion does not depend on the grade.
 
-.. list-table:: Clock figures, routed database of commit 93bb473 (ps)
+.. list-table:: Clock figures, routed database of commit e5ef048 (ps)
    :header-rows: 1
 
    * - Figure
@@ -157,7 +152,7 @@ Each budget counts from the rising edge of the port's clock as it reaches the bl
 
 The budgets therefore hold at the chip when the cluster's registers at each port see their edge at the block's mean insertion. If a cluster register is clocked later than that mean, the difference is added to the setup margin of the block's outputs and taken from their hold margin, and for the block's inputs the other way round. The block's own port registers lie within the spreads given in the table above. The margins that are left are these:
 
-.. list-table:: Margin of the worst pin against its budget (ps), Liberty views of the routed database of commit 93bb473, clock and data slew 20 ps, load 4 fF
+.. list-table:: Margin of the worst pin against its budget (ps), Liberty views of the routed database of commit e5ef048, clock and data slew 20 ps, load 4 fF
    :header-rows: 1
 
    * - Ports
@@ -256,7 +251,7 @@ Scan
 
 Every flop of the block is a scan flop, and the 16 chains stay inside one clock domain each. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Every stage inverts, so a chain of odd length delivers the complement of what was shifted in.
 
-.. list-table:: Scan chains, routed database of commit 93bb473
+.. list-table:: Scan chains, routed database of commit e5ef048
    :header-rows: 1
 
    * - Chains
@@ -289,7 +284,7 @@ Power
 
 The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitch of the chip grid. Each M9 strap runs the height of the core (y from 2.151 to 120.429 um) and each M8 strap its width (x from 2.16 to 243.0 um). The die grew by 1.08 um in x and 0.54 um in y from release 1.1, which lengthened the straps, and their centres did not move. Positions are strap centres in block coordinates:
 
-.. list-table:: Supply pins, LEF view of the routed database of commit 93bb473
+.. list-table:: Supply pins, LEF view of the routed database of commit e5ef048
    :header-rows: 1
 
    * - Layer
@@ -309,7 +304,7 @@ The block expects the chip's M9 and M8 straps to continue its own at these posit
 
 The static drop limit of 3% per rail covers the chip's grid from the bumps to the block's pins and the block's own grid below them, since the two drops add. We share it as 2.0% (14 mV) for the block and 1.0% (7 mV) for the chip's grid from the bumps to the block's pins, each per rail, at the typical corner (0.7 V), where the drop is analysed. The block's own drop was found with its supply held at the M9 pins.
 
-.. list-table:: Power and static drop, routed database of commit 93bb473 (sign-off power and IR checks of each grade)
+.. list-table:: Power and static drop, routed database of commit e5ef048 (sign-off power and IR checks of each grade)
    :header-rows: 1
 
    * - Figure
@@ -334,7 +329,7 @@ Hand-off views
 
 ``make handoff`` writes the views of the routed database into ``build/nowra_dss/handoff``.
 
-.. list-table:: Hand-off views, routed database of commit 93bb473
+.. list-table:: Hand-off views, routed database of commit e5ef048
    :header-rows: 1
 
    * - File
@@ -383,7 +378,7 @@ All the arcs of the views hold the block's 5% OCV, and the chip must not derate 
    * - Release 1.4.1 timing model before scaling
      - 576.1
      - 536.4
-   * - Release 1.4.1 view (commit 93bb473)
+   * - Release 1.4.1 view (commit e5ef048)
      - 605.0
      - 509.6
    * - Flat session on the release 1.4.1 database and SPEF, 5% derates

@@ -420,15 +420,15 @@ Scan chains (finding P4)
 Second round: release 1.4.1
 ---------------------------
 
-Release 1.4 left four aims open: hold cells, SLVT share, the no-worse clock figures and the macro paths. A second round traced four causes behind them and changed the flow four times. Its layout is run8 (commit 93bb473). The RTL, constraints, floorplan and outline are those of release 1.4.
+Release 1.4 left four aims open: hold cells, SLVT share, the no-worse clock figures and the macro paths. A second round traced four causes behind them and changed the flow five times. Its layout is run9 (commit e5ef048). The RTL, constraints, floorplan and outline are those of release 1.4.
 
 - **SLVT registers from synthesis.** Synthesis mapped the 1,024 operand registers and 32 other registers in SLVT (run6's ``synth.v``: 1,056 ``DFFHQNx*_ASAP7_75t_SL``). Its estimate of the layout took the vector port as the latest path (``the latest path runs from u_bsc.vec_valid$_SDFF_PP0_/QN to vec_valid``), while on run6 the operand registers' outputs to ``vec_op_a`` and ``vec_op_b`` had 283 ps of setup at SS at 1.1 GHz (sign-off's ``slack`` report). Those registers launched 528 of the 602 scan-shift hold cells and made up 1,024 of the 1,699 SLVT cells. Synthesis now maps every register in LVT (commits 57531e9 and 929815e), and the layout's repair may still give a register SLVT where its paths need it. No recovery step touches a macro path for this: the registers are LVT from synthesis on.
-- **Macro paths left at the placement.** The setup repair stops at its margin, so a macro path far above it is left where the placement puts it. On t13 the paths into the pattern macros read 90.9 to 129.2 ps. ``flow/macro_guard.tcl`` takes each macro's release 1.3.1 figure off the slack that the repair sees, by a clock pin uncertainty for paths into the macro and a derate of its clock-to-output for paths out of it. It is on for the global route's setup repair (setup) and for the functional mode's routed hold repair (hold), commit fbd5b4c.
+- **Macro paths left at the placement.** The setup repair stops at its margin, so a macro path far above it is left where the placement puts it. On t13 the paths into the pattern macros read 90.9 to 129.2 ps. ``flow/macro_guard.tcl`` takes each macro's release 1.3.1 figure off the slack that the repair sees, by a clock pin uncertainty for paths into the macro and a derate of its clock-to-output for paths out of it. It is on for the global route's setup repair (setup) and for the functional mode's routed hold repair (hold), commit fbd5b4c, where the guards of paths into and out of the macros take passes of their own (commit e5ef048).
 - **Clock match on the routes.** The tree stage matches the trees on estimated wires, and the routed trees landed 3.6 to 3.8 ps apart at TT. The new stage ``clock_trim`` swaps root buffers of the earlier tree from SLVT to their LVT twins on the routes while the match at TT shrinks, commit fff453c. Each swap adds about 1.5 ps at TT and moves no wire. On run7 it swapped two clk_mem root buffers::
 
     Clock trim: clk_core to clk_mem 3.8 ps at TT on the routes, 0.3 ps after 2 root buffers of clk_mem went to LVT (clk_mem_insertion3022, clk_mem_insertion3031)
 
-- **Domain skew on the routes.** Each domain's skew is set by its earliest and latest registers. On run7 at SS the earliest clk_core registers hung on one leaf buffer and three of the bins' clock gates, 1 to 2 ps ahead of the rest, and the earliest clk_mem registers on the clock gates of two configuration registers. Before the match trim, ``clock_trim`` now takes the clock driver of each domain's earliest register, a leaf buffer or a clock gate, to its LVT twin while the domain's skew at TT shrinks, at most 20 drivers a domain (commit 93bb473). On run8::
+- **Domain skew on the routes.** Each domain's skew is set by its earliest and latest registers. On run7 at SS the earliest clk_core registers hung on one leaf buffer and three of the bins' clock gates, 1 to 2 ps ahead of the rest, and the earliest clk_mem registers on the clock gates of two configuration registers. Before the match trim, ``clock_trim`` now takes the clock driver of each domain's earliest register, a leaf buffer or a clock gate, to its LVT twin while the domain's skew at TT shrinks, at most 20 drivers a domain (commit 93bb473). On run8 and run9::
 
     Clock trim: clk_core skew 21.9 ps at TT on the routes, 19.3 ps after 9 leaf drivers went to LVT (clkbuf_leaf_0__09989_, ...)
     Clock trim: clk_mem skew 11.3 ps at TT on the routes, 9.0 ps after 20 leaf drivers went to LVT (clkbuf_leaf_4__10137_, ...)
@@ -493,6 +493,13 @@ Release 1.4 left four aims open: hold cells, SLVT share, the no-worse clock figu
      - 1.44%
      - 52.3%
      - +44.0
+   * - t20 (run9)
+     - t19, the hold guards into and out of the macros in passes of their own, the histogram macros' loops guarded out of the macro too
+     - 1,810
+     - 2.08%
+     - 1.44%
+     - 52.3%
+     - +44.0
 
 What each decided:
 
@@ -502,12 +509,13 @@ What each decided:
 - t16: with the hold guard every hold figure met its aim, but the repair put delay cells on the histogram macros' read-modify-write loops, whose shortest path out of the macro runs back into it. A delay cell gives about 20 ps at FF and took the loops' setup at SS from 110.9 and 111.4 ps to 70.5 and 50.1 ps, under their aims of 81.0 and 85.8 ps.
 - t17: the loops are aimed at as paths into the macros only. Every macro figure meets its aim but one: the even histogram macro's shortest path out of it, its own loop, holds 154.8 ps at FF against 155.4 ps at release 1.3.1. As run7 (commit fff453c) it had the whole sign-off of both grades with ``--record``, which gave SIGNOFF PASS for both: setup at SS +145.1 ps at 1.0 GHz and +54.1 ps at 1.1 GHz, hold +7.7 ps at FF, standard-cell power 4.67 and 5.11 mW. Its domain skew at SS, 25.8 ps (clk_core) and 12.6 ps (clk_mem), stayed over release 1.3.1's.
 - t18: a skew bound of 20 ps took the domain skew at SS to 19.6 ps (clk_core) and 11.7 ps (clk_mem), but the trees grew. Insertion at SS rose to 388.8 and 390.6 ps, a clk_mem miss 10.6 ps over release 1.3.1's, utilization reached 52.8% and the flow's routed hold read -1.6 ps. It was not kept.
-- t19: the leaf trim took the skew at SS to 23.6 ps (clk_core) and 10.7 ps (clk_mem), under release 1.3.1's, with insertion at SS 383.4 and 384.0 ps and the match at 0.6, 0.0 and 0.6 ps. It is run8, the layout of release 1.4.1.
+- t19: the leaf trim took the skew at SS to 23.6 ps (clk_core) and 10.7 ps (clk_mem), under release 1.3.1's, with insertion at SS 383.4 and 384.0 ps and the match at 0.6, 0.0 and 0.6 ps. As run8 (commit 93bb473) it had the whole sign-off of both grades with ``--record``, which gave SIGNOFF PASS for both, setup at SS +141.2 ps at 1.0 GHz and +50.2 ps at 1.1 GHz. The even histogram loop's hold out of the macro stayed at 154.8 ps.
+- t20: in t16 both hold guards were on at once, so each loop, which runs out of its macro and back in, carried the aim out of the macro and the aim into it, and was padded far past either. With a pass for each guard, the repair put one delay cell on the even loop's ``wd_in[0]``, which took its hold out of the macro to 157.5 ps and its setup at SS from 110.9 to 85.1 ps, over its aim of 81.0 ps. Every macro figure then meets release 1.3.1's. It is run9, the layout of release 1.4.1.
 
 Before and after, second round
 ------------------------------
 
-Release 1.3.1 is run4, release 1.4 run6 and release 1.4.1 run8 (commit 93bb473), signed off with ``--record`` at both grades (``runs/signoff.csv``). The own checks ran on the same database, and ``make macro-paths`` and ``make hold-report`` give the tables below.
+Release 1.3.1 is run4, release 1.4 run6 and release 1.4.1 run9 (commit e5ef048), signed off with ``--record`` at both grades (``runs/signoff.csv``). The own checks ran on the same database, and ``make macro-paths`` and ``make hold-report`` give the tables below.
 
 .. list-table::
    :header-rows: 1
@@ -516,17 +524,17 @@ Release 1.3.1 is run4, release 1.4 run6 and release 1.4.1 run8 (commit 93bb473),
      - Target
      - run4
      - run6
-     - run8
+     - run9
    * - Hold cells
      - at most 2,047 and 2.47%
      - 2,591, 2.90%
      - 2,299, 2.53%
-     - 1,808, 2.08% (146.3 um2)
+     - 1,810, 2.08% (146.4 um2)
    * - SLVT share
      - at most 3.1%
      - 5.10%
      - 3.80%
-     - 1.44% (637 of 44,165)
+     - 1.44% (637 of 44,167)
    * - Routed utilization
      - 51.5 to 52.5%
      - 52.6%
@@ -536,7 +544,7 @@ Release 1.3.1 is run4, release 1.4 run6 and release 1.4.1 run8 (commit 93bb473),
      - within a few hundred of 49,570
      - 49,570
      - 49,430
-     - 48,856
+     - 48,858
    * - Placed setup before repair
      - within about 5% of 0.909 ns
      - -27.7 ps
@@ -546,7 +554,7 @@ Release 1.3.1 is run4, release 1.4 run6 and release 1.4.1 run8 (commit 93bb473),
      -
      - 7,116.4 um2
      - 7,090.5 um2
-     - 7,027.8 um2
+     - 7,027.9 um2
    * - Standard-cell power at TT, 1.0 GHz
      - at least 5% under run4
      - 6.11 mW
@@ -578,15 +586,15 @@ Release 1.3.1 is run4, release 1.4 run6 and release 1.4.1 run8 (commit 93bb473),
      - +8.1 ps
      - +7.8 ps
 
-The placed setup before repair fell by 10.6 ps, because the registers on the halving paths are LVT now. It stays within the speed grade's aim, and the routed setup at 1.1 GHz rose by 1.7 ps. The instance count is 714 under run4's, with 783 fewer hold cells. The pins were placed anew by the floorplan stage from the new netlist, on the same edges and layers, so the chip takes the new LEF (``runs/handoff.rst``).
+The placed setup before repair fell by 10.6 ps, because the registers on the halving paths are LVT now. It stays within the speed grade's aim, and the routed setup at 1.1 GHz rose by 1.7 ps. The instance count is 712 under run4's, with 781 fewer hold cells. The pins were placed anew by the floorplan stage from the new netlist, on the same edges and layers, so the chip takes the new LEF (``runs/handoff.rst``).
 
 .. list-table:: Hold cells by class, ``make hold-report`` at the fast corner, both modes
    :header-rows: 1
 
    * - Class
      - run6
-     - run8
-     - Cause in run8
+     - run9
+     - Cause in run9
    * - input ports
      - 943
      - 806
@@ -616,7 +624,7 @@ The placed setup before repair fell by 10.6 ps, because the registers on the hal
      - 1,808 (146.3 um2)
      -
 
-.. list-table:: Macro paths, ``make macro-paths`` (functional mode, 0.909 ns), run4 / run8; setup at SS, hold at FF (ps)
+.. list-table:: Macro paths, ``make macro-paths`` (functional mode, 0.909 ns), run4 / run9; setup at SS, hold at FF (ps)
    :header-rows: 1
 
    * - Macro
@@ -650,9 +658,9 @@ The placed setup before repair fell by 10.6 ps, because the registers on the hal
      - 158.0 / 164.4
      - 9.3 / 11.0
    * - ``u_swl.u_hist_even.u_ram``
-     - 81.0 / 110.9
-     - 81.0 / 110.9
-     - 155.4 / 154.8, missed
+     - 81.0 / 85.1
+     - 81.0 / 85.1
+     - 155.4 / 157.5
      - 11.9 / 25.6
    * - ``u_swl.u_hist_odd.u_ram``
      - 85.8 / 111.4
@@ -666,7 +674,7 @@ The placed setup before repair fell by 10.6 ps, because the registers on the hal
    * - Figure
      - run4
      - run6
-     - run8
+     - run9
    * - insertion at TT, clk_core and clk_mem
      - 300.3, 298.1
      - 297.0, 293.3
@@ -701,8 +709,8 @@ The clk_mem miss at SS is 4.0 ps larger than release 1.3.1's, within the 5 ps al
 Not done or unchecked
 ---------------------
 
-- The routed hold stages time the fast corner alone, as sign-off does one corner a session, so they do not hold the 30 ps setup margin at SS inside the repair. Sign-off's setup at SS after them (+48.5 ps on run6 and +50.2 ps on run8 at 1.1 GHz) shows that no path went under the floor.
-- The even histogram macro's loop holds 154.8 ps at FF out of the macro against 155.4 ps at release 1.3.1, and stays listed in ``signoff/pending``. The hold cells and the SLVT share, missed at run6, are met at run8.
-- The clock trims are judged at TT in one session. SS and FF follow them in ``make checks`` but are not aimed at. The hand-off shift SDCs take the register nearest the mean at SS as their reference, and on run8 its leaf buffer is one that the skew trim made LVT, so at FF it stands 4.7 ps ahead of the mean and the scan inputs read about 3.5 ps less hold against it (``runs/handoff.rst``). No guard keeps the trims off the reference's leaf.
+- The routed hold stages time the fast corner alone, as sign-off does one corner a session, so they do not hold the 30 ps setup margin at SS inside the repair. Sign-off's setup at SS after them (+48.5 ps on run6 and +50.2 ps on run9 at 1.1 GHz) shows that no path went under the floor.
+- Every aim of the recovery is met at run9. The insertion window at SS and FF, which no buffer tree holds at all three corners, stays listed in ``signoff/pending`` as before.
+- The clock trims are judged at TT in one session. SS and FF follow them in ``make checks`` but are not aimed at. The hand-off shift SDCs take the register nearest the mean at SS as their reference, and on run8 and run9 its leaf buffer is one that the skew trim made LVT, so at FF it stands 4.7 ps ahead of the mean and the scan inputs read about 3.5 ps less hold against it (``runs/handoff.rst``). No guard keeps the trims off the reference's leaf.
 - The shift constraints' reference register is the one nearest the mean arrival, and trial t11 showed that a small change can move it into another tree and cost 400 delay cells. No guard was built for it.
 - The drops and power figures rest on the macros' typical-only power, and the macro paths on their typical-only timing.

@@ -626,3 +626,13 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 7,027.8, 1,808 hold cells, SLVT 1.44%
      - ``recovery.rst``
+   * - run9
+     - e5ef048 (t20), hold guards into and out of the macros in passes of their own
+     - whole sign-off with ``--record``, SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_1100``; own checks pass
+     - +50.2 at 1.1 GHz, +141.2 at 1.0 GHz
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,027.9, 1,810 hold cells, SLVT 1.44%
+     - ``recovery.rst``

@@ -6,7 +6,7 @@ nowra_dss,bench_hist_updates_per_cycle,1
 nowra_dss,bench_issue_pairs_per_cycle,1
 nowra_dss,bench_workload_end_ns,17432
 nowra_dss,bench_workload_start_ns,13393
-nowra_dss,cell_area_um2,7027.76
+nowra_dss,cell_area_um2,7027.88
 nowra_dss,core_area_um2,28481.7
 nowra_dss,die_area_um2,30051.7
 nowra_dss,excepted_endpoints,9779
@@ -18,7 +18,7 @@ nowra_dss,power_mw,42.4241
 nowra_dss,setup_slack_ns,0.141169
 nowra_dss,synth_cells,38767
 nowra_dss,timed_endpoints,32449
-nowra_dss,wire_length_um,458109
+nowra_dss,wire_length_um,458093
 nowra_dss_1100,bench_axi_read_beats_per_cycle,1
 nowra_dss_1100,bench_axi_write_beats_per_cycle,1
 nowra_dss_1100,bench_droop_to_gate_cycles,8
@@ -26,7 +26,7 @@ nowra_dss_1100,bench_hist_updates_per_cycle,1
 nowra_dss_1100,bench_issue_pairs_per_cycle,1
 nowra_dss_1100,bench_workload_end_ns,15856.8
 nowra_dss_1100,bench_workload_start_ns,12185.8
-nowra_dss_1100,cell_area_um2,7027.76
+nowra_dss_1100,cell_area_um2,7027.88
 nowra_dss_1100,core_area_um2,28481.7
 nowra_dss_1100,die_area_um2,30051.7
 nowra_dss_1100,excepted_endpoints,9779
@@ -38,7 +38,7 @@ nowra_dss_1100,power_mw,46.538
 nowra_dss_1100,setup_slack_ns,0.050169
 nowra_dss_1100,synth_cells,38767
 nowra_dss_1100,timed_endpoints,32449
-nowra_dss_1100,wire_length_um,458109
+nowra_dss_1100,wire_length_um,458093
 nowra_dss_eco1,bench_axi_read_beats_per_cycle,1
 nowra_dss_eco1,bench_axi_write_beats_per_cycle,1
 nowra_dss_eco1,bench_droop_to_gate_cycles,8
