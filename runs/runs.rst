@@ -636,3 +636,13 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 7,027.9, 1,810 hold cells, SLVT 1.44%
      - ``recovery.rst``
+   * - release-1.4.1
+     - a76baf9, clean clone, eight threads
+     - ``make signoff``: SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_1100``, own checks pass; ``make handoff`` and ``make handoff-reading``
+     - +50.2 at 1.1 GHz, +141.2 at 1.0 GHz
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,027.9
+     - ``release-1.4.1.rst``
