@@ -22,7 +22,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  scan-chains scan-chains-bad check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
+  scan-chains scan-chains-bad eco-src check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
 all: gds
 
 $(BUILD):
@@ -499,6 +499,39 @@ signoff:
 	$(MAKE) --no-print-directory equivalence-final >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^SCAN CHAINS\|^XCHECK\|Verdict\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
 	exit $$failed
+
+# ECO 2: SATURATING ERROR AND DROP COUNTS
+# The ECO's RTL, specification, bench, model and case changes are patches in eco/saturating_counts/, applied to a
+# copy of the released rtl/, tb/, model/, tests/, the interface note and design.json under $(ECO). The copy is
+# rebuilt only when the content of a patch or of a released file changes, and make writes the copy's design
+# description beside it. The released design, bench and scripts are not changed.
+ECO_NAME = nowra_dss_eco2
+ECO = build/$(ECO_NAME)
+ECO_DIR = eco/saturating_counts
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_BASE = design.json doc/interface.rst $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
+$(ECO):
+	mkdir -p $@
+
+$(ECO)/src.sig: FORCE | $(ECO)
+	$(call write_signature,$(ECO_PATCHES) $(ECO_BASE) scripts/eco_design.py,$(ECO_PATCHES))
+
+$(ECO)/design.json: $(ECO)/src.sig
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/doc
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	cp doc/interface.rst $(ECO_SRC)/doc/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --copy $(ECO_SRC) --output $@
+
+eco-src: $(ECO)/design.json
+
+-include $(wildcard $(ECO_DIR)/*.mk)
 
 # TOOL BOUNDARY
 boundary:
