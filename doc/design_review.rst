@@ -218,6 +218,46 @@ The recovery plan (Nowra-DSS plan, section Release 1.4) was reviewed once before
      - recovery touches no cell on a path that starts or ends at a macro pin, and those paths keep at least release 1.3.1's slack; from release 1.4.1 the global route's setup repair and the functional mode's routed hold repair see each macro path with its release 1.3.1 figure taken off its slack (``flow/macro_guard.tcl``); figures through the macros stay estimates
      - ``make macro-paths`` on the routed database before and after (``runs/recovery.rst``, sections Macro paths and Second round)
 
+Release 1.5 and ECO 2: spare cells and a metal-only ECO
+-------------------------------------------------------
+
+The plan of the spare-cell base and of ECO 2 (Nowra-DSS plan, sections Release 1.5 and ECO 2) was reviewed once before the first layout with spares. Each finding names the fix and the run that covers it. ``nowra_dss_eco2`` and ``nowra_dss_1100_eco2`` are the ECO's sign-off configurations at the two grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - One cluster of the mix is 15 cells and about 1.4 um2. A 15 um reach to every register needs 42 to 72 clusters, 58 to 95 um2, where run9 sits at 52.3% of a 52.5% ceiling.
+     - medium
+     - area and pitch derived together from the LEF and run9's 52.28%: 30 clusters, 44.9 um2, 456 instances, a 7 by 3 grid of 34.4 by 32.8 um and three clusters more at each of four named register groups; reach 15.1 um at the 90th percentile and 22.0 um at most for the registers open to spares, stated before the first layout
+     - routed utilization of release 1.5 within 51.5 to 52.5% (``make checks``, sign-off) and the spare table by type and region (``runs/spares.rst``)
+   * - M2
+     - A non-scan spare flop cannot be stitched into a chain by metal, and the mix has no clock gate. A used spare keeps its name, so a name exclusion lets a clocked flop off every chain pass the scan checks while full scan is lost.
+     - medium
+     - the cluster flop is SDFHx1 with CLK, D, SI and SE tied low; an ICGx1 in the clusters at the configuration and status registers; the scan stitch and the scan checks leave a flop out only while its clock pin is on a tie net
+     - the bad cases of ``make scan-shift``, ``make scan-enable``, ``make scan-chains-bad`` and ``make check-floorplan-bad``, each with a spare flop whose clock is joined to a clock net and which lies on no chain
+   * - M3
+     - Routing the ECO on release 1.5's database with the layers set to M2 to M5 stops on old guides on M6 and M7, holding the other nets as special wiring from the database crashes, and a restore that changes any held shape fails sign-off's held layers.
+     - medium
+     - route in a scratch session read from release 1.5's DEF, splice only the changed nets' wiring into a copy of the release DEF and read the final database from it; changed nets with wires on M6 or above keep them and gain only M2 to M5 branches, listed before the route
+     - sign-off's frozen check with base_layers and the held layers, and nets_rerouted within its goal, for ``nowra_dss_eco2`` and ``nowra_dss_1100_eco2``
+   * - M4
+     - A bound on rerouted nets from the netlist difference misses the 16 to 32 tie nets that the mapped spares leave.
+     - low
+     - the bound comes from the database's connection difference after mapping: new nets, existing nets whose pins change, and every tie net that a mapped spare leaves
+     - the nets_rerouted goal of both ECO configurations
+   * - M5
+     - A GDS layer comparison of the project's own, with a moved-cell test, would copy a sign-off check.
+     - low
+     - no comparison check of our own; sign-off's frozen base_layers and held layers, with drc and lvs, prove the reused masks, and the run record lists the layers that the ECO changed, from the changed nets' wiring
+     - the ECO configurations' frozen check and the layer list in ``runs/eco2.rst``
+
 Surviving mutants
 -----------------
 

@@ -562,3 +562,89 @@ Levers and estimate
      - as above
      - no worse
      - unchanged within 2 ps, no cell on them touched by recovery
+
+Release 1.5: spare cells
+------------------------
+
+Once the base layers of release 1.4.1 are on masks, a change that needs new logic would cost a full mask set. Release 1.5 therefore puts an array of spare cells into release 1.4.1's layout. The RTL, bench, constraints, outline of 438 rows, macro and pin placement, both grades and the flow's stages stay as they are, and every target of release 1.4.1 holds. The spares are created in the global placement stage, after global placement, and legalized with the rest by the detailed placement that follows.
+
+Spare mix
+~~~~~~~~~
+
+The mix follows the netlist's own gates. Run9's synthesized netlist (38,767 cells) has, besides 9,243 flops and 196 clock gates, 9,002 inverters, about 5,300 two-input AND, OR, NAND, NOR, XOR and XNOR gates, 977 full adders, 758 wide AND and OR gates (AND4, AND5, OR4, OR5) and about 12,000 AND-OR and OR-AND gates (AO32 and OA332 lead). Any of these can be rebuilt from two-input gates, AOI21 and OAI21 in two levels, XOR and XNOR serve the adders and compares, and NAND4 and NOR4 the wide decodes. ECO 1's patch copied 483 logic cells back (their types were not recorded) and added 37 flops and a clock gate, so a register change needs a scan flop and, at a configuration register, a clock gate.
+
+.. list-table:: One cluster, all LVT
+   :header-rows: 1
+
+   * - Cells
+     - Area um2
+   * - INVx1, BUFx2, NAND2xp33, NOR2xp33, AND2x2, OR2x2
+     - 0.408
+   * - XOR2xp5, XNOR2xp5, AOI21xp33, OAI21xp33, NAND4xp25, NOR4xp25
+     - 0.583
+   * - SDFHx1 (the netlist's scan flop), with CLK, D, SI and SE tied low
+     - 0.365
+   * - TIELOx1 and TIEHIx1, which tie every input of the cluster
+     - 0.087
+   * - cluster of 15 cells
+     - 1.443
+   * - ICGx1, in the clusters at the configuration and status registers
+     - 0.262
+
+Count, pitch and reach
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run9 uses 14,889.1 um2 of the 28,481.7 um2 core (52.28%), which leaves 63.8 um2 to the 52.5% ceiling. We keep about 19 um2 of that for the repair to vary, so the spares get about 45 um2, that is 30 clusters.
+
+- A grid of 7 columns and 3 rows (pitch 34.4 by 32.8 um) stands over the standard-cell rows below the north keep-out. A grid site in a keep-out moves to the nearest free point, and one that then lands within 15 um of another is dropped, which leaves 18.
+- Three more clusters stand at each of the core domain's configuration and status registers (``u_ctl_core``), the memory domain's (``u_ctl_mem``), the scheduler (``u_bsc``) and the traffic generator's counters (``WRITES``, ``READS`` and ``ERRORS``). Each group is split in three along x and a cluster goes to the median point of each part.
+- No cluster sits within 12 um of a macro's pin edge, where nine in ten of the hold buffers at each macro lie in run9, nor within 20 um of the north edge, over the vector port's operand registers.
+- The six clusters at the configuration and status registers also get an ICGx1.
+
+This gives 30 clusters, 456 instances and 44.9 um2, so routed utilization should rise from 52.28% to about 52.44%. On run9's placement, the registers in the area open to spares (4,632 of 9,439) lie within 15.1 um of a cluster at the 90th percentile and 22.0 um at most. Registers under the keep-outs are farther, up to 49 um. The 66 registers of ``DROPPED`` and ``ERRORS`` lie within 17.6 um of a cluster.
+
+Ties, dont_touch and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every input of a cluster is tied by its own TIELO or TIEHI, and the outputs are left open.
+- The gates, clock gate and tie cells are dont_touch, and so are the tie nets, so that no repair sizes, buffers or removes them. The flop is left free for the tree builder. With its clock pin on a tie net it is no clock sink and joins no chain.
+- The scan stitch, the floorplan check, the scan-shift simulation, the scan-enable proof and the chain rules leave out a flop only while its clock pin is on a tie net, never by name, because a spare keeps its name when an ECO puts it to use. Each check's bad case has a spare flop whose clock is joined to a clock net and which lies on no chain, and the check must refuse it.
+- The routed hold repair is the last chance to add cells before the masks. It times setup at SS in the same session as hold at FF where the router allows, and the run record says which it did.
+
+ECO 2: saturating error and drop counts
+---------------------------------------
+
+The four 16-bit fields of ``DROPPED`` and ``ERRORS`` wrap after 65,535 events. A slave that answers a region with SLVERR gives one R beat error per clk_mem cycle, so ``ERRORS[31:16]`` wraps every 131 us, and a reading taken once a millisecond can show a small count after millions of errors. After ECO 2 each field holds at 0xFFFF until a reset of its domain, and ``ERRORS`` also until ``SIG_CLEAR`` (interface note, sections "AXI4 master" and "Register map"). Every other counter wraps as before. The RTL, specification, model, bench and case changes are patches in ``eco/saturating_counts/``, which make applies to a copy under ``build/``.
+
+The change is made on release 1.5's routed database by metal and vias alone, and released as 1.6.
+
+- The patched RTL is synthesized with the released script, and the patch finder gives the smallest netlist difference per changed register in the spare mix's gate types.
+- Each new gate takes the nearest free spare of its type, whose inputs leave their tie nets. No cell is added, removed, moved or resized, and the filler cells stay.
+- Only the changed nets are routed, on M2 to M5, in a scratch session read from release 1.5's DEF with every other net held. Their wiring is spliced into a copy of the release DEF, from which the final database is read.
+- A changed net that has wires on M6 or above keeps them and gains only M2 to M5 branches. These nets are listed before the route.
+- Every path through a changed net is timed at SS and FF at both grades before the route, with the spares' pin loads. No hold cell can be added, so a miss is mended by the choice of spares, a spare buffer or a reroute.
+
+Estimate
+~~~~~~~~
+
+Each field needs an all-ones detector of four NAND4 and a NOR4, and one or two gates that qualify the counter's clock-gate enable (``DROPPED``) or its increment (``ERRORS``), whose loads move to the new net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+   * - Spares used
+     - 16 NAND4, 4 NOR4 and 4 to 8 two-input gates or inverters, in 16 to 20 clusters near the counters
+   * - New nets
+     - 24 to 28, one for each gate's output
+   * - Existing nets whose pins change
+     - 64 counter bits that gain a NAND4 input, and 4 to 8 enable or increment nets whose loads move
+   * - Tie nets that a used spare leaves
+     - 30 to 40, the TIELO and TIEHI nets of each cluster used
+   * - Nets rerouted (sign-off's bound, set from the connection difference after mapping)
+     - about 130
+   * - Setup of the changed paths at SS, 1.1 GHz
+     - over 400 ps on clk_core (flop to NAND4, NOR4 and the gate to the clock gate's enable, 20 to 30 um of wire) and over 1,200 ps on clk_mem
+   * - Hold of the changed paths at FF
+     - no new hold path shorter than the one it replaces, since each gate adds delay in front of the old enable or increment
