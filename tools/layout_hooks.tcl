@@ -36,3 +36,10 @@ proc repair_routes {{margin 0}} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# ECO LAYERS
+# The router keeps the given nets to the layer range as far as it can; wire that they already have elsewhere
+# stays and is reported.
+proc keep_to_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
