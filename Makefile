@@ -151,7 +151,8 @@ check-floorplan-bad: | $(BUILD)
 	  > $(BUILD)/floorplan_bad.log 2>&1; then \
 	  echo "floorplan check passed a bad floorplan"; exit 1; fi
 	@grep -q "^FAIL die" $(BUILD)/floorplan_bad.log && grep -q "^FAIL pins" $(BUILD)/floorplan_bad.log \
-	  && ! grep -q Traceback $(BUILD)/floorplan_bad.log \
+	  && grep -q "^FAIL 16 scan chains.*1 spare flops left out.*1 scan flops are on no chain, such as spare_01_sdfh" \
+	    $(BUILD)/floorplan_bad.log && ! grep -q Traceback $(BUILD)/floorplan_bad.log \
 	  || { cat $(BUILD)/floorplan_bad.log; exit 1; }
 	@echo "floorplan check refused the bad floorplan, as it should"
 
@@ -251,6 +252,14 @@ hold-report-bad: | $(BUILD)
 	  && ! grep -q "hold[12]:\|Traceback" $(BUILD)/hold_report_bad.log && [ ! -e $(BUILD)/hold_report_bad.txt ] \
 	  || { cat $(BUILD)/hold_report_bad.log; exit 1; }
 	@echo "hold report refused the cells that have no class, as it should"
+
+# SPARE TABLE
+# The spare cells by type and region with their area, and the distance from the registers to the nearest cluster,
+# on the routed database.
+.PHONY: spare-table
+
+spare-table: $(FINAL).odb
+	python3 scripts/spare_table.py --def $(FINAL).def --spares $(BUILD)/spares.txt --settings $(SETTINGS)
 
 # MACRO PATHS
 # The worst setup path at the slow corner and hold path at the fast one from and to each macro, one session a
@@ -430,7 +439,8 @@ max-tree-gating-bad: | $(BUILD)
 # SCAN SHIFT
 # Shifts a pattern through all 16 chains of the routed netlist, every flop starting unknown, with the chain
 # lengths that the tree stage left. The same run then feeds it the broken chains of the bad cases, and
-# each must be refused. $(1) is the routed folder, $(2) the simulator's work folder.
+# each must be refused. The scan checks leave a flop out only while its clock pin is on a tie net (a spare),
+# and each has a bad case that joins a spare's clock to a clock net. $(1) is the routed folder, $(2) the simulator's work folder.
 define scan_shift_check
 	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --netlist $(1)/final.v \
 	  --order $(1)/scan_order_cts.txt --bad tests/cases/scan_shift_bad.toml --work $(2)
@@ -453,7 +463,8 @@ scan-enable: $(SCAN_ENABLE_NETLIST)
 # SCAN CHAIN RULES
 # The chains are reordered after the trees, later than the placement that CI checks, so the rules are checked
 # again on the routed netlist. The bad case has 4 chains, one stepping from clk_core to clk_mem, clk_core
-# chains 2 flops apart, and one ending on a synchronizer's first stage.
+# chains 2 flops apart, and one ending on a synchronizer's first stage, beside a tied spare flop and one whose
+# clock is joined to a clock net and which lies on no chain.
 SCAN_CHAIN_NETLIST = $(FINAL).v
 SCAN_CHAIN_CHECK = python3 scripts/scan_chain_check.py --liberty $(SLOW_LIBERTY) \
   --domains $(call setting,scan_domains) --asynchronous $(call setting,asynchronous_inputs)
@@ -467,7 +478,10 @@ scan-chains-bad: | $(BUILD)
 	@grep -q "^FAIL chain domain: chain 2 steps from clk_core" $(BUILD)/scan_chains_bad.log \
 	  && grep -q "^FAIL chain length: clk_core chains" $(BUILD)/scan_chains_bad.log \
 	  && grep -q "^FAIL chain end: chain 3 ends on synchronizer first stage" $(BUILD)/scan_chains_bad.log \
-	  && ! grep -q "Traceback\|^FAIL netlist\|^FAIL chain structure\|^FAIL flop domain" $(BUILD)/scan_chains_bad.log \
+	  && grep -q "^FAIL chain coverage: clocked flop spare_1_sdfh is on no chain" $(BUILD)/scan_chains_bad.log \
+	  && grep -q "^1 flops left out: clock pin on a tie net" $(BUILD)/scan_chains_bad.log \
+	  && ! grep -q "Traceback\|^FAIL netlist\|^FAIL chain structure\|^FAIL flop domain\|^FAIL.*spare_0" \
+	    $(BUILD)/scan_chains_bad.log \
 	  || { cat $(BUILD)/scan_chains_bad.log; exit 1; }
 	@echo "scan chain check refused the chains that break the rules, as it should"
 
@@ -497,6 +511,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-chains-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory boundary >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory equivalence-final >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory spare-table >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^SCAN CHAINS\|^XCHECK\|Verdict\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
 	exit $$failed
 

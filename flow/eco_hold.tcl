@@ -7,10 +7,22 @@ set out_dir $::env(STAGE_DIR)
 set mode $::env(ECO_MODE)
 set result $::env(ECO_TO)
 
-# DESIGN AT THE FAST CORNER, ONE MODE
+# DESIGN, ONE MODE
+# In shift, setup at SS is timed in the same session as hold at FF, so that no delay cell takes a path under
+# the setup floor. With both corners loaded the router reads hold at FF within 0.6 ps of a session of the fast
+# corner alone, and on the low side. The functional mode's stage times FF alone: its macro guards can't be set
+# for one corner, and at SS the guard of the paths out of the macros padded 370 ends (runs/spares.rst).
+set corners [expr {$mode eq "func" ? {fast} : $repair_corners}]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib [concat [dict get $corner_libs fast] $macro_libs] { read_liberty $lib }
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty -corner $corner $lib }
+  }
+} else {
+  foreach lib [concat [dict get $corner_libs fast] $macro_libs] { read_liberty $lib }
+}
 read_db $out_dir/$::env(ECO_FROM).odb
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
@@ -28,8 +40,8 @@ read_sdc constraints/$mode.sdc
 
 # A delay cell that hold repair swaps in at FF can drive a long net that SS then reads over the Liberty slew
 # limit: a scan input's port buffer, made an HB1xp67, read 340 ps at SS against 320. The repair here is held
-# to a slew limit that keeps its nets under the limit at SS.
-set_max_transition $routed_hold_slew_limit [current_design]
+# under that limit at SS.
+set_max_transition [dict get $routed_hold_slew_limit [lindex $corners 0]] [current_design]
 
 # HOLD REPAIR ON THE ROUTES
 # Only the ends that miss the margin get delay cells or new sizes. Each net of a new, resized or moved cell
@@ -39,6 +51,7 @@ set_max_transition $routed_hold_slew_limit [current_design]
 # two passes: with both guards on at once, a histogram macro's read-modify-write loop, which runs out of the
 # macro and back in, would carry both aims.
 set passes [expr {$mode eq "func" ? {into out} : {none}}]
+set setup_guard [expr {[llength $corners] > 1 ? [list -setup_margin $setup_floor] : {}}]
 foreach pass $passes {
   if {$pass ne "none"} { guard_macro_paths hold $routed_hold_margin $pass }
   for {set round 1} {$round <= 3} {incr round} {
@@ -50,7 +63,7 @@ foreach pass $passes {
     set before [cell_states]
     global_route -start_incremental
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $routed_hold_margin {*}[hold_options]
+    repair_timing -hold -hold_margin $routed_hold_margin {*}$setup_guard {*}[hold_options]
     set_dont_use $hold_cells
     detailed_placement
 

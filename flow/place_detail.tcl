@@ -59,6 +59,154 @@ detailed_placement
 optimize_mirroring
 global_connect
 
+# SPARES
+# The spares are put in once the rest is legal, and legalized into free sites while every other cell is held,
+# so that the trees and repairs that follow start from the placement that they would have without spares: put
+# in before legalization, the spares moved the registers enough to change the trees by up to 38 um2 of cells.
+# Spare gates and tie cells are dont_touch, so that no repair sizes, moves to another net or removes them. The
+# flops are left to the tree builder, and with their clock, data, scan and enable pins tied low they are no
+# clock sinks and lie on no chain.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+
+set keep_out [list [list $core_x0 [expr {$core_y1 - $spare_north_room}] $core_x1 $core_y1]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu) - $macro_halo}]
+  set y1 [expr {[$box yMax] / double($dbu) + $macro_halo}]
+  # The macros' pins lie on the west edge of their view, so N and FS orientations face west.
+  if {[$inst getOrient] in {R0 MX}} {
+    lappend keep_out [list [expr {$x0 - $spare_pin_room}] $y0 [expr {$x1 + $macro_halo}] $y1]
+  } else {
+    lappend keep_out [list [expr {$x0 - $macro_halo}] $y0 [expr {$x1 + $spare_pin_room}] $y1]
+  }
+}
+
+proc spare_room {x y} {
+  global keep_out core_x0 core_y0 core_x1 core_y1
+  if {$x < $core_x0 + 4 || $x > $core_x1 - 4 || $y < $core_y0 + 1 || $y > $core_y1 - 1} { return 0 }
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 3 && $x < $x1 + 3 && $y > $y0 - 1 && $y < $y1 + 1} { return 0 }
+  }
+  return 1
+}
+
+proc nearest_room {x y} {
+  for {set radius 0} {$radius <= 40} {incr radius} {
+    for {set dx -$radius} {$dx <= $radius} {incr dx} {
+      set dy [expr {$radius - abs($dx)}]
+      foreach y_try [lsort -unique [list [expr {$y + $dy}] [expr {$y - $dy}]]] {
+        if {[spare_room [expr {$x + $dx}] $y_try]} { return [list [expr {$x + $dx}] $y_try] }
+      }
+    }
+  }
+  error "no room for a spare cluster near $x $y"
+}
+
+# CLUSTER SITES
+# The clusters at the named registers come first. A grid site then stands wherever no cluster is within
+# spare_site_spacing, since the grid only fills in the rest.
+set sites {}
+foreach {region group} $spare_dense {
+  lassign $group count pattern
+  set places {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]] || ![regexp $pattern [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend places [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  if {[llength $places] < $count} { error "spare region $region has [llength $places] registers" }
+  set places [lsort -real -index 0 $places]
+  set slice [expr {[llength $places] / double($count)}]
+  for {set k 0} {$k < $count} {incr k} {
+    set part [lrange $places [expr {int($k * $slice)}] [expr {int(($k + 1) * $slice) - 1}]]
+    set xs [lsort -real [lmap place $part { lindex $place 0 }]]
+    set ys [lsort -real [lmap place $part { lindex $place 1 }]]
+    set middle [expr {[llength $part] / 2}]
+    lappend sites $region {*}[nearest_room [expr {round([lindex $xs $middle])}] [expr {round([lindex $ys $middle])}]]
+  }
+}
+
+lassign $spare_grid columns rows
+set grid_y1 [expr {$core_y1 - $spare_north_room}]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / $columns}]
+    set y [expr {$core_y0 + ($row + 0.5) * ($grid_y1 - $core_y0) / $rows}]
+    lassign [nearest_room [expr {round($x)}] [expr {round($y)}]] x y
+    set apart 1
+    foreach {region x_site y_site} $sites {
+      if {hypot($x - $x_site, $y - $y_site) < $spare_site_spacing} { set apart 0 }
+    }
+    if {$apart} { lappend sites grid $x $y }
+  }
+}
+
+# CLUSTERS
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set spare_log [open $out_dir/spares.txt w]
+set spares [dict create]
+set cluster 0
+foreach {region x y} $sites {
+  set name [format spare_%02d $cluster]
+  set low [odb::dbNet_create $block ${name}_lo]
+  set high [odb::dbNet_create $block ${name}_hi]
+  set cells [concat $spare_ties $spare_gates $spare_flop]
+  if {$region in $spare_clock_gate_regions} { lappend cells $spare_clock_gate }
+  set offset 0.0
+  set line 0
+  foreach cell $cells {
+    set master [$db findMaster ${cell}_ASAP7_75t_L]
+    if {$master eq "NULL"} { error "no master $cell" }
+    regsub {x[0-9p]+$} $cell {} kind
+    set inst [odb::dbInst_create $block $master ${name}_[string tolower $kind]]
+    dict set spares [$inst getName] $region
+    $inst setLocation [expr {round(($x + $offset) * $dbu)}] [expr {round(($y + $line * $row_height) * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set offset [expr {$offset + $width}]
+    if {$offset > 2.2} {
+      set offset 0.0
+      incr line
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set pin [$mterm getName]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {$kind eq "TIELO"} { odb::dbITerm_connect [$inst findITerm $pin] $low }
+        if {$kind eq "TIEHI"} { odb::dbITerm_connect [$inst findITerm $pin] $high }
+        continue
+      }
+      set tie [expr {$kind in {INV NAND2 NAND4 AND2 XNOR2 OAI21} ? $high : $low}]
+      odb::dbITerm_connect [$inst findITerm $pin] $tie
+    }
+    if {$kind ne "SDFH"} { $inst setDoNotTouch 1 }
+    puts $spare_log "$name $region [format %.1f $x] [format %.1f $y] [$inst getName] [$master getName]"
+  }
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+  incr cluster
+}
+close $spare_log
+
+set held [lmap inst [$block getInsts] {
+  expr {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $spares [$inst getName]] ? $inst : [continue]}
+}]
+foreach inst $held { $inst setPlacementStatus FIRM }
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+global_connect
+puts "spares: $cluster clusters, [dict size $spares] cells"
+
 # CHECKS
 check_placement -verbose
 report_design_area

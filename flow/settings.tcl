@@ -75,6 +75,29 @@ set m7_strap_pitch 10.0            ;# a quarter of the supply pitch
 # PLACEMENT
 set place_density 0.45
 
+# SPARES
+# Clusters of spare cells for a metal-only change, put in once the placement is legal.
+# Each cluster holds one of each gate, one scan flop and a tie cell of each level, and the clusters at the
+# configuration and status registers also a clock gate. A grid of spare_grid columns and rows stands over the
+# standard-cell rows, and spare_dense adds clusters at the registers that a later change is most likely to
+# touch, each group split along x. A grid site in a keep-out moves to the nearest room, and one near another
+# cluster is dropped. Sizes and counts are derived in the plan, section Release 1.5.
+set spare_gates {INVx1 BUFx2 NAND2xp33 NOR2xp33 AND2x2 OR2x2 XOR2xp5 XNOR2xp5 AOI21xp33 OAI21xp33 NAND4xp25 NOR4xp25}
+set spare_flop SDFHx1
+set spare_clock_gate ICGx1
+set spare_ties {TIELOx1 TIEHIx1}
+set spare_grid {7 3}
+set spare_site_spacing 15.0        ;# um from a grid site to the nearest cluster
+set spare_dense {
+  core_registers      {3 {^u_ctl_core\.}}
+  memory_registers    {3 {^u_ctl_mem\.}}
+  scheduler           {3 {^u_bsc\.}}
+  traffic_counters    {3 {^u_mtg\.(writes|errors_b|u_read_data\.(reads|errors))}}
+}
+set spare_clock_gate_regions {core_registers memory_registers}
+set spare_pin_room 12.0            ;# um from a macro's pin edge, where nine in ten of its hold buffers lie
+set spare_north_room 20.0          ;# um below the north edge of the core, over the vector port's operand registers
+
 # SCAN
 set scan_chain_count 16
 set scan_domains {clk_core clk_mem hclk}
@@ -91,7 +114,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set setup_margin 0
 set hold_margin 5                  ;# ps, on estimated wires
 set routed_hold_margin 9           ;# ps on extracted wires, which leaves sign-off about 7 ps at FF for timing at the chip level
-set routed_hold_slew_limit 150      ;# ps at FF, where slews are about half those at SS, under the 320 ps Liberty limit
+# ps, under the 320 ps Liberty limit at SS: at FF, where slews are about half those at SS, in a session of that
+# corner alone, and at SS where a hold stage times it beside FF
+set routed_hold_slew_limit {fast 150 slow 300}
 # The floor for setup at SS at 1.1 GHz is 30 ps, and hold repair may not take a path under it. Vt recovery and
 # the routed setup repair aim 10 ps above it, for the difference between the flow's timing and sign-off's.
 set setup_floor 30

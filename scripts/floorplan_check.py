@@ -199,6 +199,12 @@ def is_flop(master):
     return master.startswith("SDFH") or master.startswith("DFF")
 
 
+def clock_on_tie(netlist, flop):
+    """A spare flop, whose clock pin is on a net that a tie cell drives, is no clock sink."""
+    driver = netlist.driver.get(netlist.net_of.get((flop, "CLK")))
+    return driver is not None and driver[0] != "PIN" and re.match(r"TIE(LO|HI)", netlist.master(driver[0])) is not None
+
+
 def clock_domain(netlist, flop, functional_clocks, memo):
     """The functional clock port behind a flop's clock pin, through buffers, gates and the clock mux."""
     start = netlist.net_of.get((flop, "CLK"))
@@ -487,6 +493,8 @@ def check_chains(report, design, netlist, settings):
     asynchronous = set(settings["asynchronous_inputs"].split())
     count = int(settings["scan_chain_count"])
     flops = [name for name, component in design["components"].items() if component["master"].startswith("SDFH")]
+    spares = [flop for flop in flops if clock_on_tie(netlist, flop)]
+    flops = [flop for flop in flops if flop not in spares]
     memo = {}
     domain_of = {}
     problems = []
@@ -519,7 +527,7 @@ def check_chains(report, design, netlist, settings):
         on_chain.update(members)
     missing = [flop for flop in flops if flop not in on_chain]
     if missing:
-        problems.append("%d scan flops are on no chain, such as %s" % (len(missing), missing[0]))
+        problems.insert(0, "%d scan flops are on no chain, such as %s" % (len(missing), missing[0]))
 
     lengths = defaultdict(list)
     for index, members in enumerate(chains):
@@ -550,6 +558,8 @@ def check_chains(report, design, netlist, settings):
             problems.append("%s chains run from %d to %d flops" % (domain, min(found), max(found)))
     summary = ", ".join("%s %d x %s" % (domain, len(lengths.get(domain, [])), sorted(set(lengths.get(domain, []))))
                         for domain in domains)
+    if spares:
+        summary += "; %d spare flops left out, clock pin on a tie net" % len(spares)
     report.verdict("%d scan chains inside their domains (%s)" % (count, summary), problems)
 
 

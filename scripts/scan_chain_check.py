@@ -6,7 +6,7 @@ import time
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from scan_enable import Refused, read_liberty, read_netlist, single_input_polarity
+from scan_enable import Refused, read_liberty, read_netlist, single_input_polarity, tie_nets
 
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
@@ -21,6 +21,7 @@ class Netlist:
     def __init__(self, text, cells):
         instances, self.inputs, assigns = read_netlist(text, buses=True)
         self.outputs = output_ports(text)
+        self.tied = tie_nets(instances, self.inputs, assigns, cells)
         self.cells = cells
         self.masters = {}
         self.pins = {}
@@ -315,10 +316,12 @@ def report(rule, failures, passed_text):
 
 
 def check(netlist, arguments):
-    flops = sorted(name for name in netlist.masters if netlist.kind(name) == "scan flop")
-    flop_set = set(flops)
-    if not flops:
+    scan_flops = sorted(name for name in netlist.masters if netlist.kind(name) == "scan flop")
+    if not scan_flops:
         raise Refused("the netlist has no scan flops")
+    flops = [flop for flop in scan_flops if not netlist.tied(netlist.net_of(flop, "CLK"))]
+    flop_set = set(flops)
+    print("%d flops left out: clock pin on a tie net" % (len(scan_flops) - len(flops)))
     domain_of, unknown = find_domains(netlist, flops, arguments.domains)
     stages = first_stages(netlist, flops, domain_of, set(arguments.asynchronous))
 
@@ -328,7 +331,6 @@ def check(netlist, arguments):
     extra = sorted(port for port in netlist.inputs if re.fullmatch(r"%s\[(\d+)\]" % SCAN_IN, port)
                    and int(port.split("[")[1].rstrip("]")) >= arguments.chains)
     structure += ["port %s is beyond the %d chains" % (port, arguments.chains) for port in extra]
-    structure += ["flop %s is on no chain" % plain(flop) for flop in flops if flop not in chain_of]
     structure += ["chain %d has no flops" % index for index in sorted(chains) if not chains[index]]
 
     # Table
@@ -387,10 +389,12 @@ def check(netlist, arguments):
     passed &= report("chain end", bad_ends + unjudged, "no chain ends on a synchronizer first stage")
 
     # Coverage and ports
+    uncovered = ["clocked flop %s is on no chain" % plain(flop) for flop in flops if flop not in chain_of]
+    passed &= report("chain coverage", uncovered, "every scan flop with its clock pin on a clock net is on a chain")
     if len(chains) != arguments.chains and not structure:
         structure.append("%d chains found, %d expected" % (len(chains), arguments.chains))
     passed &= report("chain structure", structure, "%d flops on %d chains from %s to %s" % (
-        len(flops), len(chains), SCAN_IN, SCAN_OUT))
+        len(chain_of), len(chains), SCAN_IN, SCAN_OUT))
     return passed
 
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Proves that with scan_en at 1 every flop of a netlist loads its scan input, whatever its data input does.
 
-Two facts make the proof, and the check fails unless it finds both for every flop:
+Two facts make the proof, and the check fails unless it finds both for every flop whose clock pin is not on a
+tie net:
 
 1. The flop's SE pin is driven from the scan_en port through single-input cells only, each of which passes its
    input on or inverts it by its Liberty function, with an even number of inversions. SE is then 1 whenever
@@ -272,7 +273,7 @@ def read_netlist(text, buses=False):
                 pieces = tokens[start:end]
                 if len(pieces) == 1 or (len(pieces) == 4 and pieces[1] == "["):
                     pins[pin] = "".join(pieces).strip()
-                elif buses and pieces[0] == "{" and pieces[-1] == "}":
+                elif buses and pieces and pieces[0] == "{" and pieces[-1] == "}":
                     pins[pin] = concatenation(pieces[1:-1])
                 elif pieces:
                     pins[pin] = None          # a concatenation or expression: never followed
@@ -305,6 +306,11 @@ def check(netlist_text, cells):
         raise Refused("latch %s is no flop and has no scan enable" % latches[0])
     if not flops:
         raise Refused("the netlist has no flops")
+    tied = tie_nets(instances, inputs, assigns, cells)
+    left_out = [name for _, name, pins in flops if tied(pins.get("CLK"))]
+    flops = [flop for flop in flops if flop[1] not in left_out]
+    if not flops:
+        raise Refused("the netlist has no flop with its clock pin on a clock net")
 
     followed = {master: loads_scan_input(master, cells[master]) for master in {master for master, _, _ in flops}}
     # Polarity of each net against scan_en, found once per net.
@@ -340,8 +346,9 @@ def check(netlist_text, cells):
     deepest = 0
     for master, name, pins in flops:
         net = dict_pin(pins, "SE", name)
-        if re.fullmatch(r"\d+'[bB][01]", net):
-            raise Refused("flop %s has SE tied to %s" % (name, net))
+        if tied(net):
+            raise Refused("flop %s is clocked but its SE is on tie net %s, so it never loads its scan input"
+                          % (name, net))
         try:
             inversions, depth = trace(net, set())
         except Refused as refusal:
@@ -349,7 +356,9 @@ def check(netlist_text, cells):
         if inversions % 2:
             raise Refused("flop %s: SE is scan_en inverted (%d inversions)" % (name, inversions))
         deepest = max(deepest, depth)
-    lines = ["%s with SE at 1: next state is %s whatever D holds" % (master, state) for master, state in sorted(followed.items())]
+    lines = ["%d flops left out: clock pin on a tie net" % len(left_out)]
+    lines += ["%s with SE at 1: next state is %s whatever D holds" % (master, state)
+              for master, state in sorted(followed.items())]
     lines.append("%d flops: SE comes from %s through at most %d single-input cells, none inverting in sum"
                  % (len(flops), SCAN_ENABLE_PORT, deepest))
     if unknown:
@@ -364,10 +373,68 @@ def dict_pin(pins, pin, name):
     return net
 
 
+# TIE NETS
+CONSTANT = re.compile(r"\d+'[bB][01]")
+
+
+def tie_cell(cell):
+    outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+    return bool(outputs) and all(pin in cell["functions"] and parse_function(cell["functions"][pin]) in (0, 1)
+                                 for pin in outputs)
+
+
+def tie_nets(instances, inputs, assigns, cells):
+    """A test for a net that is a constant or whose only driver is a cell with constant outputs. A pin of a cell
+    without a view counts as a driver."""
+    drivers = {}
+    for master, name, pins in instances:
+        cell = cells.get(master)
+        for pin, nets in pins.items():
+            for net in nets if isinstance(nets, list) else [nets]:
+                if net is not None and (cell is None or cell["pins"].get(pin) != "input"):
+                    drivers.setdefault(net, []).append(master)
+
+    def tied(net):
+        seen = set()
+        while net in assigns and net not in seen:
+            seen.add(net)
+            net = assigns[net]
+        if net is None:
+            return False
+        found = drivers.get(net, [])
+        return bool(CONSTANT.fullmatch(net)) or (net not in inputs and len(found) == 1 and found[0] in cells
+                                                 and tie_cell(cells[found[0]]))
+    return tied
+
+
+def clock_spare_flop(text, cells):
+    """Joins the clock pin of the first flop whose clock is on a tie net to the clock net of the nearest clocked
+    flop, leaving its other pins as they are."""
+    instances, inputs, assigns = read_netlist(text)
+    tied = tie_nets(instances, inputs, assigns, cells)
+    flops = [(name, pins) for master, name, pins in instances if master in cells and cells[master].get("ff")]
+    spares = [index for index, (name, pins) in enumerate(flops) if tied(pins.get("CLK"))]
+    clocked = [index for index, (name, pins) in enumerate(flops) if pins.get("CLK") and not tied(pins["CLK"])]
+    if not spares:
+        raise Refused("no flop has its clock pin on a tie net")
+    if not clocked:
+        raise Refused("no flop has its clock pin on a clock net")
+    spare = flops[spares[0]][0]
+    clock = flops[min(clocked, key=lambda index: abs(index - spares[0]))][1]["CLK"]
+    found = re.search(r"^\s*\w+\s+" + re.escape(spare) + r"\s*\((.*?)\);", text, re.M | re.S)
+    if not found:
+        raise Refused("flop %s is not found in the netlist text" % spare)
+    pins = re.sub(r"\.CLK\([^()]*\)", lambda match: ".CLK(%s%s)" % (clock, " " if clock.startswith("\\") else ""),
+                  found.group(1))
+    return text[:found.start(1)] + pins + text[found.end(1):], spare, clock
+
+
 # BAD CASES
-def change_netlist(text, case):
+def change_netlist(text, case, cells):
     """Applies one bad case's change to the netlist text."""
     change = case["change"]
+    if change == "spare_clocked":
+        return clock_spare_flop(text, cells)[0]
     if change in ("se_from_data", "se_tied_low"):
         found = re.search(r"^\s*SDFH\w+\s+(\\\S+ |\w+)\s*\((.*?)\);", text, re.M | re.S)
         for _ in range(case.get("skip", 0)):
@@ -434,7 +501,13 @@ def main():
             cases = tomllib.load(handle)["case"]
         for case in cases:
             case_cells = change_cells(read_liberty(arguments.liberty), case)
-            refused, case_lines = run(change_netlist(text, case), case_cells)
+            try:
+                changed = change_netlist(text, case, case_cells)
+            except Refused as refusal:
+                print("bad case %s: FAIL: can't be applied, %s" % (case["name"], refusal))
+                passed = False
+                continue
+            refused, case_lines = run(changed, case_cells)
             refused = not refused
             if refused:
                 print("bad case %s: refused (%s)" % (case["name"], case_lines[0]))

@@ -9,6 +9,8 @@ import time
 import tomllib
 from pathlib import Path
 
+from scan_enable import Refused, clock_spare_flop, read_netlist, tie_nets
+
 ROOT = Path(__file__).resolve().parent.parent
 CHAINS = 16
 CELL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
@@ -46,8 +48,27 @@ def verilog_name(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
 
 
-def scan_flops(text):
-    return {name.lstrip("\\") for name in re.findall(r"^\s*SDFH\w+\s+(\\\S+|\w+)\s*\(", text, re.M)}
+def clocked_flops(text, cells):
+    """Names of the scan flops whose clock pin is on a clock net, and the count of those on a tie net."""
+    instances, inputs, assigns = read_netlist(text)
+    tied = tie_nets(instances, inputs, assigns, cells)
+    flops = [(name.lstrip("\\"), pins.get("CLK")) for master, name, pins in instances if master.startswith("SDFH")]
+    clocked = {name for name, clock in flops if not tied(clock)}
+    return clocked, len(flops) - len(clocked)
+
+
+def uncovered(clocked, ordered):
+    """The chain coverage failure, if a clocked scan flop is on no chain or the order names another flop."""
+    missing = sorted(clocked - set(ordered))
+    foreign = sorted(set(ordered) - clocked)
+    if not missing and not foreign:
+        return None
+    problems = ["%d clocked scan flops in the netlist, %d in the chain order" % (len(clocked), len(ordered))]
+    if missing:
+        problems.append("%d clocked flops on no chain (first %s)" % (len(missing), missing[0]))
+    if foreign:
+        problems.append("%d ordered flops that are no clocked scan flop (first %s)" % (len(foreign), foreign[0]))
+    return "chain coverage: " + ", ".join(problems)
 
 
 def instance_span(text, name):
@@ -94,12 +115,24 @@ def cell_models(work, text):
         files.append(found[-1])
 
     ports = {}
+    constants = {}
+    registers = {}
     for path in files:
         for found in re.finditer(r"^module (\w+)_ASAP7_75t_R \(([^)]*)\);(.*?)^endmodule", path.read_text(),
                                  re.M | re.S):
             declarations = re.findall(r"^\s*(input|output)\s+([^;]+);", found.group(3), re.M)
             ports[found.group(1)] = [(direction, pin.strip()) for direction, pins in declarations
                                      for pin in pins.split(",")]
+            constants[found.group(1)] = dict(re.findall(r"^\s*buf\s*\(\s*(\w+)\s*,\s*1'b([01])\s*\)",
+                                                        found.group(3), re.M))
+            registers[found.group(1)] = re.search(r"^\s*altos_dff\s*\(", found.group(3), re.M) is not None
+
+    # Tie nets are found from the models' pin directions and constant outputs, in the form of a Liberty view.
+    cells = {}
+    for cell, vt in set(re.findall(r"^\s*(\w+)_ASAP7_75t_(L|SL|R)\s", text, re.M)):
+        if cell in ports:
+            cells["%s_ASAP7_75t_%s" % (cell, vt)] = {"pins": {pin: direction for direction, pin in ports[cell]},
+                                                    "functions": constants[cell], "ff": registers[cell]}
 
     used = sorted(set(re.findall(r"^\s*(\w+)_ASAP7_75t_(L|SL)\s", text, re.M)))
     missing = sorted({cell for cell, _ in used if cell not in ports})
@@ -114,7 +147,7 @@ def cell_models(work, text):
         wrappers.append("  %s_ASAP7_75t_R twin (%s);\nendmodule\n\n" % (cell, connections))
     wrapper_file = work / "vt_wrappers.v"
     wrapper_file.write_text("".join(wrappers))
-    return [str(path) for path in [*files, wrapper_file]]
+    return [str(path) for path in [*files, wrapper_file]], cells
 
 
 # SIMULATION
@@ -162,18 +195,22 @@ def main():
     chains = read_order(order)
     text = netlist.read_text()
 
-    # EVERY FLOP ON A CHAIN
+    # EVERY CLOCKED FLOP ON A CHAIN
     ordered = [name for members in chains for name in members]
-    flops = scan_flops(text)
     if len(set(ordered)) != len(ordered):
         fail("%s names a flop twice" % order)
-    if set(ordered) != flops:
-        fail("%d scan flops in the netlist, %d in the chain order, %d of them in only one" % (
-            len(flops), len(ordered), len(flops ^ set(ordered))))
+    models, cells = cell_models(work, text)
+    try:
+        clocked, left_out = clocked_flops(text, cells)
+    except Refused as refusal:
+        fail("can't read %s: %s" % (netlist, refusal))
+    print("scan shift: %d flops left out: clock pin on a tie net" % left_out)
+    problem = uncovered(clocked, ordered)
+    if problem:
+        fail(problem)
 
     # STITCHED NETLIST
     print("scan shift: simulator: %s" % shlex.join(simulator))
-    models = cell_models(work, text)
     shared = [*models, *MACRO_MODELS]
     folder = work / "stitched"
     folder.mkdir(exist_ok=True)
@@ -191,6 +228,22 @@ def main():
         with open(ROOT / arguments.bad, "rb") as handle:
             cases = tomllib.load(handle)["case"]
         for case in cases:
+            # Chain coverage alone judges this case, because a clocked flop off every chain leaves the shift intact.
+            if case["change"] == "spare_clocked":
+                try:
+                    spare_text, spare, clock = clock_spare_flop(text, cells)
+                    problem = uncovered(clocked_flops(spare_text, cells)[0], ordered)
+                except Refused as refusal:
+                    print("bad case %s: FAIL: can't be applied, %s" % (case["name"], refusal))
+                    passed = False
+                    continue
+                if problem:
+                    print("bad case %s: refused (%s, after %s joined %s)" % (case["name"], problem, spare, clock))
+                else:
+                    print("bad case %s: NOT refused (%s joined %s)" % (case["name"], spare, clock))
+                    passed = False
+                continue
+
             folder = work / case["name"]
             folder.mkdir(exist_ok=True)
             chain = case["chain"]

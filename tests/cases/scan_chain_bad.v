@@ -75,6 +75,10 @@ module scan_chain_bad (clk_core,
  wire scan_out_1_net;
  wire scan_out_2;
  wire scan_out_3;
+ wire spare_0_low;
+ wire spare_0_high;
+ wire spare_1_low;
+ wire spare_1_high;
 
  BUFx12f_ASAP7_75t_L rebuffer10 (.A(test_mode),
     .Y(test_mode_net));
@@ -245,6 +249,26 @@ module scan_chain_bad (clk_core,
  AND2x2_ASAP7_75t_L scan_out_gate_3 (.A(m2_q),
     .B(test_mode_net),
     .Y(scan_out_3));
+ TIELOx1_ASAP7_75t_L spare_0_tielo (.L(spare_0_low));
+ TIEHIx1_ASAP7_75t_L spare_0_tiehi (.H(spare_0_high));
+ SDFHx1_ASAP7_75t_L spare_0_sdfh (.CLK(spare_0_low),
+    .QN(),
+    .D(spare_0_low),
+    .SE(spare_0_low),
+    .SI(spare_0_low));
+ NAND2xp33_ASAP7_75t_L spare_0_nand2 (.A(spare_0_low),
+    .B(spare_0_high),
+    .Y());
+ TIELOx1_ASAP7_75t_L spare_1_tielo (.L(spare_1_low));
+ TIEHIx1_ASAP7_75t_L spare_1_tiehi (.H(spare_1_high));
+ SDFHx1_ASAP7_75t_L spare_1_sdfh (.CLK(clknet_leaf_0_core),
+    .QN(),
+    .D(spare_1_low),
+    .SE(spare_1_low),
+    .SI(spare_1_low));
+ NAND2xp33_ASAP7_75t_L spare_1_nand2 (.A(spare_1_low),
+    .B(spare_1_high),
+    .Y());
  assign scan_out[0] = scan_out_0;
  assign scan_out[2] = scan_out_2;
  assign scan_out[3] = scan_out_3;
