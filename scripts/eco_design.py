@@ -35,6 +35,7 @@ def main():
     cases = in_copy(args.copy, "tests/cases") + "/"
     bench["plusargs"] = [f"{run} +cases={cases}" for run in bench["plusargs"]]
     design["model"] = in_copy(args.copy, design["model"])
+    design["spec"] = in_copy(args.copy, design["spec"])
     Path(args.output).write_text(json.dumps(design, indent=2) + "\n")
 
 

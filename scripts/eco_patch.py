@@ -351,6 +351,29 @@ def points(netlist, cells):
     return found
 
 
+def compare(old, new, cells, old_values, new_values, old_points, new_points, solver, timeout_ms):
+    """Changed and new points, the cones that the solver read, and its figures: points that agree on random
+    values, those of them with rare nets, and how many of those the solver found changed or left undecided."""
+    missing = sorted(set(old_points) - set(new_points))
+    if missing:
+        raise Refused("%d points of the routed design are gone from the new netlist, first %s"
+                      % (len(missing), missing[0]))
+    changed = sorted(point for point in old_points if old_points[point] is not None
+                     and old_values.value(old_points[point]) != new_values.value(new_points[point]))
+    added = sorted(set(new_points) - set(old_points))
+
+    # Points that agree on random values but whose cones hold a net that those values seldom set are
+    # proved by the solver; one that it can't decide is patched as changed.
+    old_cones = Cones(old, cells, old_values, "o")
+    new_cones = Cones(new, cells, new_values, "n")
+    suspects = [(point, old_points[point], new_points[point]) for point in sorted(old_points)
+                if point not in changed and old_points[point] is not None
+                and (old_cones.holds_rare(old_points[point]) or new_cones.holds_rare(new_points[point]))]
+    differ, undecided = prove_equal(suspects, old_cones, new_cones, solver, timeout_ms)
+    figures = (len(old_points) - len(changed), len(suspects), len(differ), len(undecided))
+    return sorted(set(changed) | set(differ) | set(undecided)), added, (old_cones, new_cones), figures
+
+
 # PATCH
 class Patch:
     def __init__(self, old, new, old_values, new_values, cells, scan_map, cones, solver):
@@ -528,26 +551,10 @@ def main():
 
         old_points = points(old, cells)
         new_points = points(new, cells)
-        missing = sorted(set(old_points) - set(new_points))
-        if missing:
-            raise Refused("%d points of the routed design are gone from the new netlist, first %s"
-                          % (len(missing), missing[0]))
-        changed = sorted(point for point in old_points if old_points[point] is not None
-                         and old_values.value(old_points[point]) != new_values.value(new_points[point]))
-        added = sorted(set(new_points) - set(old_points))
-
-        # Points that agree on random values but whose cones hold a net that those values seldom set are
-        # proved by the solver; one that it can't decide is patched as changed.
-        old_cones = Cones(old, cells, old_values, "o")
-        new_cones = Cones(new, cells, new_values, "n")
-        suspects = [(point, old_points[point], new_points[point]) for point in sorted(old_points)
-                    if point not in changed and old_points[point] is not None
-                    and (old_cones.holds_rare(old_points[point]) or new_cones.holds_rare(new_points[point]))]
-        differ, undecided = prove_equal(suspects, old_cones, new_cones, args.solver, args.timeout_ms)
+        changed, added, (old_cones, new_cones), figures = compare(old, new, cells, old_values, new_values,
+                                                                  old_points, new_points, args.solver, args.timeout_ms)
         print("ECO PATCH: %d points agree on random values; %d of them hold rare nets, and the solver found %d "
-              "of those changed and left %d undecided" % (len(old_points) - len(changed), len(suspects),
-                                                          len(differ), len(undecided)))
-        changed = sorted(set(changed) | set(differ) | set(undecided))
+              "of those changed and left %d undecided" % figures)
         patch = Patch(old, new, old_values, new_values, cells, dict(zip(words[::2], words[1::2])),
                       (old_cones, new_cones), (args.solver, args.timeout_ms))
 
