@@ -430,15 +430,25 @@ def clock_spare_flop(text, cells):
 
 
 # BAD CASES
+def clocked_flops(text, cells):
+    """The scan flops of the netlist text whose clock pin is not on a tie net, as matches of their statements."""
+    instances, inputs, assigns = read_netlist(text)
+    tied = tie_nets(instances, inputs, assigns, cells)
+    spares = {name for master, name, pins in instances if master.startswith("SDFH") and tied(pins.get("CLK"))}
+    found = [match for match in re.finditer(r"^\s*SDFH\w+\s+(\\\S+ |\w+)\s*\((.*?)\);", text, re.M | re.S)
+             if match.group(1).strip() not in spares]
+    if not found:
+        raise SystemExit("no clocked scan flop in the netlist")
+    return found
+
+
 def change_netlist(text, case, cells):
     """Applies one bad case's change to the netlist text."""
     change = case["change"]
     if change == "spare_clocked":
         return clock_spare_flop(text, cells)[0]
     if change in ("se_from_data", "se_tied_low"):
-        found = re.search(r"^\s*SDFH\w+\s+(\\\S+ |\w+)\s*\((.*?)\);", text, re.M | re.S)
-        for _ in range(case.get("skip", 0)):
-            found = re.compile(r"^\s*SDFH\w+\s+(\\\S+ |\w+)\s*\((.*?)\);", re.M | re.S).search(text, found.end())
+        found = clocked_flops(text, cells)[case.get("skip", 0)]
         pins = found.group(2)
         if change == "se_from_data":
             data = re.search(r"\.D\(([^()]*)\)", pins).group(1)
@@ -447,8 +457,8 @@ def change_netlist(text, case, cells):
             new = re.sub(r"\.SE\([^()]*\)", ".SE(1'b0)", pins)
         return text[:found.start(2)] + new + text[found.end(2):]
     if change == "se_buffer_inverted":
-        # The buffer that drives the first flop's SE becomes an INVx4 of the same threshold voltage.
-        found = re.search(r"^\s*SDFH\w+\s+(\\\S+ |\w+)\s*\((.*?)\);", text, re.M | re.S)
+        # The buffer that drives the first clocked flop's SE becomes an INVx4 of the same threshold voltage.
+        found = clocked_flops(text, cells)[0]
         net = re.search(r"\.SE\(([^()]*)\)", found.group(2)).group(1).strip()
         statement = re.search(r"^(\s*)BUF\w+?_ASAP7_75t_(\w+)(\s+[^;]*?\.Y\(" + re.escape(net) + r"\)\);)", text, re.M)
         if statement:
