@@ -663,7 +663,7 @@ eco-gds: $(ECO)/final.gds $(ECO)/final.v
 # The release's own checks on the ECO's database, the scan checks on its routed netlist with the release's
 # chain order, which the ECO leaves as it was, and equivalence with the patched RTL's reference and, register
 # by register, with its synthesized netlist.
-.PHONY: eco-checks eco-hold-report eco-scan-shift eco-scan-enable eco-scan-chains eco-equivalence eco-handoff
+.PHONY: eco-checks eco-hold-report eco-scan-shift eco-scan-enable eco-scan-chains eco-equivalence eco-handoff eco-picture
 
 eco-checks: $(ECO)/final.odb
 	$(call own_checks,$(ECO))
@@ -685,6 +685,15 @@ eco-equivalence: $(ECO)/final.v $(ECO)/synth.v $(ECO)/ref.v
 	$(EQUIVALENCE_PAIRED) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
 
 eco-handoff: $(call handoff_views,$(ECO))
+
+# The ECO's layout with a white ring round each spare that it used, drawn over the whole die.
+eco-picture: $(ECO)/final.odb
+	mkdir -p doc
+	area=$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000 }' $(ECO)/final.def); \
+	PICTURE_DEF=$(ECO)/final.def PICTURE=$(ECO)/layout.ppm PICTURE_AREA="$$area" \
+	  $(PICTURE) flow/picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }; \
+	awk '{ print ($$4 + 500) / 1000, ($$5 + 500) / 1000 }' $(ECO)/eco2_mapping.txt > $(ECO)/spares_used.txt; \
+	python3 scripts/shrink_picture.py $(ECO)/layout.ppm doc/eco2_spares.png --marks $(ECO)/spares_used.txt --area $$area
 
 # TOOL BOUNDARY
 boundary:

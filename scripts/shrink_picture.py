@@ -45,9 +45,29 @@ def main():
     parser.add_argument("target", help="PNG to write")
     parser.add_argument("--factor", type=int, default=3)
     parser.add_argument("--levels", type=int, default=16, help="levels kept of each colour")
+    parser.add_argument("--marks", help="file of points in um, x and y a line, ringed in white")
+    parser.add_argument("--area", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the area in um that the picture shows, for the marks")
     arguments = parser.parse_args()
 
     pixels = read_ppm(arguments.source).astype(numpy.float64)
+    if arguments.marks:
+        if not arguments.area:
+            raise SystemExit("--marks needs --area")
+        x0, y0, x1, y1 = arguments.area
+        height, width = pixels.shape[:2]
+        rows, columns = numpy.mgrid[0:height, 0:width]
+        marked = 0
+        with open(arguments.marks) as marks:
+            for line in marks:
+                x, y = (float(word) for word in line.split())
+                column = (x - x0) / (x1 - x0) * width
+                row = (y1 - y) / (y1 - y0) * height
+                distance = numpy.hypot(columns - column, rows - row)
+                pixels[(distance > 9) & (distance < 15)] = 255.0
+                marked += 1
+        if marked == 0:
+            raise SystemExit("no marks in %s" % arguments.marks)
     factor = arguments.factor
     height = pixels.shape[0] // factor * factor
     width = pixels.shape[1] // factor * factor
