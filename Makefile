@@ -22,7 +22,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  scan-chains scan-chains-bad eco-src eco-timing eco-route eco-gds check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
+  scan-chains scan-chains-bad eco-src eco-timing eco-timing-routed eco-route eco-gds check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
 all: gds
 
 $(BUILD):
@@ -649,6 +649,18 @@ $(ECO)/final.odb: $(ECO)/eco2_spliced.def flow/eco2_final.tcl
 	@grep "^ECO2: " $(ECO)/eco2_final.log
 
 eco-timing: $(ECO_TIMING)
+	@cat $^ | sort -k5 -n | head -20
+
+# The same paths on the routed database and its extracted parasitics.
+$(ECO)/eco2_routed_timing_%.txt: $(ECO)/final.odb flow/eco2_timing.tcl $(CONSTRAINTS) $(GRADE_CONFIGS)
+	$(call grade_periods,$(word 1,$(subst _, ,$*))) STAGE_DIR=$(ECO) CORNER=$(word 2,$(subst _, ,$*)) \
+	  ECO_ROUTED=$(ECO)/final.odb ECO_SPEF=$(ECO)/final.spef ECO_CHANGED=$(ECO)/eco2_changed_nets.txt ECO_TIMING=$@.new \
+	  $(LAYOUT) flow/eco2_timing.tcl > $(ECO)/eco2_routed_timing_$*.log 2>&1 \
+	  || (tail -5 $(ECO)/eco2_routed_timing_$*.log; exit 1)
+	@mv $@.new $@
+	@grep "^ECO2: .*timed" $(ECO)/eco2_routed_timing_$*.log
+
+eco-timing-routed: $(subst eco2_timing,eco2_routed_timing,$(ECO_TIMING))
 	@cat $^ | sort -k5 -n | head -20
 
 eco-route: $(ECO)/final.odb

@@ -3,16 +3,22 @@ set_thread_count $thread_count
 set out_dir $::env(STAGE_DIR)
 set corner $::env(CORNER)
 
-# PATCHED LAYOUT AT ONE CORNER
-# Every net is timed on placement estimates, so the nets that gain a spare's input carry its pin load before
-# they are routed.
+# LAYOUT AT ONE CORNER
+# Before the route every net is timed on placement estimates, so the nets that gain a spare's input carry its
+# pin load. The routed database is timed on its extracted parasitics.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty $lib }
-read_def $::env(ECO_PATCHED)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+if {[info exists ::env(ECO_SPEF)]} {
+  read_db $::env(ECO_ROUTED)
+  source $platform/setRC.tcl
+  read_spef $::env(ECO_SPEF)
+} else {
+  read_def $::env(ECO_PATCHED)
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
