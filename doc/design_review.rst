@@ -235,7 +235,7 @@ The plan of the spare-cell base and of ECO 2 (Nowra-DSS plan, sections Release 1
    * - M1
      - One cluster of the mix is 15 cells and about 1.4 um2. A 15 um reach to every register needs 42 to 72 clusters, 58 to 95 um2, where run9 sits at 52.3% of a 52.5% ceiling.
      - medium
-     - area and pitch derived together from the LEF and run9's 52.28%: 30 clusters, 44.9 um2, 456 instances, a 7 by 3 grid of 34.4 by 32.8 um and three clusters more at each of four named register groups; reach 15.1 um at the 90th percentile and 22.0 um at most for the registers open to spares, stated before the first layout
+     - area and pitch derived together from the LEF and run9's 52.28%: 30 clusters, 44.9 um2, 456 instances, a 7 by 3 grid of 34.4 by 32.8 um and three clusters more at each of four named register groups; reach 15.1 um at the 90th percentile and 22.0 um at most for the registers open to spares, stated before the first layout; after the first layouts 25 clusters, 37.7 um2 and 381 instances, put in after placement, with a reach of 15.8 and 26.1 um (``runs/spares.rst``)
      - routed utilization of release 1.5 within 51.5 to 52.5% (``make checks``, sign-off) and the spare table by type and region (``runs/spares.rst``)
    * - M2
      - A non-scan spare flop cannot be stitched into a chain by metal, and the mix has no clock gate. A used spare keeps its name, so a name exclusion lets a clocked flop off every chain pass the scan checks while full scan is lost.

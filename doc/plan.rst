@@ -566,7 +566,7 @@ Levers and estimate
 Release 1.5: spare cells
 ------------------------
 
-Once the base layers of release 1.4.1 are on masks, a change that needs new logic would cost a full mask set. Release 1.5 therefore puts an array of spare cells into release 1.4.1's layout. The RTL, bench, constraints, outline of 438 rows, macro and pin placement, both grades and the flow's stages stay as they are, and every target of release 1.4.1 holds. The spares are created in the global placement stage, after global placement, and legalized with the rest by the detailed placement that follows.
+Once the base layers of release 1.4.1 are on masks, a change that needs new logic would cost a full mask set. Release 1.5 therefore puts an array of spare cells into release 1.4.1's layout. The RTL, bench, constraints, outline of 438 rows, macro and pin placement, both grades and the flow's stages stay as they are, and every target of release 1.4.1 holds. The spares are created after placement and legalized with the rest by every later stage (see below for where they go in).
 
 Spare mix
 ~~~~~~~~~
@@ -603,12 +603,14 @@ Run9 uses 14,889.1 um2 of the 28,481.7 um2 core (52.28%), which leaves 63.8 um2 
 
 This gives 30 clusters, 456 instances and 44.9 um2, so routed utilization should rise from 52.28% to about 52.44%. On run9's placement, the registers in the area open to spares (4,632 of 9,439) lie within 15.1 um of a cluster at the 90th percentile and 22.0 um at most. Registers under the keep-outs are farther, up to 49 um. The 66 registers of ``DROPPED`` and ``ERRORS`` lie within 17.6 um of a cluster.
 
+The first layouts with spares changed this (``runs/spares.rst``). Legalized with the rest after global placement, the spares moved the registers enough for the tree builder to make other trees, with up to 40 um2 more clock cells, and utilization came to 52.50 to 52.57%. The spares now go in at the end of the detailed placement stage, into free sites while every other cell is held, and the trees are then the same as run9's. The clusters at the named registers are placed first, and a grid site is dropped when any cluster stands within 15 um, which leaves 13 grid clusters. That gives 25 clusters, 381 instances and 37.7 um2, with the registers open to spares within 15.8 um of a cluster at the 90th percentile and 26.1 um at most, and routed utilization 52.40%.
+
 Ties, dont_touch and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Every input of a cluster is tied by its own TIELO or TIEHI, and the outputs are left open.
 - The gates, clock gate and tie cells are dont_touch, and so are the tie nets, so that no repair sizes, buffers or removes them. The flop is left free for the tree builder. With its clock pin on a tie net it is no clock sink and joins no chain.
-- The scan stitch, the floorplan check, the scan-shift simulation, the scan-enable proof and the chain rules leave out a flop only while its clock pin is on a tie net, never by name, because a spare keeps its name when an ECO puts it to use. Each check's bad case has a spare flop whose clock is joined to a clock net and which lies on no chain, and the check must refuse it.
+- The floorplan check, the scan-shift simulation, the scan-enable proof and the chain rules leave out a flop only while its clock pin is on a tie net, never by name, because a spare keeps its name when an ECO puts it to use. Each check's bad case has a spare flop whose clock is joined to a clock net and which lies on no chain, and the check must refuse it.
 - The routed hold repair is the last chance to add cells before the masks. It times setup at SS in the same session as hold at FF where the router allows, and the run record says which it did.
 
 ECO 2: saturating error and drop counts
