@@ -488,7 +488,8 @@ scan-chains-bad: | $(BUILD)
 # SIGN-OFF
 # One clean rebuild to GDS at the faster grade, then the whole sign-off of the same layout at each grade, and the
 # own checks once on the database, each with its log under build/. ECO 2 is then made on that database and
-# signed off at both grades with its own checks.
+# signed off at both grades with its own checks. ECO_RECORD=--record has the ECO's sign-off write its rows of
+# runs/signoff.csv, for a first release of the ECO that has none.
 GRADES = nowra_dss nowra_dss_1100
 
 equivalence-final: $(FINAL).v $(BUILD)/ref.v
@@ -517,7 +518,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-gds > build/eco_$(ECO_NAME).log 2>&1 || failed=1; \
 	grep -h "^ECO\|^splice" build/eco_$(ECO_NAME).log; \
 	for grade in $(GRADES); do \
-	  signoff run signoff/$${grade}_eco2.toml -j $(THREADS) > build/signoff_$${grade}_eco2.log 2>&1 || failed=1; \
+	  signoff run signoff/$${grade}_eco2.toml -j $(THREADS) $(ECO_RECORD) > build/signoff_$${grade}_eco2.log 2>&1 \
+	    || failed=1; \
 	  tail -3 build/signoff_$${grade}_eco2.log; \
 	done; \
 	$(MAKE) --no-print-directory eco-checks > build/checks_$(ECO_NAME).log 2>&1 || failed=1; \

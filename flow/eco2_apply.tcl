@@ -113,6 +113,7 @@ foreach gate $gates {
 # Each gate takes the free spare of its cell with the least sum of distances to its nets: the input nets, and
 # the pins that the patch moves onto its output. Nets of gates not yet mapped are left out of the sum.
 set mapping_file [open $out_dir/eco2_mapping.txt w]
+set added [dict create]
 foreach gate $gates {
   lassign $gate name cell output
   set inputs [lrange $gate 3 end]
@@ -149,6 +150,7 @@ foreach gate $gates {
     if {$iterm eq "NULL" || ![$iterm isInputSignal]} { error "$cell has no input $pin for $name" }
     $iterm disconnect
     $iterm connect [existing_net $net_name]
+    dict lappend added $net_name $iterm
   }
   set outputs [lmap iterm [$spare getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
   if {[llength $outputs] != 1} { error "$cell has [llength $outputs] outputs" }
@@ -157,7 +159,6 @@ foreach gate $gates {
   puts $mapping_file "$name $cell [$spare getName] $x $y $cost"
   puts "ECO2: $name on [$spare getName] at $x $y, $cost dbu to its nets"
 }
-close $mapping_file
 
 # RECONNECTED PINS
 foreach change $reconnected {
@@ -170,7 +171,138 @@ foreach change $reconnected {
   }
   $iterm disconnect
   $iterm connect [existing_net $to]
+  dict lappend added $to $iterm
 }
+
+# SPARE BUFFERS
+# A pin that a net gains more than eco_buffer_reach from the nearest pin that the net had takes a free spare
+# buffer beside that pin, which drives the long branch. Without them a NOR4xp25 spare read 375 ps of slew at SS
+# at the end of a 31 um branch, and a buffer of the release 325 ps at the end of a 68 um one, over the 320 ps
+# limit.
+set reach [expr {round($eco_buffer_reach * [$block getDbUnitsPerMicron])}]
+set buffered 0
+# The released wire reaches every pin that the net had, those that the patch moved away included. The new
+# nets, whose drivers are the weak spare gates, take their buffers first.
+set order [concat [lmap name [dict keys $added] { expr {[dict exists $before $name] ? [continue] : $name} }] \
+  [lmap name [dict keys $added] { expr {[dict exists $before $name] ? $name : [continue]} }]]
+foreach net_name $order {
+  set pins [dict get $added $net_name]
+  set net [existing_net $net_name]
+  set new_pins [lmap iterm $pins { $iterm getId }]
+  set old_boxes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getId] ni $new_pins} { lappend old_boxes [$iterm getBBox] }
+  }
+  foreach bterm [$net getBTerms] { lappend old_boxes [$bterm getBBox] }
+  if {[dict exists $before $net_name]} {
+    foreach pin [dict get $before $net_name] {
+      lassign [split $pin /] instance pin_name
+      if {$instance eq "PIN"} continue
+      lappend old_boxes [[[$block findInst $instance] findITerm $pin_name] getBBox]
+    }
+  }
+  set far {}
+  set attach ""
+  foreach iterm $pins {
+    lassign [centre [$iterm getBBox]] x y
+    set nearest ""
+    foreach box $old_boxes {
+      lassign [centre $box] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $px $py] }
+    }
+    if {$nearest eq "" || [lindex $nearest 0] <= $reach} continue
+    lappend far $iterm
+    if {$attach eq ""} { set attach [lrange $nearest 1 2] }
+  }
+  if {$far eq {}} continue
+
+  # A far pin on the output of a single-input inverter or buffer that is near that cell's input net reads a
+  # spare copy of the cell beside it instead: one such inverter of the release lies 68 um from the counter
+  # whose bit it inverts.
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set source ""
+  if {$driver ne "" && [regexp {^(INV|BUF)} [[$driver getMaster] getName] -> kind]} {
+    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }]
+    if {[llength $inputs] == 1 && [lindex $inputs 0] ne "NULL"} { set source [lindex $inputs 0] }
+  }
+  if {$source ne ""} {
+    set copy_cell [expr {$kind eq "INV" ? $eco_inverter_cell : $eco_buffer_cell}]
+    foreach iterm $far {
+      lassign [centre [$iterm getBBox]] x y
+      set near 0
+      foreach other [$source getITerms] {
+        lassign [centre [$other getBBox]] px py
+        if {abs($px - $x) + abs($py - $y) <= $reach} { set near 1 }
+      }
+      if {!$near} continue
+      set best ""
+      foreach spare [dict get $spares_by_cell $copy_cell] {
+        if {[dict exists $spare_use [$spare getName]]} continue
+        lassign [centre [$spare getBBox]] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $spare] }
+      }
+      if {$best eq ""} continue
+      lassign $best distance spare
+      incr buffered
+      set name eco2_b$buffered
+      dict set spare_use [$spare getName] $name
+      set branch [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $branch
+      set input [$spare findITerm A]
+      $input disconnect
+      $input connect $source
+      [$spare findITerm Y] connect $branch
+      lassign [$spare getLocation] sx sy
+      puts $mapping_file "$name $copy_cell [$spare getName] $sx $sy $distance"
+      puts "ECO2: $name on [$spare getName] copies [$driver getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set far [lsearch -all -inline -not -exact $far $iterm]
+    }
+  }
+  if {$far eq {}} continue
+
+  # The buffer is weighed by twice its distance from the attach point, which the old driver must cover, and
+  # once by its distance to the far pins, which it drives itself.
+  lassign $attach ax ay
+  set fx 0
+  set fy 0
+  foreach iterm $far {
+    lassign [centre [$iterm getBBox]] x y
+    set fx [expr {$fx + $x / [llength $far]}]
+    set fy [expr {$fy + $y / [llength $far]}]
+  }
+  set best ""
+  foreach spare [dict get $spares_by_cell $eco_buffer_cell] {
+    if {[dict exists $spare_use [$spare getName]]} continue
+    lassign [centre [$spare getBBox]] x y
+    set distance [expr {2 * (abs($x - $ax) + abs($y - $ay)) + abs($x - $fx) + abs($y - $fy)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $spare] }
+  }
+  if {$best eq ""} { error "no free spare buffer for $net_name" }
+  lassign $best distance spare
+  incr buffered
+  set name eco2_b$buffered
+  dict set spare_use [$spare getName] $name
+  set branch [odb::dbNet_create $block ${name}_net]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  set input [$spare findITerm A]
+  $input disconnect
+  $input connect $net
+  [$spare findITerm Y] connect $branch
+  lassign [$spare getLocation] x y
+  puts $mapping_file "$name $eco_buffer_cell [$spare getName] $x $y $distance"
+  puts "ECO2: $name on [$spare getName] drives [llength $far] pins of $net_name"
+}
+close $mapping_file
+puts "ECO2: $buffered spare buffers"
 
 # CHANGED NETS
 # The connection difference of the whole layout, taken before any route: new nets, nets whose pins changed,

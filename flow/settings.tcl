@@ -97,6 +97,9 @@ set spare_dense {
 set spare_clock_gate_regions {core_registers memory_registers}
 set spare_pin_room 12.0            ;# um from a macro's pin edge, where nine in ten of its hold buffers lie
 set spare_north_room 20.0          ;# um below the north edge of the core, over the vector port's operand registers
+set eco_buffer_cell BUFx2_ASAP7_75t_L
+set eco_inverter_cell INVx1_ASAP7_75t_L
+set eco_buffer_reach 25.0          ;# um from a net's nearest released pin to a new pin, beyond which a spare buffer drives it
 
 # SCAN
 set scan_chain_count 16

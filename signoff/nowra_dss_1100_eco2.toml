@@ -58,4 +58,4 @@ max = 0
 # that the mapped spares leave.
 [[goal]]
 figure = "nets_rerouted"
-max = 92
+max = 106
