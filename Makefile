@@ -322,7 +322,7 @@ handoff_views = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/handoff
   $(1)/handoff/$(DESIGN).gds \
   $(1)/handoff/$(DESIGN).v $(1)/handoff/$(DESIGN).spef $(1)/handoff/hold_report.txt
 
-handoff: $(call handoff_views,$(BUILD)) $(call handoff_views,$(ECO))
+handoff: $(call handoff_views,$(BUILD))
 
 # HAND-OFF READING
 # The figures of the integration reading, from the routed database and hand-off folder as they stand. The target
@@ -645,10 +645,12 @@ $(ECO)/eco2_spliced.def: $(ECO)/eco2_routed.def scripts/eco_splice.py
 	python3 scripts/eco_splice.py splice --release $(FINAL).def --routed $< --changed $(ECO)/eco2_changed_nets.txt \
 	  --output $@
 
-$(ECO)/final.odb: $(ECO)/eco2_spliced.def flow/eco2_final.tcl
+$(ECO)/final.odb: $(ECO)/eco2_spliced.def flow/eco2_final.tcl flow/eco2_extract.tcl
 	STAGE_DIR=$(ECO) ECO_SPLICED=$< $(LAYOUT) flow/eco2_final.tcl > $(ECO)/eco2_final.log 2>&1 \
 	  || (tail -20 $(ECO)/eco2_final.log; exit 1)
 	@grep "^ECO2: " $(ECO)/eco2_final.log
+	ECO_DEF=$(ECO)/final.def ECO_SPEF=$(ECO)/final.spef $(OPENROAD) flow/eco2_extract.tcl > $(ECO)/eco2_extract.log 2>&1 \
+	  || (tail -20 $(ECO)/eco2_extract.log; rm -f $(ECO)/final.spef; exit 1)
 
 eco-timing: $(ECO_TIMING)
 	@cat $^ | sort -k5 -n | head -20
@@ -699,6 +701,8 @@ eco-equivalence: $(ECO)/final.v $(ECO)/synth.v $(ECO)/ref.v
 	$(EQUIVALENCE_PAIRED) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
 
 eco-handoff: $(call handoff_views,$(ECO))
+
+handoff: eco-handoff
 
 # The ECO's layout with a white ring round each spare that it used, drawn over the whole die.
 eco-picture: $(ECO)/final.odb

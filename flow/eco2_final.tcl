@@ -21,6 +21,3 @@ if {$violations + $faults > 0} { error "the spliced layout is not clean" }
 # CHECKPOINT
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/final.spef
