@@ -3,9 +3,16 @@ Nowra-DSS integration notes
 
 Nowra-DSS is handed over as one hard macro, ``nowra_dss``, of 245.16 x 122.58 um in ASAP7, one in each core cluster. It is placed unrotated, so that the long north edge, which carries the monitor codes and the vector port, faces the cluster's vector unit and monitors, the east edge faces the AXI4 interconnect and the south edge the AHB-Lite fabric. The west edge holds the scan ports. The pins lie on the edges and layers of the plan (Nowra-DSS plan, section Pins per edge), at the positions of the LEF view. The block routes its signals on M1 to M7, which are blocked over the whole macro. M8 and M9 are free apart from the block's supply straps, so the chip's grid and the chip's own wires can cross it there.
 
-What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. They describe release 1.4.1, whose layout is the routed database of commit e5ef048. Release 1.4.1 has the ports, registers, budgets, constraints, floorplan and outline of release 1.4, the monitor mask of release 1.2 included, and is timed at two speed grades on one layout. Its changes lie inside the block (Hand-off views read for integration, section Release 1.4.1). The pins were placed anew with the layout, so the LEF view must be taken again, and the figures that the chip reads moved with it. Every figure stands in one of the tables below, which names the database and the report or session it was taken from.
+What the block does at its ports and registers is specified in the interface note (Nowra-DSS interface). These notes give what the cluster needs to clock, reset, test and power it. They describe release 1.5, whose layout is the routed database of commit 740b577, and its ECO 2 (release 1.6). Release 1.5 is release 1.4.1 with 25 clusters of spare cells put into free sites after placement. Its ports, pins, LEF view, budgets, constraints, clock trees, floorplan and outline are those of release 1.4.1: the LEF view is the same file byte for byte, and the trees are built from the same placement. The figures that the chip reads moved only by the routing round the spares, and each table below gives release 1.5's, taken from the database, report or session that it names (Hand-off views read for integration, section Release 1.5).
 
-The sign-off gives ``SIGNOFF PASS`` on this database at both grades. Release 1.4.1 is still not signed off, because the insertion of clk_core and clk_mem at SS and FF stays outside the window of 280 to 350 ps that is met at TT (see Clocks) and is listed as pending. It changes no port, budget or view. The hold cells (1,810, 2.08% of the standard-cell area) and the SLVT share (1.44%) now meet the release's aims of at most 2,047 cells, 2.47% and 3.1%, and the domain skew at SS (23.6 ps for clk_core and 10.7 ps for clk_mem) is under release 1.3.1's 24.1 and 11.0 ps. Every path into or out of a macro holds at least release 1.3.1's slack.
+The sign-off gives ``SIGNOFF PASS`` on this database at both grades. Release 1.5 is still not signed off, because the insertion of clk_core and clk_mem at SS and FF stays outside the window of 280 to 350 ps that is met at TT (see Clocks) and is listed as pending. The hold cells (1,792, 2.06% of the standard-cell area) and the SLVT share (1.49%) meet the aims of at most 2,047 cells, 2.47% and 3.1%. Every path into or out of a macro holds at least release 1.3.1's slack.
+
+ECO 2 (release 1.6) makes the four fields of ``DROPPED`` and ``ERRORS`` hold at 0xFFFF (Nowra-DSS interface, sections AXI4 master and Register map, as the ECO's patch changes them). It is made on release 1.5's routed database by metal and vias alone: 21 spare gates and 12 spare buffers and inverters are wired in on M2 to M5 and the vias up to V4.
+
+- What the ECO changes for the chip: the netlist (the spares' connections), the SPEF, the Liberty views (the timing of the paths through the changed nets, none of them at a port), and the GDS on M2 to M5 and V1 to V4.
+- What it leaves: the LEF view (the same pins and shapes, written with the supply pins first), the pins, the outline, every cell and its place, the base layers, M6 to M9 and the vias above M5, the clock trees, the budgets and the constraints.
+
+The ECO's hand-off folder is ``build/nowra_dss_eco2/handoff``, written by ``make handoff`` beside release 1.5's. No changed net reaches a port, and the ECO's margins at the ports lie within 10.3 ps of release 1.5's at every corner. The smallest, the early output of the vector port at FF, is 14.6 ps against 15.1 ps. The ECO's SPEF is extracted by OpenROAD, whose resistances come 1 to 2% above those of the router's routed session, so part of each difference is the extraction's (Hand-off views read for integration, section ECO 2).
 
 Speed grades
 ------------
@@ -45,9 +52,9 @@ Clocks
 
 The block takes three functional clocks and a scan clock, each at its own port. ``clk_core`` (1.0 or 1.1 GHz) and ``clk_mem`` (half of it) come from the same PLL, and every rising edge of ``clk_mem`` must meet a rising edge of ``clk_core`` at the two ports. The block does not divide ``clk_core`` itself. The paths between the two domains are timed inside the block as ordinary synchronous paths of one core period, with the two ports aligned, so any offset between the ports is taken from the margins in the crossing rows of the table below. ``hclk`` is asynchronous to both, and every path between hclk and the other domains passes a handshake with a two-flop synchronizer. ``scan_clk`` (100 MHz) is used only in shift.
 
-Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees are built from SLVT BUFx16f to about 300 ps at TT, where the window of 280 to 350 ps is judged. After the detailed route the clock drivers of each domain's earliest registers (9 in clk_core, 20 in clk_mem) and two root buffers of clk_mem are swapped to their LVT twins. This narrows each domain and brings the two trees within 0.6 ps of each other at every corner. The measured insertion grows about 1.28 times from TT to SS and falls to about 0.86 times at FF, so it holds the window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps. The seven macros, all on clk_core, are clocked one tree level above their nearest register leaf and are not counted in the register rows. Insertion does not depend on the grade.
+Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) and then its own tree. The trees are built from SLVT BUFx16f to about 300 ps at TT, where the window of 280 to 350 ps is judged. After the detailed route the clock drivers of each domain's earliest registers (9 in clk_core, 20 in clk_mem) and two root buffers of clk_mem are swapped to their LVT twins. This narrows each domain and brings the two trees within 1.0 ps of each other at every corner. The measured insertion grows about 1.28 times from TT to SS and falls to about 0.86 times at FF, so it holds the window only at TT. The cluster's trees must be balanced to the block's mean insertion at every corner, not to 320 ps. The seven macros, all on clk_core, are clocked one tree level above their nearest register leaf and are not counted in the register rows. Insertion does not depend on the grade.
 
-.. list-table:: Clock figures, routed database of commit e5ef048 (ps)
+.. list-table:: Clock figures, release 1.5's routed database (ps)
    :header-rows: 1
 
    * - Figure
@@ -55,61 +62,61 @@ Each functional clock passes a clock mux (``test_mode`` selects ``scan_clk``) an
      - TT
      - FF
    * - clk_core mean insertion
-     - 383.4
-     - 299.3
-     - 256.2
+     - 382.1
+     - 298.2
+     - 255.2
    * - clk_core earliest to latest register
-     - 375.5 to 399.1
-     - 293.1 to 312.4
-     - 249.2 to 268.0
+     - 374.4 to 396.6
+     - 292.1 to 310.3
+     - 248.5 to 266.0
    * - clk_core port registers, furthest from the mean
-     - 7.2
+     - 7.4
+     - 5.9
      - 5.5
-     - 5.6
    * - clk_mem mean insertion
-     - 384.0
-     - 299.3
-     - 255.6
+     - 381.1
+     - 297.5
+     - 254.6
    * - clk_mem earliest to latest register
-     - 379.8 to 390.5
-     - 296.3 to 305.3
-     - 251.9 to 261.7
+     - 376.8 to 388.1
+     - 294.4 to 303.9
+     - 251.0 to 261.0
    * - clk_mem port registers, furthest from the mean
-     - 3.7
+     - 4.2
+     - 2.7
      - 2.9
-     - 3.0
    * - hclk mean insertion
-     - 389.3
-     - 301.7
-     - 256.8
+     - 389.7
+     - 302.0
+     - 257.1
    * - hclk earliest to latest register
-     - 386.5 to 392.2
-     - 299.2 to 303.9
-     - 254.5 to 258.9
+     - 387.0 to 392.6
+     - 299.6 to 304.3
+     - 254.9 to 259.2
    * - hclk port registers, furthest from the mean
-     - 2.8
-     - 2.2
+     - 2.9
+     - 2.3
      - 2.1
    * - clk_core to clk_mem paths, setup slack at 1.0 / 1.1 GHz
-     - 294.6 / 203.6
-     - 489.0 / 398.0
-     - 593.2 / 502.2
+     - 293.5 / 202.5
+     - 488.7 / 397.7
+     - 593.5 / 502.5
    * - clk_core to clk_mem paths, hold slack (both grades)
-     - 43.8
-     - 21.7
-     - 9.2
+     - 46.7
+     - 23.3
+     - 9.3
    * - clk_mem to clk_core paths, setup slack at 1.0 / 1.1 GHz
-     - 197.3 / 106.3
-     - 425.4 / 334.4
-     - 552.7 / 461.7
+     - 198.5 / 107.5
+     - 426.0 / 335.0
+     - 552.5 / 461.5
    * - clk_mem to clk_core paths, hold slack (both grades)
-     - 103.2
-     - 64.9
-     - 36.8
+     - 101.7
+     - 64.4
+     - 37.0
 
-The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. They include the delay of the clock port's driver in the block's constraints (a BUFx4), which the Liberty views leave out. Timed without it and with a 20 ps edge at the clock ports, the means are 4.8 (clk_core), 4.2 (clk_mem) and 5.3 ps (hclk) lower at SS and 0.7 to 1.2 ps lower at FF. A cluster register clocked at the mean of the table, behind a port with a sharp edge, therefore sees its edge that much after the block's registers (see Port budgets below for the effect on the margins).
+The insertion rows come from the clock report that ``make checks`` runs, one session per corner on the extracted parasitics, with the latency of each register taken midway between its early and late arrival. They include the delay of the clock port's driver in the block's constraints (a BUFx4), which the Liberty views leave out. Timed without it and with a 20 ps edge at the clock ports, the means are 4.7 (clk_core), 4.2 (clk_mem) and 5.4 ps (hclk) lower at SS and 0.7 to 1.2 ps lower at FF. A cluster register clocked at the mean of the table, behind a port with a sharp edge, therefore sees its edge that much after the block's registers (see Port budgets below for the effect on the margins).
 
-The crossing rows come from flat timing of the routed database with the hand-off SPEF and the functional SDC of each grade, one corner per session. The hold slacks are the same at both grades, and each setup slack is 91 ps smaller at 1.1 GHz, which is exactly the shorter core period. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack. The two ports must therefore be aligned within 9.2 ps one way and 36.8 ps the other at FF.
+The crossing rows come from flat timing of the routed database with the hand-off SPEF and the functional SDC of each grade, one corner per session. The hold slacks are the same at both grades, and each setup slack is 91 ps smaller at 1.1 GHz, which is exactly the shorter core period. A clk_mem edge that reaches its port later than the clk_core edge takes that offset from the clk_core to clk_mem hold slack, and an earlier one takes it from the clk_mem to clk_core hold slack. The two ports must therefore be aligned within 9.3 ps one way and 37.0 ps the other at FF.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -148,11 +155,11 @@ The block's constraints give every timed port a budget on its clock. Clock uncer
      - 4,000 / 0
      - 4,000 / 0
 
-Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDCs each input and output delay names a clock pin as its ``-reference_pin``. For the functional clocks it is the clock pin of a register whose arrival matches the mean at SS, where the pin is chosen, and lies within 0.7 ps of it at the other corners. The shift files also name a register's clock pin (``u_oex.u_lane3.g_operand[0].bits[53]$_DFF_P_/CLK``). Its arrival matches the mean rising arrival of the flops in shift at SS but lies 2.8 ps before it at TT and 4.7 ps before it at FF, because the register's leaf driver is LVT. A session that times the shift netlist with these files at FF therefore launches the scan inputs that much earlier, which is taken from their hold (see Scan). In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
+Each budget counts from the rising edge of the port's clock as it reaches the block's registers, at the mean insertion of that clock in the table above, not from the clock port. In the hand-off SDCs each input and output delay names a clock pin as its ``-reference_pin``. For the functional clocks it is the clock pin of a register whose arrival matches the mean at SS, where the pin is chosen, and lies within 1.0 ps of it at the other corners (the clk_mem reference at FF). The shift files also name a register's clock pin (``u_ctl_mem.u_region.q[30]$_SDFF_PP0_/CLK``), whose arrival, midway between early and late, lies 0.0 ps from the mean rising arrival of the flops in shift at SS, 0.1 ps after it at TT and 0.2 ps after it at FF. In release 1.4.1 the shift reference stood 4.7 ps ahead of the mean at FF, because that register's leaf driver is LVT. The constraints choose the register again on each layout, and this one's clock gate is LVT too, so the offsets are read again for each release (Hand-off views read for integration, section Release 1.5). In the Liberty views the arcs count from the clock port and the clock-tree arcs carry the insertion.
 
 The budgets therefore hold at the chip when the cluster's registers at each port see their edge at the block's mean insertion. If a cluster register is clocked later than that mean, the difference is added to the setup margin of the block's outputs and taken from their hold margin, and for the block's inputs the other way round. The block's own port registers lie within the spreads given in the table above. The margins that are left are these:
 
-.. list-table:: Margin of the worst pin against its budget (ps), Liberty views of the routed database of commit e5ef048, clock and data slew 20 ps, load 4 fF
+.. list-table:: Margin of the worst pin against its budget (ps), Liberty views of release 1.5's routed database, clock and data slew 20 ps, load 4 fF
    :header-rows: 1
 
    * - Ports
@@ -160,35 +167,35 @@ The budgets therefore hold at the chip when the cluster's registers at each port
      - Setup or late output at SS, 1.1 GHz
      - Hold or early output at FF, both grades
    * - ``mon_code``
-     - 186.2
-     - 95.2
-     - 33.5
+     - 197.5
+     - 106.5
+     - 32.4
    * - ``vec_ready``
-     - 180.9
-     - 89.9
-     - 44.3
+     - 180.8
+     - 89.8
+     - 44.7
    * - ``vec_valid``, operands
-     - 242.3
-     - 151.3
-     - 15.2
+     - 242.8
+     - 151.8
+     - 15.1
    * - AXI inputs
-     - 637.0
-     - 455.0
-     - 35.8
+     - 637.6
+     - 455.6
+     - 36.0
    * - AXI outputs
-     - 901.3
-     - 719.3
-     - 26.8
+     - 892.3
+     - 710.3
+     - 29.2
    * - AHB inputs
-     - 2,699.9
-     - 2,261.9
-     - 33.6
+     - 2,711.3
+     - 2,273.3
+     - 33.4
    * - AHB outputs
-     - 2,740.2
-     - 2,302.2
-     - 39.0
+     - 2,737.1
+     - 2,299.1
+     - 39.4
 
-Every margin is counted from the mean of the clock report, through the arcs of the views, which hold the 5% OCV (see Hand-off views). SS is the worst corner for every setup and late margin, and FF for every hold and early margin. The margins at every corner are in the hand-off record (Hand-off views read for integration, section Release 1.4.1). Note that the early output of the vector port at FF has 15.2 ps (``vec_op_a[262]``), so a cluster register on ``vec_op_a`` or ``vec_op_b`` may see its edge at most that much after the block's mean insertion, less the 0.9 ps of the port driver above. The setup margins of ``mon_code`` and ``vec_ready`` at 1.1 GHz are 95.2 and 89.9 ps, 10.9 and 10.7 ps more than in release 1.4. The late margin of the vector port at SS fell by 25.6 ps, because the operand registers are LVT now. The setup margin of the AXI inputs fell by 65.4 ps. Both stay far above the smallest setup margins.
+Every margin is counted from the mean of the clock report, through the arcs of the views, which hold the 5% OCV (see Hand-off views). SS is the worst corner for every setup and late margin, and FF for every hold and early margin. The margins at every corner are in the hand-off record (Hand-off views read for integration, section Release 1.5). Note that the early output of the vector port at FF has 15.1 ps (``vec_op_a[262]``), so a cluster register on ``vec_op_a`` or ``vec_op_b`` may see its edge at most that much after the block's mean insertion, less the 0.9 ps of the port driver above. Against release 1.4.1 the setup margin of ``mon_code`` grew by 11.3 ps and the early margin of the AXI outputs at FF by 2.4 ps, and no margin fell by more than 9.0 ps (the late AXI outputs, which stay above 700 ps).
 
 Resets
 ------
@@ -251,7 +258,7 @@ Scan
 
 Every flop of the block is a scan flop, and the 16 chains stay inside one clock domain each. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Every stage inverts, so a chain of odd length delivers the complement of what was shifted in.
 
-.. list-table:: Scan chains, routed database of commit e5ef048
+.. list-table:: Scan chains, release 1.5's routed database, the same as release 1.4.1's
    :header-rows: 1
 
    * - Chains
@@ -275,7 +282,7 @@ Every flop of the block is a scan flop, and the 16 chains stay inside one clock 
 
 The lengths are those of the routed database, in the order that the clock tree stage left them, 9,243 flops in all. Inside each clock leaf the chain follows the clock arrival. The longest chain (610 flops) sets the shift time of one pattern at 100 MHz, 6.10 us.
 
-In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through the clock muxes, and ``scan_en`` is 1, so every flop takes its scan input and every clock gate is open. The tester must hold ``clk_core``, ``clk_mem`` and ``hclk`` low meanwhile. The scan ports are timed on scan_clk with the budgets of the shift row above, each input behind the BUFx2 driver that the block's constraints assume. Every scan input also holds without that driver and with a sharp edge at the pins and at ``scan_clk``. The worst is ``scan_in[5]`` into the head of chain 5, with +17.2 ps at SS and +10.2 ps at FF, against +12.5 and +6.4 ps behind the BUFx2, all timed from the reference pin of the shift files (Hand-off views read for integration, section Release 1.4.1). The chip may therefore drive the scan inputs with any cell. Release 1.4 needed the BUFx2 on ``scan_in[1]``, and release 1.4.1 holds without it, as release 1.3.1 did. The chip times the scan inputs with the hold arcs of the shift views, like any other input. In functional mode the chip holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in functional mode.
+In shift, ``test_mode`` is 1, so ``scan_clk`` reaches all three trees through the clock muxes, and ``scan_en`` is 1, so every flop takes its scan input and every clock gate is open. The tester must hold ``clk_core``, ``clk_mem`` and ``hclk`` low meanwhile. The scan ports are timed on scan_clk with the budgets of the shift row above, each input behind the BUFx2 driver that the block's constraints assume. Every scan input also holds without that driver and with a sharp edge at the pins and at ``scan_clk``. The worst is ``scan_in[5]`` into the head of chain 5, with +16.3 ps at SS and +15.0 ps at FF, against +13.0 and +11.7 ps behind the BUFx2, all timed from the reference pin of the shift files (Hand-off views read for integration, section Release 1.5). The chip may therefore drive the scan inputs with any cell. Release 1.4 needed the BUFx2 on ``scan_in[1]``, and releases 1.4.1 and 1.5 hold without it, as release 1.3.1 did. The workaround lines for OpenSTA below set case analysis on the SE pin of every flop, and the 25 spare flops, whose SE is tied low, draw one warning each (Warning 1521), which can be ignored. The chip times the scan inputs with the hold arcs of the shift views, like any other input. In functional mode the chip holds ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` low. Each ``scan_out`` leaves through an AND gate with ``test_mode``, so it is low in functional mode.
 
 ``test_mode`` and ``scan_en`` are held constant by case analysis in both modes, so the block times no path from either of them. Note that the clock mux is a plain mux and that ``scan_en`` reaches every flop and clock gate through a buffer tree. Both may therefore change only while all four clocks are stopped low. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a timed mode of the block.
 
@@ -284,7 +291,7 @@ Power
 
 The supply pins are straps on the two top layers, 1.6 um wide, at the 40 um pitch of the chip grid. Each M9 strap runs the height of the core (y from 2.151 to 120.429 um) and each M8 strap its width (x from 2.16 to 243.0 um). The die grew by 1.08 um in x and 0.54 um in y from release 1.1, which lengthened the straps, and their centres did not move. Positions are strap centres in block coordinates:
 
-.. list-table:: Supply pins, LEF view of the routed database of commit e5ef048
+.. list-table:: Supply pins, LEF view of release 1.5, the same file as release 1.4.1's
    :header-rows: 1
 
    * - Layer
@@ -329,7 +336,7 @@ Hand-off views
 
 ``make handoff`` writes the views of the routed database into ``build/nowra_dss/handoff``.
 
-.. list-table:: Hand-off views, routed database of commit e5ef048
+.. list-table:: Hand-off views, release 1.5's routed database (ECO 2's in ``build/nowra_dss_eco2/handoff``)
    :header-rows: 1
 
    * - File
@@ -375,20 +382,23 @@ All the arcs of the views hold the block's 5% OCV, and the chip must not derate 
    * - Release 1.1 view (commit 792d903), without the derate
      - 589.2
      - 549.0
-   * - Release 1.4.1 timing model before scaling
-     - 576.1
-     - 536.4
    * - Release 1.4.1 view (commit e5ef048)
      - 605.0
      - 509.6
-   * - Flat session on the release 1.4.1 database and SPEF, 5% derates
-     - 605.7
-     - 510.7
+   * - Release 1.5 timing model before scaling
+     - 556.5
+     - 519.6
+   * - Release 1.5 view
+     - 584.3
+     - 493.6
+   * - Flat session on the release 1.5 database and SPEF, 5% derates
+     - 585.2
+     - 494.6
    * - Same session, derates removed
-     - 576.9
-     - 537.5
+     - 557.3
+     - 520.6
 
-The view agrees with the derated flat timing to within 1.1 ps. The arcs are 21 to 32 ps longer than release 1.4's (573.0 / 488.6 ps), because the registers behind the port are LVT now. Note that the scaling is exact only while every cell and net on those paths carries the same derate. The view script takes one ratio of derated to underated timing per pin and edge, so a path on which some cells or nets carry another derate would be scaled by a mixed ratio. A check compares each view with its unscaled model and refuses any delay table that is not exactly 1.05 or 0.95 of it. Every view of release 1.4.1 passed it, with 2,788 late and 2,788 early tables in each functional view and 2,816 of each in each shift view.
+The view agrees with the derated flat timing to within 1.0 ps. The arcs are 16 to 21 ps shorter than release 1.4.1's, from the routes round the spares behind the port. Note that the scaling is exact only while every cell and net on those paths carries the same derate. The view script takes one ratio of derated to underated timing per pin and edge, so a path on which some cells or nets carry another derate would be scaled by a mixed ratio. A check compares each view with its unscaled model and refuses any delay table that is not exactly 1.05 or 0.95 of it. Every view of release 1.4.1 passed it, with 2,788 late and 2,788 early tables in each functional view and 2,816 of each in each shift view.
 
 All seven memories are fakeram macros with a typical view only, which serves every corner with a 10% derate. Every figure that rests on them is an estimate. These are the minimum periods of the Liberty views wherever a path through a macro sets them (``clk_core`` at TT and FF, ``scan_clk`` at every corner), the block's power and its drop. The port arcs, the insertion and the crossing figures do not pass through a macro. The kit has no layout for the fakerams, so their cells in the GDS are empty, and the chip's GDS merge must accept them as the block's does.
 
@@ -403,7 +413,7 @@ A chip team that times the block's shift netlist in OpenSTA can replace the case
     set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
     set_false_path -from [get_ports scan_en]
 
-OpenSTA then gives all 9,243 flops and all 16 chain heads the rising edge. They are a workaround for that timer and not a change of the block's constraints. In the router's timer they change no timed path (the same 11,620 endpoints with the same slacks at SS and FF), and the hand-off SDC keeps its case analysis on the port.
+OpenSTA then gives all 9,243 flops on the chains and all 16 chain heads the rising edge; the 25 spare flops, whose clock is tied, have none. They are a workaround for that timer and not a change of the block's constraints. In the router's timer they change no timed path (the same 11,620 endpoints with the same slacks at SS and FF), and the hand-off SDC keeps its case analysis on the port.
 
 In the shift views only the 16 ``scan_in`` pins and the functional inputs with real paths in shift carry setup and hold arcs, the latter all into clock-gate enables. The paths into the flops' data inputs, which the shift constraints set false, are left out of the views by disabling the flops' data-input checks when the views are written.
 
