@@ -646,3 +646,103 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 7,027.9
      - ``release-1.4.1.rst``
+   * - spares-t1
+     - 1e4f0bf and uncommitted flow, 30 clusters after global placement, both hold stages at SS and FF
+     - routed; own checks not run
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 7,111.4, 2,108 hold cells, utilization 52.57%
+     - ``spares.rst``
+   * - spares-t1b
+     - the same, functional hold stage at FF alone
+     - routed; own checks; sign-off of ``nowra_dss_1100`` stopped after 17 checks passed
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 7,092.3, 1,792 hold cells, utilization 52.50%
+     - ``spares.rst``
+   * - spares-t2
+     - 25 clusters, those at the named registers first
+     - routed
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - utilization 52.54%
+     - ``spares.rst``
+   * - spares-t3
+     - e760037 (release 1.5's flow), 25 clusters put in after placement into free sites
+     - routed; own checks, hold report, macro paths; sign-off lost to a rebuild under it
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 7,061.9, 1,792 hold cells, SLVT 1.49%, utilization 52.40%
+     - ``spares.rst``
+   * - release-1.5-first
+     - e760037, clean clone, eight threads
+     - ``make signoff``: SIGNOFF PASS for ``nowra_dss``; stopped during ``nowra_dss_1100`` to build the ECO's sign-off rows
+     - +141.6 at 1.0 GHz
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 7,061.9
+     - ``spares.rst``
+   * - eco2-e1
+     - 8c760c8 on release 1.5's database, cuts ranked by name
+     - patch and timing before the route
+     - -5.1 at 1.0 GHz before the route, enable of ``u_dropped_r``'s clock gate
+     - -
+     - -
+     - -
+     - -
+     - 21 spare gates
+     - ``eco2.rst``
+   * - eco2-e2 to e4
+     - 8c760c8 to 797377f, cuts nearest the registers; upper layers blocked; splice without patch rectangles
+     - spliced, frozen and equiv of ``nowra_dss_1100_eco2`` pass; electrical failed on the slew at two spare inputs (375 and 325 ps at SS)
+     - +129.1 at 1.1 GHz on the changed paths
+     - 0
+     - +19.3 on the changed paths
+     - -
+     - 0
+     - 21 spare gates, 92 nets rerouted
+     - ``eco2.rst``
+   * - eco2-e5
+     - 5dc4122, spare buffers and an inverter copy on far pins
+     - spliced; frozen, electrical and slack of ``nowra_dss_1100_eco2`` pass
+     - +50.3 at 1.1 GHz
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 21 spare gates, 12 spare buffers and inverters, 106 nets rerouted
+     - ``eco2.rst``
+   * - release-1.5
+     - 740b577, clean clone, eight threads
+     - ``make signoff ECO_RECORD=--record``: SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_1100``, own checks pass
+     - +50.6 at 1.1 GHz, +141.6 at 1.0 GHz
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 7,061.9, 1,792 hold cells, SLVT 1.49%, utilization 52.40%
+     - ``release-1.5.rst``
+   * - release-1.6
+     - 740b577, the same clean run, ECO 2 on release 1.5's database
+     - ``make signoff ECO_RECORD=--record``: SIGNOFF PASS for ``nowra_dss_eco2`` and ``nowra_dss_1100_eco2``, frozen with 0 cells added, removed, moved or resized and 106 nets rerouted
+     - +50.3 at 1.1 GHz, +141.3 at 1.0 GHz
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 7,061.9 and 33 spares wired in, 106 nets rerouted
+     - ``release-1.6.rst``

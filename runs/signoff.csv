@@ -39,6 +39,26 @@ nowra_dss_1100,setup_slack_ns,0.050169
 nowra_dss_1100,synth_cells,38767
 nowra_dss_1100,timed_endpoints,32449
 nowra_dss_1100,wire_length_um,458093
+nowra_dss_1100_eco2,bench_axi_read_beats_per_cycle,1
+nowra_dss_1100_eco2,bench_axi_write_beats_per_cycle,1
+nowra_dss_1100_eco2,bench_droop_to_gate_cycles,8
+nowra_dss_1100_eco2,bench_hist_updates_per_cycle,1
+nowra_dss_1100_eco2,bench_issue_pairs_per_cycle,1
+nowra_dss_1100_eco2,bench_workload_end_ns,15856.8
+nowra_dss_1100_eco2,bench_workload_start_ns,12185.8
+nowra_dss_1100_eco2,cell_area_um2,7061.91
+nowra_dss_1100_eco2,core_area_um2,28481.7
+nowra_dss_1100_eco2,die_area_um2,30051.7
+nowra_dss_1100_eco2,excepted_endpoints,9779
+nowra_dss_1100_eco2,exceptions,19
+nowra_dss_1100_eco2,hold_slack_ns,0.007567
+nowra_dss_1100_eco2,max_delays_ns,7.289
+nowra_dss_1100_eco2,period_ns,0.909
+nowra_dss_1100_eco2,power_mw,46.5439
+nowra_dss_1100_eco2,setup_slack_ns,0.050256
+nowra_dss_1100_eco2,synth_cells,38687
+nowra_dss_1100_eco2,timed_endpoints,32449
+nowra_dss_1100_eco2,wire_length_um,459285
 nowra_dss_eco1,bench_axi_read_beats_per_cycle,1
 nowra_dss_eco1,bench_axi_write_beats_per_cycle,1
 nowra_dss_eco1,bench_droop_to_gate_cycles,8
@@ -59,3 +79,23 @@ nowra_dss_eco1,setup_slack_ns,0.070081
 nowra_dss_eco1,synth_cells,37195
 nowra_dss_eco1,timed_endpoints,31773
 nowra_dss_eco1,wire_length_um,409119
+nowra_dss_eco2,bench_axi_read_beats_per_cycle,1
+nowra_dss_eco2,bench_axi_write_beats_per_cycle,1
+nowra_dss_eco2,bench_droop_to_gate_cycles,8
+nowra_dss_eco2,bench_hist_updates_per_cycle,1
+nowra_dss_eco2,bench_issue_pairs_per_cycle,1
+nowra_dss_eco2,bench_workload_end_ns,17432
+nowra_dss_eco2,bench_workload_start_ns,13393
+nowra_dss_eco2,cell_area_um2,7061.91
+nowra_dss_eco2,core_area_um2,28481.7
+nowra_dss_eco2,die_area_um2,30051.7
+nowra_dss_eco2,excepted_endpoints,9779
+nowra_dss_eco2,exceptions,19
+nowra_dss_eco2,hold_slack_ns,0.007567
+nowra_dss_eco2,max_delays_ns,8
+nowra_dss_eco2,period_ns,1
+nowra_dss_eco2,power_mw,42.4296
+nowra_dss_eco2,setup_slack_ns,0.141256
+nowra_dss_eco2,synth_cells,38687
+nowra_dss_eco2,timed_endpoints,32449
+nowra_dss_eco2,wire_length_um,459285

@@ -89,7 +89,7 @@ Spares
 
 Each cluster holds one INVx1, BUFx2, NAND2xp33, NOR2xp33, AND2x2, OR2x2, XOR2xp5, XNOR2xp5, AOI21xp33, OAI21xp33, NAND4xp25, NOR4xp25, SDFHx1, TIELOx1 and TIEHIx1, all LVT, and the six clusters at the configuration and status registers an ICGx1 as well: 25 of each type, 6 clock gates, 381 cells.
 
-.. list-table:: Distance from a register to the nearest cluster, um
+.. list-table:: Distance from a register to the nearest cluster, um (``make spare-table`` on release 1.5's database)
    :header-rows: 1
 
    * - Registers
@@ -98,23 +98,23 @@ Each cluster holds one INVx1, BUFx2, NAND2xp33, NOR2xp33, AND2x2, OR2x2, XOR2xp5
      - 90th percentile
      - Largest
    * - open to spares (outside the keep-outs)
-     - 4,639
+     - 4,633
      - 9.2
      - 15.8
      - 26.1
    * - all, including those under the north room and in the macros' pin rooms
      - 9,439
-     - 13.8
-     - 34.0
+     - 13.9
+     - 34.1
      - 49.1
    * - configuration, status, scheduler and traffic counters
      - 1,242
-     - 8.2
+     - 8.3
      - 25.9
      - 36.7
    * - ``DROPPED`` and ``ERRORS``
      - 66
-     - 5.9
+     - 5.7
      - 10.0
      - 14.8
 
