@@ -22,7 +22,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  scan-chains scan-chains-bad eco-src eco-timing eco-timing-routed eco-route eco-gds check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
+  scan-chains scan-chains-bad check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
 all: gds
 
 $(BUILD):
@@ -487,16 +487,14 @@ scan-chains-bad: | $(BUILD)
 
 # SIGN-OFF
 # One clean rebuild to GDS at the faster grade, then the whole sign-off of the same layout at each grade, and the
-# own checks once on the database, each with its log under build/. ECO 2 is then made on that database and
-# signed off at both grades with its own checks. ECO_RECORD=--record has the ECO's sign-off write its rows of
-# runs/signoff.csv, for a first release of the ECO that has none.
+# own checks once on the database, each with its log under build/.
 GRADES = nowra_dss nowra_dss_1100
 
 equivalence-final: $(FINAL).v $(BUILD)/ref.v
 	$(EQUIVALENCE) $(BUILD) $(FINAL).v $(SLOW_LIBERTY)
 
 signoff:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD)
 	$(MAKE) gds
 	@failed=0; \
 	for grade in $(GRADES); do \
@@ -515,203 +513,7 @@ signoff:
 	$(MAKE) --no-print-directory equivalence-final >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory spare-table >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
 	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^SCAN CHAINS\|^XCHECK\|Verdict\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
-	$(MAKE) --no-print-directory eco-gds > build/eco_$(ECO_NAME).log 2>&1 || failed=1; \
-	grep -h "^ECO\|^splice" build/eco_$(ECO_NAME).log; \
-	for grade in $(GRADES); do \
-	  signoff run signoff/$${grade}_eco2.toml -j $(THREADS) $(ECO_RECORD) > build/signoff_$${grade}_eco2.log 2>&1 \
-	    || failed=1; \
-	  tail -3 build/signoff_$${grade}_eco2.log; \
-	done; \
-	$(MAKE) --no-print-directory eco-checks > build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-hold-report >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-xcheck >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-scan-shift >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-scan-enable >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-scan-chains >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco-equivalence >> build/checks_$(ECO_NAME).log 2>&1 || failed=1; \
-	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^SCAN CHAINS\|^XCHECK\|Verdict\|passed\|failed\|refused" build/checks_$(ECO_NAME).log; \
 	exit $$failed
-
-# ECO 2: SATURATING ERROR AND DROP COUNTS
-# The ECO's RTL, specification, bench, model and case changes are patches in eco/saturating_counts/, applied to a
-# copy of the released rtl/, tb/, model/, tests/, the interface note and design.json under $(ECO). The copy is
-# rebuilt only when the content of a patch or of a released file changes, and make writes the copy's design
-# description beside it. The released design, bench and scripts are not changed.
-ECO_NAME = nowra_dss_eco2
-ECO = build/$(ECO_NAME)
-ECO_DIR = eco/saturating_counts
-ECO_SRC = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
-ECO_BASE = design.json design_1100.json doc/interface.rst $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-
-$(ECO):
-	mkdir -p $@
-
-$(ECO)/src.sig: FORCE | $(ECO)
-	$(call write_signature,$(ECO_PATCHES) $(ECO_BASE) scripts/eco_design.py,$(ECO_PATCHES))
-
-$(ECO)/design.json: $(ECO)/src.sig
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/doc
-	cp -r rtl tb model tests design.json design_1100.json $(ECO_SRC)/
-	cp doc/interface.rst $(ECO_SRC)/doc/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --copy $(ECO_SRC) --output $@
-	python3 scripts/eco_design.py --design $(ECO_SRC)/design_1100.json --copy $(ECO_SRC) --output $(ECO)/design_1100.json
-
-eco-src: $(ECO)/design.json
-
-# SYNTHESIS OF THE PATCHED COPY
-# The patched RTL goes through the released synthesis script, and its reference is written in the same step.
-$(ECO)/synth.sig: FORCE | $(ECO)
-	$(call write_signature,$(ECO_DIR)/rtl.patch $(RTL) tools/synth.tcl $(SETTINGS) constraints/func.sdc,$(SYNTH_EFFORT))
-
-$(ECO)/synth.v $(ECO)/ref.v &: BUILD = $(ECO)
-$(ECO)/synth.v $(ECO)/ref.v &: $(ECO)/synth.sig $(ECO)/design.json
-	SYNTH_DIR=$(ECO) RTL_FILES="$(ECO_RTL)" SDC_FILE=constraints/func.sdc \
-	  $(SYNTHESIZE) > $(ECO)/synth.log 2>&1 || (tail -20 $(ECO)/synth.log; exit 1)
-	$(REFERENCE) -o $(ECO)/ref.v $(ECO_RTL) > $(ECO)/ref.log 2>&1 || (tail -20 $(ECO)/ref.log; exit 1)
-	@$(SYNTH_SUMMARY) $(ECO)/synth.log
-
-eco-synth: $(ECO)/synth.v
-
-# NETLIST PATCH IN SPARE GATES
-# The patch finder writes the gates and reconnections, the released netlist with them applied, and proves
-# that netlist equal to the patched RTL's netlist register by register in a work folder of its own.
-ECO_SPARE_LIMIT ?= 30
-
-$(ECO)/patch.json: $(FINAL).v $(ECO)/synth.v scripts/eco_spare_patch.py scripts/eco_patch.py scripts/scan_enable.py
-	python3 scripts/eco_spare_patch.py --old $(FINAL).v --new $(ECO)/synth.v --liberty $(SLOW_LIBERTY) \
-	  --limit $(ECO_SPARE_LIMIT) --output $@ --patched $(ECO)/patched.v --proof-dir $(ECO)/patch_proof \
-	  --equivalence "$(EQUIVALENCE_PAIRED)" > $(ECO)/patch.log 2>&1 || { cat $(ECO)/patch.log; exit 1; }
-	@grep "^ECO PATCH" $(ECO)/patch.log
-
-eco-patch-netlist: $(ECO)/patch.json
-
-.PHONY: eco-synth eco-patch-netlist
-
-# ECO 2 TESTS
-# The model, cases, four-state check and bench checks, on the patched copy.
-.PHONY: eco-test eco-xcheck
-
-eco-xcheck: $(ECO)/design.json
-	$(call four_state_check,$(ECO),$(addprefix $(ECO_SRC)/,$(XCHECK_FILES)))
-	$(call four_state_check_bad,$(ECO),$(addprefix $(ECO_SRC)/,$(XCHECK_FILES)))
-
-# CI runs the ECO's bench alone; its coverage and mutants run in the whole sign-off of make signoff.
-eco-test: $(ECO)/design.json
-	python3 -m pytest -q $(ECO_SRC)/model
-	cd $(ECO_SRC) && python3 model/gen_cases.py --check
-	$(MAKE) --no-print-directory eco-xcheck
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench -j $(THREADS) --out build/signoff_eco2_bench
-
-# ECO 2 LAYOUT
-# A scripted stage on release 1.5's routed database, by metal and vias alone. Each gate of the patch takes the
-# nearest free spare of its cell, the changed nets are listed from the connection difference before any route
-# and timed through at SS and FF for both grades, then routed on M2 to M5 in a scratch layout where every other
-# net and every changed net's wire on M6 and above is held. Their wiring is spliced into a copy of the release
-# DEF, from which the final database is read.
-ECO_GRADES = 1000 1100
-
-$(ECO)/eco2_patch.txt: $(ECO)/patch.json scripts/eco_splice.py
-	python3 scripts/eco_splice.py patch $< $@
-
-$(ECO)/eco2_patched.def $(ECO)/eco2_changed_nets.txt &: $(ECO)/eco2_patch.txt $(FINAL).def flow/eco2_apply.tcl $(SETTINGS)
-	STAGE_DIR=$(ECO) ECO_RELEASE=$(FINAL).def ECO_PATCH=$(ECO)/eco2_patch.txt \
-	  $(LAYOUT) flow/eco2_apply.tcl > $(ECO)/eco2_apply.log 2>&1 || (tail -20 $(ECO)/eco2_apply.log; exit 1)
-	@grep "^ECO2: .*changed nets" $(ECO)/eco2_apply.log
-
-$(ECO)/eco2_timing_%.txt: $(ECO)/eco2_patched.def flow/eco2_timing.tcl $(CONSTRAINTS) $(GRADE_CONFIGS)
-	$(call grade_periods,$(word 1,$(subst _, ,$*))) STAGE_DIR=$(ECO) CORNER=$(word 2,$(subst _, ,$*)) \
-	  ECO_PATCHED=$(ECO)/eco2_patched.def ECO_CHANGED=$(ECO)/eco2_changed_nets.txt ECO_TIMING=$@.new \
-	  $(LAYOUT) flow/eco2_timing.tcl > $(ECO)/eco2_timing_$*.log 2>&1 || (tail -5 $(ECO)/eco2_timing_$*.log; exit 1)
-	@mv $@.new $@
-	@grep "^ECO2: .*timed" $(ECO)/eco2_timing_$*.log
-
-ECO_TIMING = $(foreach grade,$(ECO_GRADES),$(foreach corner,slow fast,$(ECO)/eco2_timing_$(grade)_$(corner).txt))
-
-$(ECO)/eco2_held.def: $(ECO)/eco2_patched.def $(ECO_TIMING) scripts/eco_splice.py
-	python3 scripts/eco_splice.py hold --patched $< --changed $(ECO)/eco2_changed_nets.txt --output $@
-
-$(ECO)/eco2_routed.def: $(ECO)/eco2_held.def flow/eco2_route.tcl $(SETTINGS) $(LAYOUT_HOOKS)
-	STAGE_DIR=$(ECO) ECO_HELD=$< ECO_CHANGED=$(ECO)/eco2_changed_nets.txt \
-	  $(LAYOUT) flow/eco2_route.tcl > $(ECO)/eco2_route.log 2>&1 || (tail -20 $(ECO)/eco2_route.log; exit 1)
-	@grep "^ECO2: " $(ECO)/eco2_route.log
-
-$(ECO)/eco2_spliced.def: $(ECO)/eco2_routed.def scripts/eco_splice.py
-	python3 scripts/eco_splice.py splice --release $(FINAL).def --routed $< --changed $(ECO)/eco2_changed_nets.txt \
-	  --output $@
-
-$(ECO)/final.odb: $(ECO)/eco2_spliced.def flow/eco2_final.tcl flow/eco2_extract.tcl
-	STAGE_DIR=$(ECO) ECO_SPLICED=$< $(LAYOUT) flow/eco2_final.tcl > $(ECO)/eco2_final.log 2>&1 \
-	  || (tail -20 $(ECO)/eco2_final.log; exit 1)
-	@grep "^ECO2: " $(ECO)/eco2_final.log
-	ECO_DEF=$(ECO)/final.def ECO_SPEF=$(ECO)/final.spef $(OPENROAD) flow/eco2_extract.tcl > $(ECO)/eco2_extract.log 2>&1 \
-	  || (tail -20 $(ECO)/eco2_extract.log; rm -f $(ECO)/final.spef; exit 1)
-
-eco-timing: $(ECO_TIMING)
-	@cat $^ | sort -k5 -n | head -20
-
-# The same paths on the routed database and its extracted parasitics.
-$(ECO)/eco2_routed_timing_%.txt: $(ECO)/final.odb flow/eco2_timing.tcl $(CONSTRAINTS) $(GRADE_CONFIGS)
-	$(call grade_periods,$(word 1,$(subst _, ,$*))) STAGE_DIR=$(ECO) CORNER=$(word 2,$(subst _, ,$*)) \
-	  ECO_ROUTED=$(ECO)/final.odb ECO_SPEF=$(ECO)/final.spef ECO_CHANGED=$(ECO)/eco2_changed_nets.txt ECO_TIMING=$@.new \
-	  $(LAYOUT) flow/eco2_timing.tcl > $(ECO)/eco2_routed_timing_$*.log 2>&1 \
-	  || (tail -5 $(ECO)/eco2_routed_timing_$*.log; exit 1)
-	@mv $@.new $@
-	@grep "^ECO2: .*timed" $(ECO)/eco2_routed_timing_$*.log
-
-eco-timing-routed: $(subst eco2_timing,eco2_routed_timing,$(ECO_TIMING))
-	@cat $^ | sort -k5 -n | head -20
-
-eco-route: $(ECO)/final.odb
-
-$(eval $(call final_views,$(ECO)))
-$(eval $(call hold_report_rules,$(ECO)))
-$(eval $(call handoff_rules,$(ECO)))
-
-eco-gds: $(ECO)/final.gds $(ECO)/final.v
-
-# ECO 2 CHECKS
-# The release's own checks on the ECO's database, the scan checks on its routed netlist with the release's
-# chain order, which the ECO leaves as it was, and equivalence with the patched RTL's reference and, register
-# by register, with its synthesized netlist.
-.PHONY: eco-checks eco-hold-report eco-scan-shift eco-scan-enable eco-scan-chains eco-equivalence eco-handoff eco-picture
-
-eco-checks: $(ECO)/final.odb
-	$(call own_checks,$(ECO))
-
-eco-hold-report: $(ECO)/hold_report.txt
-	@cat $<
-
-eco-scan-shift: $(ECO)/final.v
-	$(call scan_shift_check,$(ECO),build/scan_shift_$(ECO_NAME),$(BUILD))
-
-eco-scan-enable: $(ECO)/final.v
-	$(call scan_enable_check,$(ECO)/final.v)
-
-eco-scan-chains: $(ECO)/final.v
-	$(SCAN_CHAIN_CHECK) --netlist $(ECO)/final.v --chains $(call setting,scan_chain_count)
-
-eco-equivalence: $(ECO)/final.v $(ECO)/synth.v $(ECO)/ref.v
-	$(EQUIVALENCE) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
-	$(EQUIVALENCE_PAIRED) $(ECO) $(ECO)/final.v $(SLOW_LIBERTY)
-
-eco-handoff: $(call handoff_views,$(ECO))
-
-handoff: eco-handoff
-
-# The ECO's layout with a white ring round each spare that it used, drawn over the whole die.
-eco-picture: $(ECO)/final.odb
-	mkdir -p doc
-	area=$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000 }' $(ECO)/final.def); \
-	PICTURE_DEF=$(ECO)/final.def PICTURE=$(ECO)/layout.ppm PICTURE_AREA="$$area" \
-	  $(PICTURE) flow/picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }; \
-	awk '{ print ($$4 + 500) / 1000, ($$5 + 500) / 1000 }' $(ECO)/eco2_mapping.txt > $(ECO)/spares_used.txt; \
-	python3 scripts/shrink_picture.py $(ECO)/layout.ppm doc/eco2_spares.png --marks $(ECO)/spares_used.txt --area $$area
 
 # TOOL BOUNDARY
 boundary:
@@ -734,7 +536,6 @@ test:
 	$(MAKE) scan-enable SCAN_ENABLE_NETLIST=$(BUILD)/placed.v
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff_early
 	signoff run signoff/$(DESIGN)_1100.toml --early $(BUILD)/placed.def --out build/signoff_early_1100
-	$(MAKE) --no-print-directory eco-test
 
 clean:
 	rm -rf $(BUILD)

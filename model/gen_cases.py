@@ -69,6 +69,11 @@ P_MASK = 40
 P_MASK_FROM = 41
 P_MASK_TO = 42
 P_EXPECT_STATUS = 43
+P_SLVERR_BASE = 44
+P_SLVERR_LIMIT = 45
+P_FILL = 46
+P_MORE = 47
+P_WATCHDOG = 48
 
 # READY PLAN MODES
 READY_ALWAYS = 0
@@ -230,8 +235,8 @@ def signature_expect(signatures):
 
 
 def memory_outcome_expect(outcome, writes, reads):
-    return [(m.WRITES, FULL, writes), (m.READS, FULL, reads),
-            (m.ERRORS, FULL, outcome.write_errors | outcome.read_errors << 16),
+    return [(m.WRITES, FULL, m.counter_value(writes)), (m.READS, FULL, m.counter_value(reads)),
+            (m.ERRORS, FULL, m.errors_value(outcome.write_errors, outcome.read_errors)),
             (m.PENDING, 0x00FF_FFFF, 0)] + signature_expect(outcome.signatures)
 
 
@@ -1013,9 +1018,47 @@ def mask(name, description):
     return case
 
 
+# SATURATING COUNTS
+
+def saturate(name, description):
+    case, patterns, table = start_case(name, description)
+    traffic = traffic_of(description["traffic"])
+    slverr = description["slverr"]
+    counts = description["counts"]
+    fill, more = counts["fill"], counts["more"]
+    if fill <= m.FIELD_TOP or more <= 0:
+        raise ValueError("the first reading must come after more than 65,535 events of each kind")
+    for base, region in ((traffic.wbase, traffic.wregion), (traffic.rbase, traffic.rregion)):
+        if not slverr["base"] <= base < base + (region + 1) * (traffic.length + 1) * 32 <= slverr["limit"]:
+            raise ValueError("the SLVERR region must hold both traffic regions")
+    # Both fills take two clk_core cycles for each write burst at best, and the watchdog allows four times that.
+    case.params(0, {P_WATCHDOG: 4 * 2 * 2 * (fill + more) + 100_000})
+    case.writes(0, traffic.writes(), "traffic registers")
+
+    pairs = ring_sequence(table, 0, patterns, 1)
+    held = [(m.DROPPED, FULL, m.dropped_value(fill, fill)), (m.ERRORS, FULL, m.errors_value(fill, fill))]
+    case.writes(1, [(m.SIG_CLEAR, 1), (m.START, 0)], "ring run of single-pair bursts")
+    case.params(1, {P_STEP: m.step_for_spacing(description["spacing"]), P_CTRL: m.CTRL_RUN | m.CTRL_TRAFFIC_EN,
+                    P_SPACING: description["spacing"], P_SLVERR_BASE: slverr["base"],
+                    P_SLVERR_LIMIT: slverr["limit"], P_FILL: fill, P_MORE: more, **traffic_params(traffic)})
+    case.pairs(1, pairs)
+    case.seed(1, m.seed_of(pairs[0]))
+    case.expect(2, held, "both fields of DROPPED and ERRORS held at 0xFFFF")
+    case.writes(3, [(m.CTRL, m.CTRL_RUN)], "traffic off, the ring still running")
+    case.writes(4, [(m.SIG_CLEAR, 1)], "signatures and traffic counters cleared")
+    case.expect(4, [(m.WRITES, FULL, 0), (m.READS, FULL, 0), (m.ERRORS, FULL, m.errors_value(0, 0))] + held[:1],
+                "ERRORS cleared by SIG_CLEAR, DROPPED still held")
+    case.writes(5, [(m.CTRL, m.CTRL_RUN | m.CTRL_TRAFFIC_EN)], "traffic on again")
+    case.expect(6, mem_reset_values() + held[:1], "memory registers after the memory reset, DROPPED still held")
+    case.writes(7, traffic.writes() + [(m.CTRL, m.CTRL_RUN | m.CTRL_TRAFFIC_EN)],
+                "traffic registers written again, traffic on")
+    case.expect(8, core_reset_values(case.phase_bins), "core registers after the core reset, DROPPED at 0")
+    return case
+
+
 BUILDERS = {"workload": workload, "backpressure": backpressure, "reset_core": reset_core, "reset_mem": reset_mem,
             "reset_ahb": reset_ahb, "axi": axi, "ahb_rules": ahb_rules, "sweep": sweep, "steer": steer,
-            "trip": trip, "halving": halving, "mask": mask}
+            "trip": trip, "halving": halving, "mask": mask, "saturate": saturate}
 
 
 def load(name, phase_bins=None):

@@ -250,6 +250,27 @@ def burst_address(number, base, region, length):
     return (base & 0xFFFFF000) + (number % (region + 1)) * (length + 1) * 32
 
 
+# TRAFFIC COUNTERS
+# The two fields of DROPPED and of ERRORS hold at their top value. Every other counter wraps at its width.
+FIELD_TOP = 0xFFFF
+
+
+def saturated(count):
+    return min(count, FIELD_TOP)
+
+
+def dropped_value(writes_dropped, reads_dropped):
+    return saturated(writes_dropped) | saturated(reads_dropped) << 16
+
+
+def errors_value(write_errors, read_errors):
+    return saturated(write_errors) | saturated(read_errors) << 16
+
+
+def counter_value(count, width=32):
+    return count & ((1 << width) - 1)
+
+
 @dataclass
 class Traffic:
     length: int = 0           # TRAFFIC.LEN

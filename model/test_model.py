@@ -91,6 +91,19 @@ def test_memory_traffic_counts_errors_by_address():
     assert injected.signatures == plain.signatures
 
 
+def test_dropped_and_errors_fields_hold_at_0xffff():
+    assert m.dropped_value(3, 65_534) == 65_534 << 16 | 3
+    assert m.dropped_value(65_535, 65_536) == 0xFFFF_FFFF
+    assert m.errors_value(1_000_000, 0) == 0x0000_FFFF
+    assert m.errors_value(0, 3 * 65_536 + 5) == 0xFFFF_0000
+    assert m.errors_value(65_536, 1) == 0x0001_FFFF
+
+
+def test_other_traffic_counters_wrap():
+    assert m.counter_value(66_000) == 66_000
+    assert m.counter_value((1 << 32) + 7) == 7
+
+
 # DROOP, BINS AND BUCKETS
 
 def test_droop_saturates_at_zero():

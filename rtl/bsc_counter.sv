@@ -1,6 +1,7 @@
-// Event counter behind its own clock gate, cleared by reset.
+// Event counter behind its own clock gate, cleared by reset. With SATURATE set it holds at its top value.
 module bsc_counter #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit SATURATE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -10,10 +11,13 @@ module bsc_counter #(
 );
 
   logic counter_clk;
+  logic full;
+
+  assign full = SATURATE && &value;
 
   cell_clock_gate u_gate (
     .clk         (clk),
-    .enable      (rst | count),
+    .enable      (rst | (count & ~full)),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );

@@ -550,7 +550,7 @@ module bsc_scheduler (
     end
   end
 
-  bsc_counter #(.WIDTH(16)) u_dropped_w (
+  bsc_counter #(.WIDTH(16), .SATURATE(1'b1)) u_dropped_w (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
@@ -558,7 +558,7 @@ module bsc_scheduler (
     .value   (dropped_w)
   );
 
-  bsc_counter #(.WIDTH(16)) u_dropped_r (
+  bsc_counter #(.WIDTH(16), .SATURATE(1'b1)) u_dropped_r (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),

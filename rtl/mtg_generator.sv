@@ -120,7 +120,7 @@ module mtg_generator (
       errors_b <= '0;
     end else begin
       writes <= writes + 32'(b_beat);
-      errors_b <= errors_b + 16'(b_beat && b_resp != 2'b00);
+      errors_b <= errors_b + 16'(b_beat && b_resp != 2'b00 && errors_b != 16'hFFFF);
     end
   end
 

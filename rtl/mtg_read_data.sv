@@ -85,7 +85,7 @@ module mtg_read_data (
       errors <= '0;
     end else begin
       reads <= reads + 32'(burst_done);
-      errors <= errors + 16'(beat && beat_resp != 2'b00);
+      errors <= errors + 16'(beat && beat_resp != 2'b00 && errors != 16'hFFFF);
     end
   end
 

@@ -45,10 +45,13 @@ module axi_slave_memory
   int           ar_percent = 100;
   int           r_percent = 100;
   int           b_delay = 2;
+  int           r_delay = 2;
   bit           stall_aw = 0;
   bit           stall_ar = 0;
   bit           inject = 0;
   bit           check_addresses = 0;
+  logic [31:0]  slverr_base = '0;      // bursts and beats from here up to slverr_limit answer SLVERR
+  logic [31:0]  slverr_limit = '0;
   int           cfg_length = 0;
   logic [31:0]  cfg_wbase = '0;
   logic [31:0]  cfg_rbase = '0;
@@ -159,6 +162,10 @@ module axi_slave_memory
   function automatic bit idle();
     return aw_queue.size() == 0 && ar_queue.size() == 0 && b_queue.size() == 0 && !bvalid && !rvalid
            && outstanding_w == 0 && outstanding_r == 0;
+  endfunction
+
+  function automatic logic [1:0] region_response(logic [31:0] address);
+    return address >= slverr_base && address < slverr_limit ? 2'b10 : 2'b00;
   endfunction
 
   function automatic bit chance(int percent);
@@ -284,7 +291,7 @@ module axi_slave_memory
           if (aw_queue[0].number == w_stall_burst && w_beat == w_stall_beat)
             w_stall_left = w_stall_cycles;
           if (w_beat > aw_queue[0].length) begin
-            response.resp = inject ? write_response(aw_queue[0].address) : 2'b00;
+            response.resp = inject ? write_response(aw_queue[0].address) : region_response(aw_queue[0].address);
             response.due = mem_cycle + b_delay;
             b_queue.push_back(response);
             void'(aw_queue.pop_front());
@@ -308,7 +315,7 @@ module axi_slave_memory
         burst.address = araddr;
         burst.length = int'(arlen);
         burst.number = ar_number;
-        burst.ready_at = mem_cycle + 2;
+        burst.ready_at = mem_cycle + r_delay;
         ar_queue.push_back(burst);
         ar_number++;
         outstanding_r++;
@@ -359,7 +366,7 @@ module axi_slave_memory
         address = ar_queue[0].address + 32'(32 * r_beat);
         rvalid <= 1'b1;
         rdata <= read_word(address);
-        rresp <= inject ? read_response(address) : 2'b00;
+        rresp <= inject ? read_response(address) : region_response(address);
         rlast <= r_beat == ar_queue[0].length;
       end else begin
         rvalid <= 1'b0;

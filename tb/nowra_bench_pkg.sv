@@ -55,6 +55,11 @@ package nowra_bench_pkg;
   localparam int P_MASK_FROM       = 41;
   localparam int P_MASK_TO         = 42;
   localparam int P_EXPECT_STATUS   = 43;
+  localparam int P_SLVERR_BASE     = 44;
+  localparam int P_SLVERR_LIMIT    = 45;
+  localparam int P_FILL            = 46;
+  localparam int P_MORE            = 47;
+  localparam int P_WATCHDOG        = 48;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_DROP   = 1;
@@ -177,6 +182,11 @@ package nowra_bench_pkg;
     logic [2:0] code;
     code = mix32(address ^ 32'h3C3C3C3C) & 32'h7;
     return code == 0 ? 2'b10 : code == 1 ? 2'b11 : 2'b00;
+  endfunction
+
+  // A field of DROPPED or ERRORS
+  function automatic logic [15:0] saturated16(longint count);
+    return count > 64'hFFFF ? 16'hFFFF : 16'(count);
   endfunction
 
   function automatic logic [63:0] signature_step(logic [63:0] signature, logic [63:0] data);

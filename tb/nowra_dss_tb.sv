@@ -178,13 +178,14 @@ module nowra_dss_tb;
     core_cycle <= core_cycle + 1;
 
   // BENCH STATE
+  localparam longint WATCHDOG_CYCLES = 600_000;    // unless the case file gives its own
   string  test_name = "workload";
   string  cases_dir = "tests/cases/";
   int     errors = 0;
   int     phase_bins = 64;
   int     buckets = 8;
   int     id_waits = 0;
-  longint watchdog_cycles = 600_000;
+  longint watchdog_cycles = WATCHDOG_CYCLES;
   logic [7:0] offsets [16];
   logic [7:0] ladder [16];
   logic [15:0] mon_mask = '0;
@@ -220,8 +221,11 @@ module nowra_dss_tb;
     end
   endtask
 
+  // A case file loaded later in the run can move the limit on.
   task automatic run_watchdog();
-    #(watchdog_cycles * period_ns);
+    do
+      #((watchdog_cycles - core_cycle) * period_ns);
+    while (core_cycle < watchdog_cycles);
     $display("ERROR: watchdog after %0d clk_core cycles in test %s", watchdog_cycles, test_name);
     $display("BENCH FAIL watchdog");
     $finish;
@@ -334,6 +338,15 @@ module nowra_dss_tb;
   endtask
 
   // CASE DATA
+  function automatic bit load_case(string name);
+    case_words[0] = '0;
+    $readmemh({cases_dir, name, ".hex"}, case_words);
+    if (case_words[0] != CASE_MAGIC)
+      return 0;
+    watchdog_cycles = core_cycle + case_param(0, P_WATCHDOG, WATCHDOG_CYCLES);
+    return 1;
+  endfunction
+
   task automatic do_apply_writes(input int group);
     int offset;
     int length;
@@ -546,7 +559,7 @@ module nowra_dss_tb;
   task automatic do_check_traffic_counters(input string what);
     do_reg_check(R_WRITES, '1, 32'(u_axi.b_count), {what, ", WRITES"});
     do_reg_check(R_READS, '1, 32'(u_axi.r_bursts), {what, ", READS"});
-    do_reg_check(R_ERRORS, '1, {16'(u_axi.r_error_beats), 16'(u_axi.b_errors)}, {what, ", ERRORS"});
+    do_reg_check(R_ERRORS, '1, {saturated16(u_axi.r_error_beats), saturated16(u_axi.b_errors)}, {what, ", ERRORS"});
     for (int index = 0; index < 4; index++) begin
       do_reg_check(R_SIG0_LO + 16'(8 * index), '1, u_axi.signature[index][31:0], {what, ", signature low"});
       do_reg_check(R_SIG0_LO + 16'(8 * index + 4), '1, u_axi.signature[index][63:32], {what, ", signature high"});
@@ -807,9 +820,7 @@ module nowra_dss_tb;
       offsets[index] = 8'h00;
       ladder[index] = 8'h00;
     end
-    case_words[0] = '0;
-    $readmemh({cases_dir, test_name, ".hex"}, case_words);
-    if (case_words[0] != CASE_MAGIC) begin
+    if (!load_case(test_name)) begin
       $display("ERROR: no case file %s%s.hex", cases_dir, test_name);
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
@@ -837,7 +848,15 @@ module nowra_dss_tb;
       "reset_core":   test_reset_core();
       "reset_mem":    test_reset_mem();
       "reset_ahb":    test_reset_ahb();
-      "axi":          test_axi();
+      // Sign-off takes twelve runs at most, so the saturating counts follow the AXI test in its run.
+      "axi": begin
+        test_axi();
+        if (!load_case("saturate"))
+          fail({"no case file ", cases_dir, "saturate.hex"});
+        else
+          test_saturate();
+      end
+      "saturate":     test_saturate();
       "ahb_rules":    test_ahb_rules();
       "sweep":        test_sweep();
       "steer":        test_steer();

@@ -1239,3 +1239,123 @@
     u_axi.no_new_after = 64'h7FFF_FFFF_FFFF_FFFF;
     u_monitor.steady(0);
   endtask
+
+  // SATURATING COUNTS
+  // A request made from now on is dropped unless its burst completes, or it is among the 255 waiting and four
+  // outstanding (260 with the request of the last edge), so the burst edges bound the drops from below.
+  task automatic wait_events(input longint drops, input longint answers, input longint cycles, input string what);
+    longint edges_from;
+    longint writes_from;
+    longint reads_from;
+    longint write_errors_from;
+    longint read_errors_from;
+    longint edges;
+    bit     done;
+    core_sync();
+    edges_from = u_sink.edges;
+    writes_from = u_axi.b_count;
+    reads_from = u_axi.r_bursts;
+    write_errors_from = u_axi.b_errors;
+    read_errors_from = u_axi.r_error_beats;
+    done = 0;
+    for (longint waited = 0; waited < cycles && !done; waited++) begin
+      @(negedge clk_core);
+      edges = u_sink.edges - edges_from - 260;
+      done = edges - (u_axi.b_count - writes_from) >= drops && edges - (u_axi.r_bursts - reads_from) >= drops
+             && u_axi.b_errors - write_errors_from >= answers && u_axi.r_error_beats - read_errors_from >= answers;
+    end
+    if (!done)
+      fail($sformatf("%s: %0d burst edges, %0d B and %0d R errors in %0d cycles", what, u_sink.edges - edges_from,
+                     u_axi.b_errors - write_errors_from, u_axi.r_error_beats - read_errors_from, cycles));
+  endtask
+
+  task automatic test_saturate();
+    logic [31:0] data;
+    longint      asserted;
+    longint      started;
+    longint      fill;
+    longint      more;
+    bit          error;
+
+    if (int'(case_words[1]) != phase_bins)
+      fail($sformatf("the saturation case has %0d bins and the design %0d", case_words[1], phase_bins));
+    apply_writes(0);
+    apply_expects(0, 0);
+    fill = param(1, P_FILL);
+    more = param(1, P_MORE);
+
+    // EVERY FIELD PAST 65,535
+    // A carry in every cycle starts a burst in every cycle, twice as fast as the generator serves requests, so
+    // half of them are dropped and the other half end with SLVERR.
+    apply_writes(1);
+    configure_slave(1);
+    core_sync();
+    u_axi.slverr_base = 32'(param(1, P_SLVERR_BASE));
+    u_axi.slverr_limit = 32'(param(1, P_SLVERR_LIMIT));
+    u_axi.b_delay = 0;
+    u_axi.r_delay = 0;
+    u_sink.cyclic = 1;
+    started = core_cycle;
+    begin_run(1);
+    wait_events(fill, fill, 8 * fill, "first fill");
+    apply_expects(2, 0);
+    wait_events(more, more, 8 * more, "events after the first reading");
+    apply_expects(2, 0);
+
+    // SIG_CLEAR
+    apply_writes(3);
+    wait_traffic_idle();
+    check_traffic_counters("traffic stopped with ERRORS held");
+    apply_writes(4);
+    apply_expects(4, 0);
+
+    // MEMORY RESET IN MID-TRAFFIC
+    // Traffic is switched off during the reset, so that ERRORS and the other counters read 0 after it.
+    apply_writes(5);
+    wait_events(0, fill, 8 * fill, "second fill");
+    apply_expects(2, 0);
+    #(0.37 * period_ns);
+    mem_rst_n = 1'b0;
+    wait_cycles(8);
+    reg_write(R_CTRL, CTRL_RUN);
+    #(0.4 * period_ns);
+    mem_rst_n = 1'b1;
+    u_ahb.align();
+    access(0, R_ERRORS, 32'h0, data, error);
+    if (!error && data != 32'h0)
+      fail($sformatf("ERRORS reads %08h in the first cycle after the memory reset", data));
+    wait_domains(32'h3);
+    apply_expects(6, 0);
+    check_traffic_counters("after the memory reset");
+
+    // CORE RESET IN MID-TRAFFIC
+    apply_writes(7);
+    configure_slave(1);
+    wait_events(more, more, 8 * more, "traffic before the core reset");
+    #(0.37 * period_ns);
+    core_rst_n = 1'b0;
+    asserted = core_cycle;
+    core_sync();
+    u_sink.core_reset(asserted);
+    u_axi.no_new_after = asserted + 3 + 8;
+    wait_cycles(6);
+    core_sync();
+    u_droop.core_reset();
+    clear_shadows();
+    u_ahb.align();
+    core_rst_n = 1'b1;
+    access(0, R_DROPPED, 32'h0, data, error);
+    if (!error && data != 32'h0)
+      fail($sformatf("DROPPED reads %08h in the first cycle after the core reset", data));
+    wait_domains(32'h3);
+    apply_expects(8, 0);
+    wait_traffic_idle();
+    check_traffic_counters("bursts finished after the core reset");
+    core_sync();
+    u_axi.no_new_after = 64'h7FFF_FFFF_FFFF_FFFF;
+    u_axi.slverr_limit = '0;
+    u_axi.b_delay = 2;
+    u_axi.r_delay = 2;
+    u_sink.cyclic = 0;
+    info($sformatf("saturating counts: %0d clk_core cycles", core_cycle - started));
+  endtask

@@ -16,6 +16,7 @@ module vector_sink
   bit          strict_bursts = 0;      // vec_ready high: a burst must not pause
   bit          trip_possible = 0;      // a pause or a withdrawal ends the burst
   bit          hold_low = 0;
+  bit          cyclic = 0;             // a ring run: the sequence starts again after its last pair
   logic [31:0] lfsr = 32'h1;
 
   // RUN
@@ -241,6 +242,8 @@ module vector_sink
               if (stop_after_burst) begin
                 stop_after_burst = 0;
                 position = sequence_length - 1;
+              end else if (cyclic && position == sequence_length - 1) begin
+                position = -1;
               end
               if (restart_after_burst) begin
                 restart_after_burst = 0;
