@@ -23,6 +23,7 @@
     "rtl/nowra_dss.sv",
     "rtl/oex_expander.sv",
     "rtl/oex_lane.sv",
+    "rtl/oex_pattern_store.sv",
     "rtl/phd_bin_array.sv",
     "rtl/phd_detector.sv",
     "rtl/phd_max_tree.sv",

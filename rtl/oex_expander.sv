@@ -1,4 +1,4 @@
-// Operand expander: four lanes that turn pattern words into operand pairs, and the pattern table port.
+// Operand expander: the pattern store, and four lanes that turn its words into operand pairs.
 module oex_expander (
   input  logic         clk,
   input  logic         rst,
@@ -52,31 +52,33 @@ module oex_expander (
     assign stage[32*word +: 32] = bits;
   end
 
-  // TABLE REQUESTS
-  logic [3:0]   table_enable;
-  logic [127:0] table_wdata;
+  // PATTERN STORE
+  logic [511:0] lane_word;
+  logic         table_done;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_select
-    assign table_enable[lane] = pat_req & (pat_lane == lane) & (~pat_write | (pat_word == 2'd3));
-  end
-
-  assign table_wdata = {pat_wdata, stage};
+  oex_pattern_store u_store (
+    .clk        (clk),
+    .rst        (rst),
+    .pat_read   (pat_read),
+    .pat_addr   (pat_addr),
+    .pat_req    (pat_req),
+    .pat_write  (pat_write),
+    .pat_lane   (pat_lane),
+    .pat_entry  (pat_entry),
+    .pat_word   (pat_word),
+    .wdata      ({pat_wdata, stage}),
+    .table_done (table_done),
+    .rdata      (lane_word)
+  );
 
   // LANES
-  logic [127:0] lane_rdata [4];
   logic [127:0] seed_a;
   logic [127:0] seed_b;
 
-  oex_lane #(.LANE(0)) u_lane0 (
+  oex_lane u_lane0 (
     .clk          (clk),
     .scan_en      (scan_en),
-    .pat_read     (pat_read),
-    .pat_addr     (pat_addr),
-    .table_enable (table_enable[0]),
-    .table_write  (pat_write),
-    .table_entry  (pat_entry),
-    .wdata        (table_wdata),
-    .rdata        (lane_rdata[0]),
+    .rdata        (lane_word[127:0]),
     .hold_load    (hold_load),
     .op_load      (op_load),
     .op_from_hold (op_from_hold),
@@ -88,16 +90,10 @@ module oex_expander (
     .op_b         (vec_op_b[127:0])
   );
 
-  oex_lane #(.LANE(1)) u_lane1 (
+  oex_lane u_lane1 (
     .clk          (clk),
     .scan_en      (scan_en),
-    .pat_read     (pat_read),
-    .pat_addr     (pat_addr),
-    .table_enable (table_enable[1]),
-    .table_write  (pat_write),
-    .table_entry  (pat_entry),
-    .wdata        (table_wdata),
-    .rdata        (lane_rdata[1]),
+    .rdata        (lane_word[255:128]),
     .hold_load    (hold_load),
     .op_load      (op_load),
     .op_from_hold (op_from_hold),
@@ -109,16 +105,10 @@ module oex_expander (
     .op_b         (vec_op_b[255:128])
   );
 
-  oex_lane #(.LANE(2)) u_lane2 (
+  oex_lane u_lane2 (
     .clk          (clk),
     .scan_en      (scan_en),
-    .pat_read     (pat_read),
-    .pat_addr     (pat_addr),
-    .table_enable (table_enable[2]),
-    .table_write  (pat_write),
-    .table_entry  (pat_entry),
-    .wdata        (table_wdata),
-    .rdata        (lane_rdata[2]),
+    .rdata        (lane_word[383:256]),
     .hold_load    (hold_load),
     .op_load      (op_load),
     .op_from_hold (op_from_hold),
@@ -130,16 +120,10 @@ module oex_expander (
     .op_b         (vec_op_b[383:256])
   );
 
-  oex_lane #(.LANE(3)) u_lane3 (
+  oex_lane u_lane3 (
     .clk          (clk),
     .scan_en      (scan_en),
-    .pat_read     (pat_read),
-    .pat_addr     (pat_addr),
-    .table_enable (table_enable[3]),
-    .table_write  (pat_write),
-    .table_entry  (pat_entry),
-    .wdata        (table_wdata),
-    .rdata        (lane_rdata[3]),
+    .rdata        (lane_word[511:384]),
     .hold_load    (hold_load),
     .op_load      (op_load),
     .op_from_hold (op_from_hold),
@@ -176,7 +160,6 @@ module oex_expander (
   end
 
   // TABLE RESPONSE
-  logic       table_pending;
   logic       table_read;
   logic [1:0] table_lane;
   logic [1:0] table_word;
@@ -184,11 +167,9 @@ module oex_expander (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      table_pending <= 1'b0;
       pat_ack <= 1'b0;
     end else begin
-      table_pending <= pat_req;
-      pat_ack <= table_pending;
+      pat_ack <= table_done;
     end
   end
 
@@ -200,13 +181,13 @@ module oex_expander (
 
   cell_clock_gate u_readback_gate (
     .clk         (clk),
-    .enable      (table_pending & table_read),
+    .enable      (table_done & table_read),
     .test_enable (scan_en),
     .gated_clk   (readback_clk)
   );
 
   always_ff @(posedge readback_clk) begin
-    pat_rdata <= lane_rdata[table_lane][32*table_word +: 32];
+    pat_rdata <= lane_word[128*table_lane + 32*table_word +: 32];
   end
 
 endmodule

@@ -1,20 +1,11 @@
-// One expander lane: a pattern macro, its hold register and 256 operand bits.
-module oex_lane #(
-  parameter int LANE = 0
-) (
+// One expander lane: the hold register of its pattern word and 256 operand bits.
+module oex_lane (
   input  logic         clk,
   input  logic         scan_en,
 
-  // WALK READS
-  input  logic         pat_read,
-  input  logic [7:0]   pat_addr,
-
-  // TABLE ACCESS
-  input  logic         table_enable,
-  input  logic         table_write,
-  input  logic [7:0]   table_entry,
-  input  logic [127:0] wdata,
-  output logic [127:0] rdata,
+  // PATTERN WORD
+  // The lane's word from the pattern store, in the cycle after each read.
+  input  logic [127:0] rdata,
 
   // LOAD CONTROL
   input  logic         hold_load,
@@ -29,31 +20,6 @@ module oex_lane #(
   output logic [127:0] op_a,
   output logic [127:0] op_b
 );
-
-  // PATTERN MACRO
-  logic       enable;
-  logic       write;
-  logic [7:0] addr;
-
-  assign enable = pat_read | table_enable;
-  assign write = table_enable & table_write;
-  assign addr = table_enable ? table_entry : pat_addr;
-
-  // Each lane names its own macro, so that the floorplan finds u_pat0 to u_pat3 by name.
-  case (LANE)
-    0: begin : g_macro
-      sram_256x128 u_pat0 (.*);
-    end
-    1: begin : g_macro
-      sram_256x128 u_pat1 (.*);
-    end
-    2: begin : g_macro
-      sram_256x128 u_pat2 (.*);
-    end
-    default: begin : g_macro
-      sram_256x128 u_pat3 (.*);
-    end
-  endcase
 
   // HOLD REGISTER
   logic [127:0] hold;
