@@ -1,4 +1,4 @@
-# Shared by both speed grades' configurations: macros, scan, structure, crossings and clock relations. Each
+# Shared by both levels' configurations at both speed grades: macros, scan, structure, crossings and clock relations. Each
 # grade's own configuration gives its design description, modes and clock periods.
 patience = 3
 
@@ -7,10 +7,7 @@ patience = 3
 related_clocks = [["clk_core", "clk_mem"]]
 
 # MACROS
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
+# The descriptor and histogram macros, common to both levels. Each level's configuration names its pattern macro.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

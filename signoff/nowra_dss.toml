@@ -2,6 +2,11 @@ include = ["signoff/nowra_dss.limits.toml", "signoff/nowra_dss.common.toml"]
 # The statement of work's grade: clk_core at 1.0 GHz, clk_mem at 500 MHz, hclk at 200 MHz.
 design = "design.json"
 
+# The pattern macro of the mainline, one per expander lane.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 [vars]
 layout = "build/nowra_dss"
 

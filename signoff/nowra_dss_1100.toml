@@ -3,6 +3,11 @@ include = ["signoff/nowra_dss_1100.limits.toml", "signoff/nowra_dss.common.toml"
 # 4.562 ns, the period at which the bench runs it (5.0185 clk_core periods), which covers the fabric's 200 MHz.
 design = "design_1100.json"
 
+# The pattern macro of the mainline, one per expander lane.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 [vars]
 layout = "build/nowra_dss"
 
