@@ -1,15 +1,28 @@
+# LEVELS
+# The mainline nowra_dss and the derivative nowra_dss_w256 (pattern store in two 256x256 macros) are the same
+# module, nowra_dss, on the same outline. LEVEL chooses the one that make builds, in build/LEVEL, from its own
+# design description; every flow session reads it from the environment.
+LEVELS = nowra_dss nowra_dss_w256
+LEVEL ?= nowra_dss
 DESIGN = nowra_dss
-BUILD = build/$(DESIGN)
+BUILD = build/$(LEVEL)
+LEVEL_DESIGN = $(if $(filter nowra_dss,$(LEVEL)),design.json,designs/$(LEVEL).json)
+export LEVEL
 THREADS ?= 8
 SYNTH_EFFORT ?= medium
 export THREADS SYNTH_EFFORT
 
 include tools/flow.mk
 
-RTL = $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(sort $(wildcard rtl/*.sv)))
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+RTL := $(call json_list,$(LEVEL_DESIGN),files)
+MACRO_MODELS := $(foreach macro,$(call json_list,$(LEVEL_DESIGN),macros),tb/models/$(macro).sv)
 SETTINGS = flow/settings.tcl
-SLOW_LIBERTY := $(shell echo 'source $(SETTINGS); puts [concat [dict get $$corner_libs slow] $$macro_libs]' | THREADS=1 tclsh)
-setting = $(shell echo 'source $(SETTINGS); puts [set $(1)]' | THREADS=1 tclsh)
+SLOW_LIBERTY := $(shell echo 'source $(SETTINGS); puts [concat [dict get $$corner_libs slow] $$macro_libs]' | THREADS=1 LEVEL=$(LEVEL) tclsh)
+setting = $(shell echo 'source $(SETTINGS); puts [set $(1)]' | THREADS=1 LEVEL=$(LEVEL) tclsh)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 # The periods of the grade that the flow builds, read by the constraints in every session.
 export CLK_CORE_PERIOD := $(call setting,clk_core_period)
@@ -38,7 +51,7 @@ endef
 
 # SYNTHESIS
 $(BUILD)/synth.sig: FORCE | $(BUILD)
-	$(call write_signature,tools/synth.tcl $(SETTINGS) constraints/func.sdc $(RTL),$(SYNTH_EFFORT))
+	$(call write_signature,tools/synth.tcl $(SETTINGS) constraints/func.sdc $(RTL),$(SYNTH_EFFORT) $(LEVEL) $(RTL))
 
 # The reference for equivalence is written from the same RTL in the same step, beside the inner stages
 # that synthesis leaves in $(BUILD)/stages.
@@ -230,7 +243,7 @@ $(1)/hold_report.txt: $(1)/hold_cells_func.txt $(1)/hold_cells_shift.txt FORCE
 	  --clocks $$(foreach corner,$$(CORNERS),$(1)/clocks_$$(corner).txt) --settings $$(SETTINGS) --report $$@ \
 	  || { rm -f $$@; exit 1; }
 
-$(1)/handoff/hold_report.txt: $(1)/hold_report.txt
+$(1)/handoff/$$(LEVEL)_hold_report.txt: $(1)/hold_report.txt
 	mkdir -p $(1)/handoff
 	cp $$< $$@
 endef
@@ -291,7 +304,7 @@ view_corner = $(word 2,$(subst _, ,$(1)))
 view_grade = $(word 2,$(subst _, ,$(1)))
 
 define handoff_rules
-$(1)/handoff/$$(DESIGN)_%.lib: $(1)/final.odb flow/write_views.tcl scripts/view_derate_check.py $$(CONSTRAINTS)
+$(1)/handoff/$$(LEVEL)_%.lib: $(1)/final.odb flow/write_views.tcl scripts/view_derate_check.py $$(CONSTRAINTS)
 	mkdir -p $(1)/handoff
 	grep -v "set_driving_cell" constraints/$$(call view_mode,$$*).sdc > $(1)/views_$$*.sdc
 	STAGE_DIR=$(1) VIEW=liberty MODE=$$(call view_mode,$$*) CORNER=$$(call view_corner,$$*) VIEW_SDC=$(1)/views_$$*.sdc \
@@ -300,27 +313,27 @@ $(1)/handoff/$$(DESIGN)_%.lib: $(1)/final.odb flow/write_views.tcl scripts/view_
 	python3 scripts/view_derate_check.py $$@ --model $(1)/views_$$*.model.lib --constraints $(1)/views_$$*.sdc \
 	  || (rm -f $$@; exit 1)
 
-$(1)/handoff/$$(DESIGN).lef: $(1)/final.odb flow/write_views.tcl
+$(1)/handoff/$$(LEVEL).lef: $(1)/final.odb flow/write_views.tcl
 	mkdir -p $(1)/handoff
 	STAGE_DIR=$(1) VIEW=lef OUTPUT=$$@ $$(LAYOUT) flow/write_views.tcl > $(1)/handoff/lef.log 2>&1 \
 	  || (tail -20 $(1)/handoff/lef.log; rm -f $$@; exit 1)
 
-$(1)/handoff/%.sdc: $(1)/final.odb flow/write_views.tcl $$(CONSTRAINTS) $$(GRADE_CONFIGS)
+$(1)/handoff/$$(LEVEL)_%.sdc: $(1)/final.odb flow/write_views.tcl $$(CONSTRAINTS) $$(GRADE_CONFIGS)
 	mkdir -p $(1)/handoff
 	$$(call grade_periods,$$(call view_grade,$$*)) STAGE_DIR=$(1) VIEW=sdc MODE=$$(call view_mode,$$*) SPEF=$(1)/final.spef \
 	  OUTPUT=$$@ $$(LAYOUT) flow/write_views.tcl > $(1)/handoff/sdc_$$*.log 2>&1 || (tail -20 $(1)/handoff/sdc_$$*.log; exit 1)
 
-$(1)/handoff/$$(DESIGN).%: $(1)/final.%
+$(1)/handoff/$$(LEVEL).%: $(1)/final.%
 	mkdir -p $(1)/handoff
 	cp $$< $$@
 endef
 
 $(eval $(call handoff_rules,$(BUILD)))
 
-handoff_views = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/handoff/$(DESIGN)_$(mode)_$(corner).lib)) \
-  $(1)/handoff/$(DESIGN).lef $(foreach mode,$(MODES),$(1)/handoff/$(mode)_1000.sdc $(1)/handoff/$(mode)_1100.sdc) \
-  $(1)/handoff/$(DESIGN).gds \
-  $(1)/handoff/$(DESIGN).v $(1)/handoff/$(DESIGN).spef $(1)/handoff/hold_report.txt
+handoff_views = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/handoff/$(LEVEL)_$(mode)_$(corner).lib)) \
+  $(1)/handoff/$(LEVEL).lef $(foreach mode,$(MODES),$(1)/handoff/$(LEVEL)_$(mode)_1000.sdc $(1)/handoff/$(LEVEL)_$(mode)_1100.sdc) \
+  $(1)/handoff/$(LEVEL).gds \
+  $(1)/handoff/$(LEVEL).v $(1)/handoff/$(LEVEL).spef $(1)/handoff/$(LEVEL)_hold_report.txt
 
 handoff: $(call handoff_views,$(BUILD))
 
@@ -344,7 +357,7 @@ handoff-reading: | $(BUILD)
 	done
 	rm -rf $(READING)
 	mkdir -p $(READING)
-	cp $(BUILD)/handoff/func_1000.sdc $(BUILD)/handoff/func_1100.sdc $(BUILD)/handoff/shift_1100.sdc $(READING)/
+	for sdc in func_1000 func_1100 shift_1100; do cp $(BUILD)/handoff/$(LEVEL)_$$sdc.sdc $(READING)/$$sdc.sdc; done
 	grep -v set_driving_cell $(READING)/func_1100.sdc > $(READING)/func_1100_sharp.sdc
 	grep -v set_driving_cell $(READING)/shift_1100.sdc > $(READING)/shift_1100_sharp.sdc
 	grep -v "^set_case_analysis 1 \[get_ports {scan_en}\]$$" $(READING)/shift_1100.sdc > $(READING)/shift_1100_workaround.sdc
@@ -354,12 +367,12 @@ handoff-reading: | $(BUILD)
 	for session in $(READING_SESSIONS); do \
 	  sdc=$${session%:*}; corner=$${session#*:}; name=$(READING)/$${sdc}_$$corner; \
 	  case $$sdc in *_sharp) sharp=1 ;; *) sharp=0 ;; esac; \
-	  STAGE_DIR=$(BUILD) SPEF=$(BUILD)/handoff/$(DESIGN).spef CORNER=$$corner MODE=$${sdc%%_*} SHARP_EDGES=$$sharp \
+	  STAGE_DIR=$(BUILD) SPEF=$(BUILD)/handoff/$(LEVEL).spef CORNER=$$corner MODE=$${sdc%%_*} SHARP_EDGES=$$sharp \
 	    READING_SDC=$(READING)/$$sdc.sdc READING_FIGURES=$$name.txt READING_PATHS=$$name.rpt \
 	    $(LAYOUT) flow/handoff_reading.tcl > $$name.log 2>&1 || { tail -5 $$name.log; exit 1; }; \
 	done
 	for sdc in shift_1100 shift_1100_workaround; do \
-	  LIBERTY="$(SLOW_LIBERTY)" NETLIST=$(BUILD)/handoff/$(DESIGN).v DESIGN=$(DESIGN) READING_SDC=$(READING)/$$sdc.sdc \
+	  LIBERTY="$(SLOW_LIBERTY)" NETLIST=$(BUILD)/handoff/$(LEVEL).v DESIGN=$(DESIGN) READING_SDC=$(READING)/$$sdc.sdc \
 	    READING_FIGURES=$(READING)/edges_$$sdc.txt $(OPENSTA) flow/handoff_edges.tcl > $(READING)/edges_$$sdc.log 2>&1 \
 	    || { tail -5 $(READING)/edges_$$sdc.log; exit 1; }; \
 	done
@@ -390,7 +403,7 @@ handoff-reading-bad: | $(BUILD)
 # The RTL runs from unknown state with every input known; no control output may stay unknown once the
 # resets have acted. With +no_reset the resets never assert, and the check must refuse that. $(1) is the
 # folder of the logs, $(2) the files.
-XCHECK_FILES = $(shell grep -v '^\#' rtl/files.f) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+XCHECK_FILES = $(RTL) $(MACRO_MODELS) \
   tb/xcheck/icg_model.sv tb/xcheck/reset_xcheck_tb.sv
 
 define four_state_check
@@ -443,11 +456,12 @@ max-tree-gating-bad: | $(BUILD)
 # and each has a bad case that joins a spare's clock to a clock net. $(1) is the routed folder, $(2) the simulator's work folder.
 define scan_shift_check
 	python3 scripts/scan_shift.py --simulator "$(SIMULATE_NETLIST)" --netlist $(1)/final.v \
-	  --order $(or $(3),$(1))/scan_order_cts.txt --bad tests/cases/scan_shift_bad.toml --work $(2)
+	  --order $(or $(3),$(1))/scan_order_cts.txt --bad tests/cases/scan_shift_bad.toml --work $(2) \
+	  --macro-models $(MACRO_MODELS)
 endef
 
 scan-shift: $(FINAL).v
-	$(call scan_shift_check,$(BUILD),build/scan_shift)
+	$(call scan_shift_check,$(BUILD),build/scan_shift_$(LEVEL))
 
 # SCAN ENABLE
 # Proves on a netlist that every flop loads its scan input while scan_en is 1, which the shift constraints rest
@@ -485,34 +499,63 @@ scan-chains-bad: | $(BUILD)
 	  || { cat $(BUILD)/scan_chains_bad.log; exit 1; }
 	@echo "scan chain check refused the chains that break the rules, as it should"
 
+# DROP-IN CHECK
+# The derivative takes the mainline's slot: its abstract must have the same size and the same pins, on the same
+# layers at the same places. Each level's LEF is written from its own routed database.
+.PHONY: drop-in drop-in-bad
+
+drop-in:
+	$(MAKE) --no-print-directory LEVEL=nowra_dss build/nowra_dss/handoff/nowra_dss.lef
+	$(MAKE) --no-print-directory LEVEL=nowra_dss_w256 build/nowra_dss_w256/handoff/nowra_dss_w256.lef
+	python3 scripts/drop_in_check.py build/nowra_dss/handoff/nowra_dss.lef build/nowra_dss_w256/handoff/nowra_dss_w256.lef
+
+# The bad case is the committed small abstract made two rows taller, with one pin moved by an M7 track.
+drop-in-bad: | $(BUILD)
+	@sed 's/SIZE 245.160 BY 122.580/SIZE 245.160 BY 123.120/; s/RECT 50.112 122.490 50.144 122.580/RECT 50.176 122.490 50.208 122.580/' \
+	  tests/cases/drop_in_base.lef > $(BUILD)/drop_in_bad.lef
+	@if python3 scripts/drop_in_check.py tests/cases/drop_in_base.lef $(BUILD)/drop_in_bad.lef \
+	  > $(BUILD)/drop_in_bad.log 2>&1; then echo "drop-in check passed a moved pin"; exit 1; fi
+	@grep -q "^FAIL size" $(BUILD)/drop_in_bad.log && grep -q "^FAIL pin vec_op_a\[3\] moved" $(BUILD)/drop_in_bad.log \
+	  && ! grep -q Traceback $(BUILD)/drop_in_bad.log || { cat $(BUILD)/drop_in_bad.log; exit 1; }
+	@echo "drop-in check refused the moved pin, as it should"
+
 # SIGN-OFF
-# One clean rebuild to GDS at the faster grade, then the whole sign-off of the same layout at each grade, and the
-# own checks once on the database, each with its log under build/.
-GRADES = nowra_dss nowra_dss_1100
+# One clean rebuild of both levels to GDS, side by side, then the whole sign-off of each level's layout at both
+# grades and the own checks on each database, each with its log under build/, and the drop-in check. With
+# RECORD=--record the sign-off writes its rows of runs/signoff.csv, one configuration at a time.
+RECORD ?=
+OWN_CHECKS = checks checks-bad hold-report hold-report-bad xcheck xcheck-bad scan-shift scan-enable scan-chains \
+  scan-chains-bad boundary equivalence-final spare-table
 
 equivalence-final: $(FINAL).v $(BUILD)/ref.v
 	$(EQUIVALENCE) $(BUILD) $(FINAL).v $(SLOW_LIBERTY)
 
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) gds
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff.lock
+	mkdir -p build
 	@failed=0; \
-	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml -j $(THREADS) > build/signoff_$$grade.log 2>&1 || failed=1; \
-	  tail -3 build/signoff_$$grade.log; \
+	$(MAKE) --no-print-directory -k -j 2 $(foreach level,$(LEVELS),signoff-$(level)) || failed=1; \
+	$(MAKE) --no-print-directory drop-in > build/drop_in.log 2>&1 || failed=1; \
+	tail -3 build/drop_in.log; \
+	exit $$failed
+
+$(foreach level,$(LEVELS),signoff-$(level)):
+	@$(MAKE) --no-print-directory -j 1 signoff-level LEVEL=$(patsubst signoff-%,%,$@)
+
+signoff-level:
+	@$(MAKE) --no-print-directory gds > build/gds_$(LEVEL).log 2>&1 || { tail -20 build/gds_$(LEVEL).log; exit 1; }
+	@failed=0; \
+	for config in $(LEVEL) $(LEVEL)_1100; do \
+	  $(if $(RECORD),flock build/signoff.lock) signoff run signoff/$$config.toml -j $(THREADS) $(RECORD) \
+	    > build/signoff_$$config.log 2>&1 || failed=1; \
+	  tail -3 build/signoff_$$config.log; \
 	done; \
-	$(MAKE) --no-print-directory checks > build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory checks-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory hold-report hold-report-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory xcheck xcheck-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory scan-shift >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory scan-enable >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory scan-chains >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory scan-chains-bad >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory boundary >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory equivalence-final >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory spare-table >> build/checks_$(DESIGN).log 2>&1 || failed=1; \
-	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^SCAN CHAINS\|^XCHECK\|Verdict\|passed\|failed\|refused" build/checks_$(DESIGN).log; \
+	rm -f build/checks_$(LEVEL).log; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check >> build/checks_$(LEVEL).log 2>&1 || { echo "FAIL $(LEVEL): make $$check"; failed=1; }; \
+	done; \
+	grep -h "^FAIL\|^MISS\|^There are\|^SCAN ENABLE\|^SCAN SHIFT\|^SCAN CHAINS\|^XCHECK\|Verdict\|passed\|failed\|refused" \
+	  build/checks_$(LEVEL).log | sed 's/^/$(LEVEL): /'; \
 	exit $$failed
 
 # TOOL BOUNDARY
@@ -520,22 +563,33 @@ boundary:
 	$(CHECK_BOUNDARY)
 
 # TEST
+# The bench, coverage and mutants of both levels at both grades, the flow through placement and its checks for
+# the mainline, and the early sign-off of every configuration: the mainline's on its placed design, the
+# derivative's on its synthesized netlist.
+BENCH_CONFIGS = $(foreach level,$(LEVELS),$(level) $(level)_1100)
+
 test:
 	python3 -m pytest -q model
 	$(MAKE) --no-print-directory boundary
 	$(MAKE) --no-print-directory xcheck xcheck-bad
+	$(MAKE) --no-print-directory xcheck LEVEL=nowra_dss_w256
 	$(MAKE) --no-print-directory max-tree-gating max-tree-gating-bad
 	$(MAKE) --no-print-directory scan-chains-bad
 	$(MAKE) --no-print-directory handoff-reading-bad
+	$(MAKE) --no-print-directory drop-in-bad
 	python3 scripts/grade_design.py --check
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench
-	signoff run signoff/$(DESIGN)_1100.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out build/signoff_bench_1100
+	for config in $(BENCH_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff_bench_$$config || exit 1; \
+	done
 	$(MAKE) ci
 	$(MAKE) equivalence
 	$(MAKE) scan-enable SCAN_ENABLE_NETLIST=$(BUILD)/placed.v
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff_early
-	signoff run signoff/$(DESIGN)_1100.toml --early $(BUILD)/placed.def --out build/signoff_early_1100
+	signoff run signoff/nowra_dss.toml --early $(BUILD)/placed.def --out build/signoff_early
+	signoff run signoff/nowra_dss_1100.toml --early $(BUILD)/placed.def --out build/signoff_early_1100
+	$(MAKE) --no-print-directory synth LEVEL=nowra_dss_w256
+	signoff run signoff/nowra_dss_w256.toml --early build/nowra_dss_w256/synth.v --out build/signoff_early_w256
+	signoff run signoff/nowra_dss_w256_1100.toml --early build/nowra_dss_w256/synth.v --out build/signoff_early_w256_1100
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(foreach level,$(LEVELS),build/$(level))

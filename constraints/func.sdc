@@ -33,8 +33,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 
 source /opt/signoff/sdc.tcl
 

@@ -106,13 +106,16 @@ proc place_on_grid {inst x y orient} {
 }
 
 # MACRO PLACEMENT
-# The pattern macros stand in a row against the north edge, one per expander lane, lane 0 westmost, in two
-# facing pairs. Lanes 0 and 2 are turned R180 and lanes 1 and 3 flipped MX, so every macro has its read data
-# pins at its north end and each pair faces one channel that holds the logic of both lanes. From west to
-# east the core holds the front end and the descriptor macro, lanes 0 and 1, the histogram banks with the
-# sweep logger between them, lanes 2 and 3, and the traffic generator against the east edge.
-set pattern_insts [macros_of fakeram_256x128]
-set table_insts [macros_of fakeram_256x64]
+# The pattern macros stand in a row against the north edge, lane 0 westmost, turned so that every macro has
+# its read data pins at its north end and faces a channel that holds the logic of two lanes. The mainline has
+# one macro per lane in two facing pairs: lanes 0 and 2 are turned R180 and lanes 1 and 3 flipped MX. The
+# derivative has one macro per pair of lanes, u_pat0 turned R180 in the west half and u_pat1 flipped MX in the
+# east half, each facing its own channel. From west to east the core holds the front end and the descriptor
+# macro, lanes 0 and 1, the histogram banks with the sweep logger between them, lanes 2 and 3, and the traffic
+# generator against the east edge.
+set pattern_insts [macros_of $pattern_macro]
+set table_insts [macros_of $table_macro]
+set pattern_count [llength $pattern_insts]
 set pattern_width [expr {[[[lindex $pattern_insts 0] getMaster] getWidth] / double($dbu)}]
 set pattern_height [expr {[[[lindex $pattern_insts 0] getMaster] getHeight] / double($dbu)}]
 set table_width [expr {[[[lindex $table_insts 0] getMaster] getWidth] / double($dbu)}]
@@ -121,35 +124,57 @@ set row_room [expr {$min_row_length + 2 * $macro_halo + 0.27}]
 
 # The west part leaves a full row beside the descriptor macro, and the middle part the logger channel
 # between the banks. The two lane channels and the east part share the rest. The extra 0.27 um covers the
-# snapping of the macros to the site grid.
+# snapping of the macros to the site grid. Two 256x256 macros are as wide as four 256x128 within 0.4 um, so
+# the derivative's channels are the mainline's, each facing one macro edge with as many pins as two.
 set west_width [expr {$table_room + $row_room}]
 set middle_width [expr {2 * $table_room + max($row_room, $logger_channel + 2 * $macro_halo)}]
-set channel [expr {($core_width - 4 * $pattern_width - $west_width - $middle_width) / 3.0}]
+set channel [expr {($core_width - $pattern_count * $pattern_width - $west_width - $middle_width) / 3.0}]
+switch $pattern_count {
+  4 {
+    set gaps [list $channel $middle_width $channel]
+    set orients {R180 MX R180 MX}
+  }
+  2 {
+    set gaps [list [expr {2 * $channel + $middle_width}]]
+    set orients {R180 MX}
+  }
+  default { error "expected 4 or 2 pattern macros, found $pattern_count" }
+}
 set x [expr {$core_left + $west_width}]
 set pattern_left [list $x]
-foreach gap [list $channel $middle_width $channel] {
+foreach gap $gaps {
   set x [expr {$x + $pattern_width + $gap}]
   lappend pattern_left $x
 }
 set pattern_top [expr {$core_top - $pattern_height - 0.27}]
-foreach lane {0 1 2 3} orient {R180 MX R180 MX} {
-  place_on_grid [macro_named $pattern_insts "u_pat$lane\\M"] [lindex $pattern_left $lane] $pattern_top $orient
+for {set index 0} {$index < $pattern_count} {incr index} {
+  place_on_grid [macro_named $pattern_insts "u_pat$index\\M"] [lindex $pattern_left $index] $pattern_top \
+    [lindex $orients $index]
 }
 
-# Each lane's operand bits leave over its own macro and its half of the shared channel.
-set pair_middles [list [expr {[lindex $pattern_left 0] + $pattern_width + $channel / 2}] \
-  [expr {[lindex $pattern_left 1] + $pattern_width + $middle_width / 2}] \
-  [expr {[lindex $pattern_left 2] + $pattern_width + $channel / 2}]]
-set lane_spans [list [lindex $pattern_left 0] [lindex $pair_middles 0] [lindex $pair_middles 0] [lindex $pair_middles 1] \
-  [lindex $pair_middles 1] [lindex $pair_middles 2] [lindex $pair_middles 2] [expr {[lindex $pattern_left 3] + $pattern_width}]]
+# Each lane's operand bits leave over its own quarter: its macro or macro half and its half of the channel.
+set first_right [expr {[lindex $pattern_left 0] + $pattern_width}]
+set last_left [lindex $pattern_left end]
+set last_right [expr {$last_left + $pattern_width}]
+if {$pattern_count == 4} {
+  set middle_left [expr {[lindex $pattern_left 1] + $pattern_width}]
+  set west_split [expr {$first_right + $channel / 2}]
+  set east_split [expr {[lindex $pattern_left 2] + $pattern_width + $channel / 2}]
+} else {
+  set middle_left [expr {$first_right + $channel}]
+  set west_split [expr {$first_right + $channel / 2}]
+  set east_split [expr {$last_left - $channel / 2}]
+}
+set middle_split [expr {$middle_left + $middle_width / 2}]
+set lane_spans [list [lindex $pattern_left 0] $west_split $west_split $middle_split $middle_split $east_split \
+  $east_split $last_right]
 
 # The descriptor macro stands in the south-west corner under the monitor front end, its pins facing east to
 # the burst scheduler.
 place_on_grid [macro_named $table_insts {u_desc\M}] $core_left $core_bottom MY
 
-# The histogram banks stand against the south edge in the middle part, each one halo pair from the lane
-# macro beside it, their pins facing each other across the sweep logger.
-set middle_left [expr {[lindex $pattern_left 1] + $pattern_width}]
+# The histogram banks stand against the south edge in the middle part, each one halo pair from its edge,
+# their pins facing each other across the sweep logger.
 place_on_grid [macro_named $table_insts {u_hist_even\M}] [expr {$middle_left + 2 * $macro_halo}] $core_bottom MY
 place_on_grid [macro_named $table_insts {u_hist_odd\M}] \
   [expr {$middle_left + $middle_width - 2 * $macro_halo - $table_width}] $core_bottom R0

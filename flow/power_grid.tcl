@@ -52,7 +52,7 @@ add_pdn_connect -grid descriptor -layers {M7 M8} -cut_pitch 0.114
 # MACRO GRID
 # The fakerams take their supply on horizontal M4 stripes, so M5 straps cross each macro and join the M6
 # straps of the core grid. Their halo is narrower than that of the rows, so that every row keeps core straps.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} -halo 1.0
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $pattern_macro $table_macro] -halo 1.0
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

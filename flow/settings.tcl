@@ -4,8 +4,20 @@ set lib_dir $platform/lib/NLDM
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
-set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]
-set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib]
+
+# LEVEL
+# The mainline nowra_dss has one 256x128 pattern macro per expander lane. The derivative nowra_dss_w256 has the
+# pattern store in two 256x256 macros, each holding two lanes' words, and is otherwise the mainline: the same
+# module, outline, pins and flow. make exports the level that it builds.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "nowra_dss"}]
+switch -- $level {
+  nowra_dss { set pattern_macro fakeram_256x128 }
+  nowra_dss_w256 { set pattern_macro fakeram7_256x256 }
+  default { error "unknown level $level" }
+}
+set table_macro fakeram_256x64
+set macro_lefs [lmap macro [list $pattern_macro $table_macro] { string cat $platform/lef/ $macro .lef }]
+set macro_libs [lmap macro [list $pattern_macro $table_macro] { string cat $lib_dir/ $macro .lib }]
 set cell_gds [lmap vt {L SL R} { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
 set layer_map $platform/KLayout/asap7.lyt
 set site asap7sc7p5t
@@ -132,14 +144,22 @@ set recovery_floor 40
 # A histogram macro's worst paths out of it run back into it, its read-modify-write, so its setup is aimed at
 # once, as a path into the macro, and the routed hold repair puts on the guards of paths into and out of the
 # macros in passes of their own.
+# The derivative's pattern macros take the lower aim of their two lanes' mainline macros.
 set macro_path_aims {
   u_bsc.u_desc.u_ram                 {485.1 335.4 168.5 15.5}
-  u_oex.u_lane0.g_macro.u_pat0.u_ram {337.4 126.4 145.6 12.5}
-  u_oex.u_lane1.g_macro.u_pat1.u_ram {389.5 131.2 154.2 11.3}
-  u_oex.u_lane2.g_macro.u_pat2.u_ram {424.4 149.2 160.6 11.9}
-  u_oex.u_lane3.g_macro.u_pat3.u_ram {365.2 147.1 158.0 9.3}
   u_swl.u_hist_even.u_ram            {0 81.0 155.4 11.9}
   u_swl.u_hist_odd.u_ram             {0 85.8 156.1 25.7}
+}
+if {$level eq "nowra_dss"} {
+  lappend macro_path_aims \
+    u_oex.u_store.u_pat0.u_ram {337.4 126.4 145.6 12.5} \
+    u_oex.u_store.u_pat1.u_ram {389.5 131.2 154.2 11.3} \
+    u_oex.u_store.u_pat2.u_ram {424.4 149.2 160.6 11.9} \
+    u_oex.u_store.u_pat3.u_ram {365.2 147.1 158.0 9.3}
+} else {
+  lappend macro_path_aims \
+    u_oex.u_store.u_pat0.u_ram {337.4 126.4 145.6 11.3} \
+    u_oex.u_store.u_pat1.u_ram {365.2 147.1 158.0 9.3}
 }
 # ps over the aim: for setup, the detailed routes and extraction that follow the global route; for hold, the
 # repair's own rounds on extracted routes

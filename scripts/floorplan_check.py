@@ -357,8 +357,13 @@ def check_macros(report, design, cells, settings, margin):
             return None
         return found[0]
 
-    # Pattern macros in a row along the north side, lane 0 westmost, read data at the north end
-    lanes = [named(r"u_pat%d\b" % lane) for lane in range(4)]
+    # Pattern macros in a row along the north side, lane 0 westmost, read data at the north end: one per lane in
+    # the mainline, one per pair of lanes in the derivative
+    count = len([name for name in macros if re.search(r"u_pat\d\b", unescape(name))])
+    if count not in (2, 4):
+        problems.append("%d pattern macros, not 4 or 2" % count)
+        count = 4
+    lanes = [named(r"u_pat%d\b" % lane) for lane in range(count)]
     if None not in lanes:
         for lane, name in enumerate(lanes):
             box = boxes[name]
@@ -368,7 +373,7 @@ def check_macros(report, design, cells, settings, margin):
             if core[3] - box[3] > halo:
                 problems.append("%s stands %.2f um below the north edge" % (name, core[3] - box[3]))
             if lane > 0 and box[0] <= boxes[lanes[lane - 1]][0]:
-                problems.append("%s is not east of lane %d" % (name, lane - 1))
+                problems.append("%s is not east of u_pat%d" % (name, lane - 1))
             room = channel_room(name, macros, boxes, cells, core)
             if room < float(settings["min_row_length"]) + 2 * halo:
                 problems.append("the channel facing the pins of %s is %.1f um wide" % (name, room))
@@ -437,12 +442,20 @@ def check_pins(report, design, netlist, settings, lanes, boxes, core):
     x0, y0, x1, y1 = design["die"]
     vertical = settings["north_south_pin_layers"].split()
     horizontal = settings["east_west_pin_layers"].split()
+    # Each lane's operand pins lie over its own quarter. In the mainline the quarters split at the middles of the
+    # gaps between the lane macros. In the derivative each macro's half of the die holds its two lanes, lane 2k
+    # west of lane 2k+1.
     spans = []
-    if None not in lanes:
+    lane_x = {lane: [] for lane in range(4)}
+    if None not in lanes and len(lanes) == 4:
         edges = [boxes[lanes[0]][0]]
         edges += [(boxes[lanes[lane]][2] + boxes[lanes[lane + 1]][0]) / 2 for lane in range(3)]
         edges += [boxes[lanes[3]][2]]
         spans = list(zip(edges[:-1], edges[1:]))
+    elif None not in lanes:
+        middle = (boxes[lanes[0]][2] + boxes[lanes[1]][0]) / 2
+        halves = [(boxes[lanes[0]][0], middle), (middle, boxes[lanes[1]][2])]
+        spans = [halves[lane // 2] for lane in range(4)]
     problems = []
     for name, pin in design["pins"].items():
         if pin["special"]:
@@ -469,6 +482,13 @@ def check_pins(report, design, netlist, settings, lanes, boxes, core):
                 problems.append("no expander lane drives %s" % plain)
             elif not spans[lane][0] - 0.1 <= x <= spans[lane][1] + 0.1:
                 problems.append("%s of lane %d is at x %.2f, outside %.2f to %.2f" % (plain, lane, x, *spans[lane]))
+            else:
+                lane_x[lane].append(x)
+    if None not in lanes and len(lanes) == 2:
+        for lane in (0, 2):
+            if lane_x[lane] and lane_x[lane + 1] and max(lane_x[lane]) > min(lane_x[lane + 1]) + 0.1:
+                problems.append("lane %d's operand pins reach %.2f, east of lane %d's first at %.2f"
+                                % (lane, max(lane_x[lane]), lane + 1, min(lane_x[lane + 1])))
     report.verdict("pins by interface, edge and layer", problems)
 
 

@@ -14,7 +14,6 @@ from scan_enable import Refused, clock_spare_flop, read_netlist, tie_nets
 ROOT = Path(__file__).resolve().parent.parent
 CHAINS = 16
 CELL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
-MACRO_MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv"]
 BENCH = "tb/scan_shift_tb.sv"
 PASS_LINE = "SCAN SHIFT PASS"
 FAIL_LINE = "SCAN SHIFT FAIL"
@@ -177,6 +176,7 @@ def main():
     parser.add_argument("--netlist", default="build/nowra_dss/final.v")
     parser.add_argument("--order", default="build/nowra_dss/scan_order_cts.txt")
     parser.add_argument("--work", default="build/scan_shift")
+    parser.add_argument("--macro-models", nargs="+", required=True, help="models of the level's macros")
     parser.add_argument("--bad", default="tests/cases/scan_shift_bad.toml", help="cases that must fail")
     parser.add_argument("--skip-bad", action="store_true", help="run the stitched netlist only")
     parser.add_argument("--time-limit", type=int, default=900, help="seconds allowed for each run")
@@ -211,7 +211,7 @@ def main():
 
     # STITCHED NETLIST
     print("scan shift: simulator: %s" % shlex.join(simulator))
-    shared = [*models, *MACRO_MODELS]
+    shared = [*models, *args.macro_models]
     folder = work / "stitched"
     folder.mkdir(exist_ok=True)
     code, lines, verdict, seconds = simulate(simulator, [*shared, str(netlist), BENCH], chains, folder,
