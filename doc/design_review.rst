@@ -258,6 +258,58 @@ The plan of the spare-cell base and of ECO 2 (Nowra-DSS plan, sections Release 1
      - no comparison check of our own; sign-off's frozen base_layers and held layers, with drc and lvs, prove the reused masks, and the run record lists the layers that the ECO changed, from the changed nets' wiring
      - the ECO configurations' frozen check and the layer list in ``runs/eco2.rst``
 
+Release 1.7: ECO 2 in the mainline, and the derivative nowra_dss_w256
+---------------------------------------------------------------------
+
+The plan of the merge and the derivative (Nowra-DSS plan, section Release 1.7) was reviewed once before the derivative's first layout. ``nowra_dss_w256`` and ``nowra_dss_w256_1100`` are the derivative's sign-off configurations at the two grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The integration notes give the block 2.0% of drop per rail and the chip grid 1.0%. A derivative at 2.6% on VDD at a pattern macro (6.6 mW at 1.1 GHz against 3.3 mW) passes the 3% limit, and with the chip's share the total is 3.6%.
+     - high
+     - the derivative aims at 2.0% per rail at both grades, like the mainline; the limit stays 3%, and the integration notes keep the chip grid's 1.0%
+     - sign-off's static drop per rail at both grades of ``nowra_dss_w256``, against 2.0%, in the release record
+   * - D2
+     - The last word of lane 0 is taken and answered, the entry is read, and the synchronized core reset clears the pending write-back before it happens. The transfer ends OKAY, the entry keeps its old word through the reset, and the next run issues a stale pattern.
+     - high
+     - the store answers a table write only at the edge that writes the entry back, under the same synchronous reset as the write-back, so a reset before that edge meets the write as any table write in flight meets a reset in the mainline
+     - ``tests/bench/pattern_rmw_tb.sv`` (run ``pattern_rmw``, an extra bench of the derivative's configurations), which writes both halves of one entry in each order and asserts ``core_rst_n`` in each cycle of the read-modify-write with the outcome at the ports checked against the interface note; ``make pattern-rmw-bad`` shows it failing on a store that answers at acceptance
+   * - D3
+     - At commit 740b577 ``tb/`` holds release 1.5's bench and ECO 2's bench change is a patch applied to a copy, so the lock check of release 1.6 compares its bench with the merged one and fails for all four of its configurations.
+     - low
+     - the release records say that a release before 1.7 rebuilds its databases from its own commit, and that its sign-off's lock check then fails
+     - release 1.6's record and the README's list of releases
+   * - D4
+     - The two fakerams' Liberty files have the same clock energy, pin energy and leakage, so activity-based power gives a 256x256 the power of a 256x128. The same energy per bit read is not what the kit models.
+     - low
+     - 6 mW (6.6 mW at 1.1 GHz) per 256x256 is a pessimistic bound of our own, the statement's 12 mW for the pattern store in two macros, fed to the drop check by the derivative's limits
+     - the plan's power section and the drop check's macro power in the release record
+   * - D5
+     - The mainline aims at most 2,047 hold cells and 2.47% of cell area. An aim of 2.47% alone passes 2,300 small delay cells at 2.4% of area.
+     - low
+     - both bounds for the derivative
+     - ``make hold-report`` and ``make checks`` on the derivative's routed database
+   * - D6
+     - The bridge's handshake puts at least seven clk_core cycles between two table accesses, and the write-back ends one cycle after the access is taken. Wait logic for an access during a write-back stays uncovered, its mutants cannot be caught, and its cells serve no function.
+     - low
+     - no wait logic; the interface note gives the handshake spacing as the reason, and assertions in the store fail if a request meets a pending write-back or the held request changes under it
+     - the assertions in every bench run on the derivative's RTL (sign-off's bench, coverage and mutant runs of ``nowra_dss_w256``), and the spacing in the interface note
+   * - D7
+     - A scan-shift or chain-rule failure on the derivative's database would not stop release 1.7 if only the four sign-off verdicts counted.
+     - low
+     - release 1.7 needs SIGNOFF PASS for all four configurations and the own checks passing on both databases
+     - the own checks of both levels in ``make signoff`` and in the release record
+
+The review also confirmed the macro sizes (33.25 x 84.0 and 16.72 x 84.0 um), the 256x256's pins on M4 along its x = 0 edge at a 0.144 um pitch (read data 0.05 to 36.8 um, write data 39.7 to 76.5 um, address and controls above), its timing arcs equal to the 256x128's (clock to read data 0.218 ns, setup and hold 0.050 ns), and the macro area of 5,586 against 5,618 um2.
+
 Surviving mutants
 -----------------
 

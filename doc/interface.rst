@@ -510,6 +510,8 @@ Tables
 
 Pattern and descriptor tables can be read and written only while no run is in progress (``STATUS.BUSY`` clear); an access during a run ends with ERROR and changes nothing. A memory has no byte or word enable, so the lower words of an entry are collected first: writes to words 0 to 2 of a pattern entry (word 0 of a descriptor) are held, and the write of the last word writes the whole entry. The held words are shared by all entries and lanes of a table, so a last-word write stores whatever lower words were written last. Reading any word reads the entry from the memory.
 
+The derivative ``nowra_dss_w256`` keeps each lane's pattern words in half of a 256-bit entry shared with the neighbouring lane, and writes a lane's entry by reading the whole entry and writing it back one ``clk_core`` cycle later with the lane's half replaced. The write is acknowledged only after the write-back, so its outcomes at the ports are those above: a write that ends OKAY is in the table, and one cut by a core reset ends with ERROR. Two table accesses are always at least seven ``clk_core`` cycles apart, because each passes the request and acknowledge synchronizers between hclk and ``clk_core`` both ways, so no access can meet a pending write-back.
+
 Histogram entries can be read only while the logger is stopped (``CTRL.LOG_EN`` clear and ``STATUS.LOG_BUSY`` clear); otherwise the read ends with ERROR. Reading the low half captures all 64 bits of the entry, and the high half then comes from that capture, so a count that carries between the halves reads consistently. ``CLEAR`` bit 0 writes zero to every entry in about 256 cycles, with ``STATUS.CLEARING`` set meanwhile. A histogram read during the clear ends with ERROR, and samples that arrive during the clear are not logged. Entries are not cleared by reset.
 
 Sweep logger

@@ -650,3 +650,108 @@ Each field needs an all-ones detector of four NAND4 and a NOR4, and one or two g
      - over 400 ps on clk_core (flop to NAND4, NOR4 and the gate to the clock gate's enable, 20 to 30 um of wire) and over 1,200 ps on clk_mem
    * - Hold of the changed paths at FF
      - no new hold path shorter than the one it replaces, since each gate adds delay in front of the old enable or increment
+
+Release 1.7: ECO 2 in the mainline, and the derivative nowra_dss_w256
+---------------------------------------------------------------------
+
+The next full mask set takes ECO 2 in the RTL, as release 1.3 took ECO 1. The patches of ``eco/saturating_counts/`` are applied to the mainline as they stand, the locked bench then equals the patched one, and ECO 2's configurations, make targets and patch folder leave the project. The patch finder, spare mapping, ECO route and splice scripts stay for the next ECO. The mainline is laid out again at both grades with its 25 spare clusters, against every figure of release 1.5.
+
+The same release adds a derivative for a chip whose memory kit offers a 256-word by 256-bit macro. ``nowra_dss_w256`` has the function, ports, clocks, modes, constraints, outline (438 rows, 245.16 x 122.58 um) and pin positions of the mainline, and moves the pattern store into two ``fakeram7_256x256`` macros. The bench instantiates ``nowra_dss`` without parameters, so the derivative keeps that module name. It is chosen by its own design description (``designs/nowra_dss_w256.json``), which ``scripts/grade_design.py`` writes from ``design.json`` with two files replaced and the macro list changed. ``make LEVEL=nowra_dss_w256`` builds it in ``build/nowra_dss_w256``.
+
+Pattern store
+~~~~~~~~~~~~~
+
+The four macros of the mainline move from the expander lanes into ``oex_pattern_store`` (``u_oex.u_store``), which answers a table access through ``table_done``. The derivative replaces that one file with its own (``rtl/w256/oex_pattern_store.sv``) and the macro wrapper with ``rtl/w256/sram_256x256.sv``. Every other file is shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits 127:0
+     - Bits 255:128
+   * - ``u_oex.u_store.u_pat0``
+     - lane 0
+     - lane 1
+   * - ``u_oex.u_store.u_pat1``
+     - lane 2
+     - lane 3
+
+A walk read reads both macros at one address in every cycle of a burst, as the mainline reads four, so the store still delivers 512 bits a cycle and every figure of the bench stays.
+
+The macro has no write mask, and the interface note writes a lane's pattern entry with the lane's last word. The store therefore reads and writes back:
+
+- At the edge that takes the request (edge A), the lane pair's macro reads the 256-bit entry.
+- At the next edge (B), it writes the entry back with the lane's half replaced by the staged words and the last word, which the core register block holds until the acknowledge.
+- ``table_done`` rises at edge B for this write and at edge A for a read or a staged word, and the expander turns it into the acknowledge one edge later.
+
+``table_done`` and the pending write-back share the synchronous core reset. A core reset that arrives before edge B therefore meets the write as any table write still in flight meets a reset in the mainline: the transfer ends with ERROR and its effect is undefined. A write answered OKAY is always in the macro (review finding D2).
+
+Handshake spacing
+~~~~~~~~~~~~~~~~~
+
+The store has no wait logic for a request during a write-back, because none can arrive. A table request of the core domain follows a capture of the bridge's request, and the next capture needs the request to fall and rise again:
+
+- the acknowledge reaches hclk through two synchronizer flops, and the AHB side drops its request only then;
+- the drop reaches the core domain through two clk_core flops, which takes the target back to idle;
+- the AHB side starts a new transfer only after it has seen the acknowledge low through two more hclk flops;
+- the new request takes two clk_core flops, a capture cycle and the start cycle before ``pat_req`` rises.
+
+With hclk no faster than clk_core, at least seven clk_core cycles lie between two table requests, while the write-back is pending for one. The interface note gives this spacing. Two assertions in the derivative's store fail if a request arrives while the write-back is pending or if the held request changes under it, and they run in every bench run on the derivative's RTL (finding D6).
+
+Floorplan
+~~~~~~~~~
+
+The two macros are 33.25 x 84.0 um, as tall as the 256x128 and twice as wide, with 523 signal pins on M4 along one long edge at a 0.144 um pitch: read data in the low 37 um, write data above it, address and controls at the top. The floorplan places them by the same rules as the mainline's, found by master and name, never by coordinates:
+
+- Each macro serves the half of the north edge where its two lanes' port bits lie. ``u_pat0`` stands in the west half turned R180, so its pin edge faces east, and ``u_pat1`` in the east half flipped MX, with its pin edge facing west. Both have their read data pins at the north end of the pin edge, next to the operand registers.
+- Each macro faces its own channel, which holds the logic of its two lanes. Lane 2k's operand pins lie over the macro and the macro's half of the channel, and lane 2k+1's over the rest of its quarter.
+- The channel width follows from the pin count. A mainline channel faces two 256x128 pin edges with 534 signal pins. A derivative channel faces one 256x256 edge with 523, so it keeps the mainline's width. The floorplan's rule gives 22.77 um against the mainline's 22.64 um, since two 256x256 macros are 0.38 um narrower than four 256x128.
+- The descriptor macro, the histogram banks and every unit keep their mainline places. The west part, the middle part with the banks and the east part have the same widths, and the banks stand within 0.1 um of the mainline's x. Only the lane logic moves, from the mainline's two channels per pair to one.
+
+.. list-table:: Pattern macros from west to east (lower-left x, um)
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Channels
+   * - ``nowra_dss``
+     - 41.8, 81.2 (lanes 0, 1), 164.3, 203.6 (lanes 2, 3)
+     - 58.5 to 81.2, 181.0 to 203.6
+   * - ``nowra_dss_w256``
+     - 41.8 (lanes 0, 1), 187.0 (lanes 2, 3)
+     - 75.0 to 97.8, 164.2 to 187.0
+
+An own check (``make drop-in``) compares the derivative's LEF view with the mainline's: the same size, and every pin with the same direction, use, layer and shapes. Its bad case moves one pin by an M7 track and makes the abstract two rows taller, and the check must refuse both.
+
+Power
+~~~~~
+
+The statement of work gives 3 mW for a 256x128 macro and 2 mW for a 256x64. The kit's Liberty gives every fakeram the same clock and pin energy and leakage, so activity-based power would give a 256x256 the power of a 256x128 (finding D4). We take 6 mW for a 256x256 at 1.0 GHz and 6.6 mW at 1.1 GHz, the statement's 12 mW for the pattern store drawn by two macros. This is a pessimistic bound of our own, fed to the drop check by the derivative's limits, and every drop figure that rests on it is an estimate.
+
+The grid keeps the mainline's pitches. The macro grid covers ``fakeram7_256x256``, with M5 straps at 2.16 um across each macro to its M4 supply pins, joined to the core's M6 straps. Each pattern macro now draws twice the mainline's current through the same straps, over twice the width. The limit stays 3% per rail, and the derivative aims at 2.0% per rail at both grades, the block's share in the integration notes, since the chip grid's 1.0% adds to it (finding D1). If a pattern macro drops more, its M7 straps are closed up as the descriptor macro's were.
+
+Estimates
+~~~~~~~~~
+
+The store adds a write-back flop and a 2:1 select of each write-data bit between the staged word and the macro's own read data, 512 selects in all. Synthesis gives 38,964 cells and 13,355.0 um2 for the derivative against 38,749 cells and 13,287.8 um2 for the mainline with ECO 2 merged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Mainline with ECO 2
+     - Derivative
+   * - Placed instances
+     - about 49,200, as release 1.5's 49,189
+     - about 49,400: the mainline's plus about 215 from synthesis, less two macros
+   * - Routed utilization
+     - about 52.4%, within 51.5 to 52.5%
+     - about 52.55%: 67 um2 more of synthesized cells (77 um2 routed, 0.27 points) and 32 um2 less of macros (0.11 points). This is at the ceiling, and the first layout decides whether cells must come out of the repair.
+   * - Hold cells
+     - about 1,800, as release 1.5's 1,792
+     - about 1,800. The write-data and address pins are 528 against the mainline's 544, at the same hold need each. The selects in front of the write data add a gate of delay to the paths from the staging register.
+   * - Pattern macro power at 1.1 GHz
+     - 4 x 3.3 mW
+     - 2 x 6.6 mW, the bound
+
+The mainline's own figures are taken against release 1.5 (``runs/release-1.5.rst``). Both levels share the constraints, flow and spare rules, so every target of the statement of work and of the locked limits holds for each, at both grades.
