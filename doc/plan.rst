@@ -730,6 +730,11 @@ The statement of work gives 3 mW for a 256x128 macro and 2 mW for a 256x64. The 
 
 The grid keeps the mainline's pitches. The macro grid covers ``fakeram7_256x256``, with M5 straps at 2.16 um across each macro to its M4 supply pins, joined to the core's M6 straps. Each pattern macro now draws twice the mainline's current through the same straps, over twice the width. The limit stays 3% per rail, and the derivative aims at 2.0% per rail at both grades, the block's share in the integration notes, since the chip grid's 1.0% adds to it (finding D1). If a pattern macro drops more, its M7 straps are closed up as the descriptor macro's were.
 
+Spares
+~~~~~~
+
+Both levels take release 1.5's 25 clusters and mix, put in by the same stage and rules. The first trial layouts placed 24 clusters on the mainline with ECO 2 merged and 27 on the derivative, because a grid site was dropped whenever a cluster stood within 15 um, and the named registers' clusters move with the placement. The grid sites now go in farthest first, each from every cluster placed so far, until there are 25. On the derivative's first placement this gives 25 clusters and 381 cells.
+
 Estimates
 ~~~~~~~~~
 

@@ -113,8 +113,7 @@ proc nearest_room {x y} {
 }
 
 # CLUSTER SITES
-# The clusters at the named registers come first. A grid site then stands wherever no cluster is within
-# spare_site_spacing, since the grid only fills in the rest.
+# The clusters at the named registers come first, and sites of a grid fill in the rest.
 set sites {}
 foreach {region group} $spare_dense {
   lassign $group count pattern
@@ -138,17 +137,34 @@ foreach {region group} $spare_dense {
 
 lassign $spare_grid columns rows
 set grid_y1 [expr {$core_y1 - $spare_north_room}]
+set candidates {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / $columns}]
     set y [expr {$core_y0 + ($row + 0.5) * ($grid_y1 - $core_y0) / $rows}]
-    lassign [nearest_room [expr {round($x)}] [expr {round($y)}]] x y
-    set apart 1
-    foreach {region x_site y_site} $sites {
-      if {hypot($x - $x_site, $y - $y_site) < $spare_site_spacing} { set apart 0 }
-    }
-    if {$apart} { lappend sites grid $x $y }
+    lappend candidates [nearest_room [expr {round($x)}] [expr {round($y)}]]
   }
+}
+
+# The grid site farthest from every cluster so far goes in next, until the count is reached, so the count
+# does not move with the placement of the named registers.
+while {[llength $sites] / 3 < $spare_clusters} {
+  set best -1
+  set best_gap -1.0
+  for {set index 0} {$index < [llength $candidates]} {incr index} {
+    lassign [lindex $candidates $index] x y
+    set gap 1e9
+    foreach {region x_site y_site} $sites {
+      set gap [expr {min($gap, hypot($x - $x_site, $y - $y_site))}]
+    }
+    if {$gap > $best_gap} {
+      set best $index
+      set best_gap $gap
+    }
+  }
+  if {$best < 0} { error "only [expr {[llength $sites] / 3}] spare clusters fit, $spare_clusters asked for" }
+  lappend sites grid {*}[lindex $candidates $best]
+  set candidates [lreplace $candidates $best $best]
 }
 
 # CLUSTERS

@@ -90,16 +90,16 @@ set place_density 0.45
 # SPARES
 # Clusters of spare cells for a metal-only change, put in once the placement is legal.
 # Each cluster holds one of each gate, one scan flop and a tie cell of each level, and the clusters at the
-# configuration and status registers also a clock gate. A grid of spare_grid columns and rows stands over the
-# standard-cell rows, and spare_dense adds clusters at the registers that a later change is most likely to
-# touch, each group split along x. A grid site in a keep-out moves to the nearest room, and one near another
-# cluster is dropped. Sizes and counts are derived in the plan, section Release 1.5.
+# configuration and status registers also a clock gate. spare_dense puts clusters at the registers that a
+# later change is most likely to touch, each group split along x. The rest come from a grid of spare_grid
+# columns and rows over the standard-cell rows, farthest site first. A grid site in a keep-out moves to the
+# nearest room. Sizes and counts are derived in the plan, section Release 1.5.
 set spare_gates {INVx1 BUFx2 NAND2xp33 NOR2xp33 AND2x2 OR2x2 XOR2xp5 XNOR2xp5 AOI21xp33 OAI21xp33 NAND4xp25 NOR4xp25}
 set spare_flop SDFHx1
 set spare_clock_gate ICGx1
 set spare_ties {TIELOx1 TIEHIx1}
 set spare_grid {7 3}
-set spare_site_spacing 15.0        ;# um from a grid site to the nearest cluster
+set spare_clusters 25
 set spare_dense {
   core_registers      {3 {^u_ctl_core\.}}
   memory_registers    {3 {^u_ctl_mem\.}}
