@@ -43,3 +43,16 @@ proc wiring_faults {} {
 proc keep_to_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# GUARDED SETUP REPAIR
+# The macro guard asks for slack far over the clock's target, which the repair judges not worth its area at
+# its own price of 1.2% of area for 1% of period: it stopped 40 ps short of a histogram macro's aim with room
+# in the core. While the guard is on, period is priced at 10%, the low end of what the router advises where
+# the core has room, and the default holds again after it.
+proc guarded_repair_price {on} {
+  if {$on} {
+    set_opt_config -area_per_period 10
+  } else {
+    reset_opt_config -area_per_period
+  }
+}
