@@ -113,6 +113,11 @@ for {set added 0} {$added < 20} {incr added} {
 puts "Scan clock: mean register arrivals [lmap mean [mean_arrivals $muxes $clock_pins] { format %.1f $mean }] ps, $added leg buffers added"
 detailed_placement
 
+# PORT BUDGETS FROM THE LEGS
+# The constraints were read before the legs, when the register nearest the mean arrival was another, and a
+# reference from then left every vector output 35 to 60 ps short of hold on the derivative.
+read_sdc constraints/shift.sdc
+
 # HOLD REPAIR
 estimate_parasitics -placement
 unset_dont_use $hold_cells

@@ -31,7 +31,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 guard_macro_paths setup $setup_margin
+guarded_repair_price 1
 repair_timing -setup -setup_margin $setup_margin -few_cells
+guarded_repair_price 0
 unguard_macro_paths setup
 recover_vt $recovery_floor $out_dir/route_global_vt.rpt
 unset_dont_use $hold_cells

@@ -45,28 +45,24 @@ module oex_pattern_store (
   end
 
   // MACROS
-  // Each macro has its own name, so that the floorplan finds u_pat0 and u_pat1 by name.
+  // Each macro has its own name, so that the floorplan finds u_pat0 and u_pat1 by name. Each writes back its
+  // own read data beside the new half, so no write data crosses from one macro to the other.
   logic [255:0] entry [2];
-  logic [255:0] merged;
+  logic [255:0] merged [2];
   logic [1:0]   enable;
   logic [1:0]   write;
   logic [7:0]   addr [2];
 
-  // The entry read at edge A, with the addressed lane's half replaced, for the write at edge B.
-  assign merged = pat_lane[0] ? {wdata, entry[pat_lane[1]][127:0]} : {entry[pat_lane[1]][255:128], wdata};
-
   for (genvar k = 0; k < 2; k++) begin : g_port
-    logic owner;
-
-    assign owner = write_back & (pat_lane[1] == k);
-    assign enable[k] = pat_read | table_enable[k] | owner;
-    assign write[k] = owner;
-    assign addr[k] = (table_enable[k] | owner) ? pat_entry : pat_addr;
+    assign write[k] = write_back & (pat_lane[1] == k);
+    assign enable[k] = pat_read | table_enable[k] | write[k];
+    assign addr[k] = (table_enable[k] | write[k]) ? pat_entry : pat_addr;
+    assign merged[k] = pat_lane[0] ? {wdata, entry[k][127:0]} : {entry[k][255:128], wdata};
   end
 
-  sram_256x256 u_pat0 (.clk(clk), .enable(enable[0]), .write(write[0]), .addr(addr[0]), .wdata(merged),
+  sram_256x256 u_pat0 (.clk(clk), .enable(enable[0]), .write(write[0]), .addr(addr[0]), .wdata(merged[0]),
                        .rdata(entry[0]));
-  sram_256x256 u_pat1 (.clk(clk), .enable(enable[1]), .write(write[1]), .addr(addr[1]), .wdata(merged),
+  sram_256x256 u_pat1 (.clk(clk), .enable(enable[1]), .write(write[1]), .addr(addr[1]), .wdata(merged[1]),
                        .rdata(entry[1]));
 
   assign rdata = {entry[1], entry[0]};
