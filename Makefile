@@ -35,7 +35,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  scan-chains scan-chains-bad check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
+  scan-chains scan-chains-bad clock-bound check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
 all: gds
 
 $(BUILD):
@@ -227,6 +227,19 @@ checks-bad: | $(BUILD)
 	  && ! grep -q Traceback $(BUILD)/view_derate_bad.log || { cat $(BUILD)/view_derate_bad.log; exit 1; }
 	@echo "derate check refused the view whose early arcs are underated, as it should"
 	@$(MAKE) --no-print-directory check-floorplan-bad
+
+# INSERTION WINDOW BOUND
+# The cell and wire delay of the clk_core tree at each corner, one session a corner on the routed parasitics,
+# and the largest cell delay that a tree with corner-independent wire delay could have inside the window
+# (runs/clock-trees.rst). The clock figures are those that make checks writes.
+.PHONY: clock-bound
+
+$(BUILD)/clock_split_%.txt: $(FINAL).odb flow/clock_split.tcl constraints/func.sdc
+	STAGE_DIR=$(BUILD) CORNER=$* SPLIT_FIGURES=$@ $(LAYOUT) flow/clock_split.tcl > $(BUILD)/clock_split_$*.log 2>&1 \
+	  || { tail -5 $(BUILD)/clock_split_$*.log; rm -f $@; exit 1; }
+
+clock-bound: $(foreach corner,$(CORNERS),$(BUILD)/clock_split_$(corner).txt)
+	python3 scripts/clock_bound.py --split $^ --clocks $(foreach corner,$(CORNERS),$(BUILD)/clocks_$(corner).txt)
 
 # HOLD REPORT
 # Every hold cell is classed by the path it fixes, at the fast corner with one session per mode. The clock
