@@ -20,6 +20,9 @@ EQUIVALENCE_PAIRED = tools/equivalence_paired.sh
 # FOUR-STATE SIMULATION
 SIMULATE_FOUR_STATE = poppy sim --seed 1 --threads 4
 
+# An own bench with fractional clock periods needs the picosecond precision that sign-off's simulator gives it.
+SIMULATE_BENCH = poppy sim --seed 1 --threads 4 --timescale 1ns/1ps
+
 # The routed netlist runs with the kit's cell models, whose specify blocks are left out. Its flops start
 # unknown, which is the simulator's default for the models' sequential tables.
 SIMULATE_NETLIST = poppy sim --top scan_shift_tb --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify
