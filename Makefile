@@ -35,7 +35,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  scan-chains scan-chains-bad clock-bound check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
+  scan-chains scan-chains-bad clock-bound pattern-rmw pattern-rmw-bad check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
 all: gds
 
 $(BUILD):
@@ -438,6 +438,36 @@ xcheck: | $(BUILD)
 xcheck-bad: | $(BUILD)
 	$(call four_state_check_bad,$(BUILD),$(XCHECK_FILES))
 
+# PATTERN READ-MODIFY-WRITE
+# The derivative's own bench writes both halves of pattern entries in each order and sweeps the core reset
+# across the write-back of a lane's last word at three hclk periods (design review, finding D2). The bad case
+# puts in a store that answers the write at acceptance and writes back four edges later, and the bench must
+# refuse it on an answered write that was lost.
+PATTERN_RMW = build/pattern_rmw
+PATTERN_RMW_RTL := $(call json_list,designs/nowra_dss_w256.json,files)
+PATTERN_RMW_BAD_RTL = $(subst rtl/w256/oex_pattern_store.sv,tests/cases/pattern_store_early_done.sv,$(PATTERN_RMW_RTL))
+PATTERN_RMW_BENCH = tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv tb/xcheck/icg_model.sv \
+  tb/nowra_bench_pkg.sv tb/ahb_master.sv tests/bench/pattern_rmw_tb.sv
+.PHONY: pattern-rmw pattern-rmw-bad
+
+$(PATTERN_RMW):
+	mkdir -p $@
+
+pattern-rmw: | $(PATTERN_RMW)
+	$(SIMULATE_BENCH) --top pattern_rmw_tb $(PATTERN_RMW_RTL) $(PATTERN_RMW_BENCH) +test=pattern_rmw +period_ns=1 \
+	  > $(PATTERN_RMW)/pass.log 2>&1 || { tail -5 $(PATTERN_RMW)/pass.log; exit 1; }
+	@tail -1 $(PATTERN_RMW)/pass.log | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL\|pattern store:" $(PATTERN_RMW)/pass.log \
+	  || { tail -5 $(PATTERN_RMW)/pass.log; exit 1; }
+	@grep "^NOTE: reset sweep" $(PATTERN_RMW)/pass.log
+
+pattern-rmw-bad: | $(PATTERN_RMW)
+	@if $(SIMULATE_BENCH) --top pattern_rmw_tb $(PATTERN_RMW_BAD_RTL) $(PATTERN_RMW_BENCH) +test=pattern_rmw +period_ns=1 \
+	    > $(PATTERN_RMW)/bad.log 2>&1 && tail -1 $(PATTERN_RMW)/bad.log | grep -qx "BENCH PASS"; then \
+	  echo "pattern bench passed the store that answers at acceptance"; exit 1; fi
+	@grep -q "ended OKAY, but the lane reads .*an answered write was lost" $(PATTERN_RMW)/bad.log \
+	  || { tail -5 $(PATTERN_RMW)/bad.log; exit 1; }
+	@echo "pattern bench refused the store that answers at acceptance, as it should"
+
 # MAX TREE GATING
 # The clock-gated max tree runs against its reference at five seeds. The bad case holds each stage's gate
 # closed in turn, and every one of those runs must be refused on its comparison.
@@ -590,6 +620,7 @@ test:
 	$(MAKE) --no-print-directory scan-chains-bad
 	$(MAKE) --no-print-directory handoff-reading-bad
 	$(MAKE) --no-print-directory drop-in-bad
+	$(MAKE) --no-print-directory pattern-rmw pattern-rmw-bad
 	python3 scripts/grade_design.py --check
 	for config in $(BENCH_CONFIGS); do \
 	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \

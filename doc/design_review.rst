@@ -281,7 +281,7 @@ The plan of the merge and the derivative (Nowra-DSS plan, section Release 1.7) w
      - The last word of lane 0 is taken and answered, the entry is read, and the synchronized core reset clears the pending write-back before it happens. The transfer ends OKAY, the entry keeps its old word through the reset, and the next run issues a stale pattern.
      - high
      - the store answers a table write only at the edge that writes the entry back, under the same synchronous reset as the write-back, so a reset before that edge meets the write as any table write in flight meets a reset in the mainline
-     - ``tests/bench/pattern_rmw_tb.sv`` (run ``pattern_rmw``, an extra bench of the derivative's configurations), which writes both halves of one entry in each order and asserts ``core_rst_n`` in each cycle of the read-modify-write with the outcome at the ports checked against the interface note; ``make pattern-rmw-bad`` shows it failing on a store that answers at acceptance
+     - ``tests/bench/pattern_rmw_tb.sv`` (run ``pattern_rmw``, an extra bench of the derivative's configurations), which writes both halves of one entry in each order and asserts ``core_rst_n`` in each cycle of the read-modify-write with the outcome at the ports checked against the interface note; ``make pattern-rmw-bad`` shows it failing on a store that answers at acceptance and writes back four edges later. A store that answers at acceptance and writes back at the next edge, or at the one after, loses no answered write: a reset early enough to stop the write-back also clears the acknowledge before hclk samples it, so the bench cannot tell it from the fixed store
    * - D3
      - At commit 740b577 ``tb/`` holds release 1.5's bench and ECO 2's bench change is a patch applied to a copy, so the lock check of release 1.6 compares its bench with the merged one and fails for all four of its configurations.
      - low

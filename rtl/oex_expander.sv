@@ -160,10 +160,14 @@ module oex_expander (
   end
 
   // TABLE RESPONSE
-  logic       table_read;
-  logic [1:0] table_lane;
-  logic [1:0] table_word;
-  logic       readback_clk;
+  // The readback selects the lane's word first and the 32-bit word within it second. Written as one
+  // variable part-select of all 512 bits it took 55 more cells, and its paths out of the pattern macros
+  // missed their aims by 70 ps.
+  logic [127:0] lane_rdata [4];
+  logic         table_read;
+  logic [1:0]   table_lane;
+  logic [1:0]   table_word;
+  logic         readback_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,8 +190,12 @@ module oex_expander (
     .gated_clk   (readback_clk)
   );
 
+  for (genvar lane = 0; lane < 4; lane++) begin : g_readback
+    assign lane_rdata[lane] = lane_word[128*lane +: 128];
+  end
+
   always_ff @(posedge readback_clk) begin
-    pat_rdata <= lane_word[128*table_lane + 32*table_word +: 32];
+    pat_rdata <= lane_rdata[table_lane][32*table_word +: 32];
   end
 
 endmodule
