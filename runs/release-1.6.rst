@@ -120,3 +120,8 @@ What stays open
 ---------------
 
 The insertion window at SS and FF stays missed, with the trees of release 1.5, and is listed in ``signoff/pending`` for the ECO's configurations too.
+
+Signing off again
+-----------------
+
+Releases 1.5 and 1.6 are still rebuilt from commit 740b577 with ``git checkout 740b577`` and ``make signoff``. Since the work on release 1.7 the locked bench is the one with ECO 2 merged, while at this commit ``tb/`` holds release 1.5's bench and ECO 2's bench change is a patch. The lock check therefore fails for all four configurations (``nowra_dss``, ``nowra_dss_1100``, ``nowra_dss_eco2`` and ``nowra_dss_1100_eco2``) when they are run again (review finding D3).
