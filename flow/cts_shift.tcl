@@ -114,9 +114,13 @@ puts "Scan clock: mean register arrivals [lmap mean [mean_arrivals $muxes $clock
 detailed_placement
 
 # PORT BUDGETS FROM THE LEGS
-# The constraints were read before the legs, when the register nearest the mean arrival was another, and a
-# reference from then left every vector output 35 to 60 ps short of hold on the derivative.
+# The constraints were read before the legs, when the register nearest the mean arrival was another. Even
+# with the legs in place the reference is not yet the routed tree's: on the derivative it was a clk_mem
+# register, with no common clock path to the vector's registers, and 468 outputs missed hold by up to 13 ps
+# against it, while the routed layout's reference, a clk_core register, left them 28 ps in hand. Hold at the
+# outputs is therefore repaired on the routes alone, by the shift mode's routed hold stage.
 read_sdc constraints/shift.sdc
+set_false_path -hold -to [all_outputs]
 
 # HOLD REPAIR
 estimate_parasitics -placement
