@@ -144,9 +144,11 @@ set recovery_floor 40
 # A histogram macro's worst paths out of it run back into it, its read-modify-write, so its setup is aimed at
 # once, as a path into the macro, and the routed hold repair puts on the guards of paths into and out of the
 # macros in passes of their own.
-# The derivative's pattern macros take the lower aim of their two lanes' mainline macros, except for setup into
-# them: their write data comes from their own read data, a path that the mainline does not have, and the
-# mainline's aim (from the staging register) left 270 of its ends 44 ps short in the guarded repair.
+# The derivative's pattern macros take the lower aim of their two lanes' mainline macros for setup out of them
+# and hold into them. Their write data comes from their own read data, a path that the mainline does not have,
+# and the mainline's setup aim into them left 270 of its ends 44 ps short in the guarded repair. Hold out of
+# them is not guarded: the mainline's 146 to 158 ps were a figure of its own layout, not a margin that the
+# macros' typical view needs, and holding them took 139 delay cells on the derivative's hold registers.
 set macro_path_aims {
   u_bsc.u_desc.u_ram                 {485.1 335.4 168.5 15.5}
   u_swl.u_hist_even.u_ram            {0 81.0 155.4 11.9}
@@ -160,8 +162,8 @@ if {$level eq "nowra_dss"} {
     u_oex.u_store.u_pat3.u_ram {365.2 147.1 158.0 9.3}
 } else {
   lappend macro_path_aims \
-    u_oex.u_store.u_pat0.u_ram {337.4 0 145.6 11.3} \
-    u_oex.u_store.u_pat1.u_ram {365.2 0 158.0 9.3}
+    u_oex.u_store.u_pat0.u_ram {337.4 0 0 11.3} \
+    u_oex.u_store.u_pat1.u_ram {365.2 0 0 9.3}
 }
 # ps over the aim: for setup, the detailed routes and extraction that follow the global route; for hold, the
 # repair's own rounds on extracted routes
