@@ -606,10 +606,10 @@ boundary:
 	$(CHECK_BOUNDARY)
 
 # TEST
-# The bench, coverage and mutants of both levels at both grades, the flow through placement and its checks for
-# the mainline, and the early sign-off of every configuration: the mainline's on its placed design, the
+# The bench, coverage and mutants of both levels at the statement of work's grade, the lock and design checks
+# of the faster grade (its bench runs in make signoff), the flow through placement and its checks for the
+# mainline, and the early sign-off of every configuration: the mainline's on its placed design, the
 # derivative's on its synthesized netlist.
-BENCH_CONFIGS = $(foreach level,$(LEVELS),$(level) $(level)_1100)
 
 test:
 	python3 -m pytest -q model
@@ -622,9 +622,11 @@ test:
 	$(MAKE) --no-print-directory drop-in-bad
 	$(MAKE) --no-print-directory pattern-rmw pattern-rmw-bad
 	python3 scripts/grade_design.py --check
-	for config in $(BENCH_CONFIGS); do \
-	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out build/signoff_bench_$$config || exit 1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff_bench_$$level || exit 1; \
+	  signoff run signoff/$${level}_1100.toml --only lock,design -j $(THREADS) --out build/signoff_design_$${level}_1100 \
+	    || exit 1; \
 	done
 	$(MAKE) ci
 	$(MAKE) equivalence
