@@ -396,7 +396,7 @@ handoff-reading: | $(BUILD)
 	    && LEF_DIR=$$lefs $(OPENROAD) run.tcl > $${log}_openroad_$$sdc.log 2>&1 \
 	    && LEF_DIR=$$lefs $(LAYOUT) run.tcl > $${log}_router_$$sdc.log 2>&1 || { echo "smallest case failed with $$sdc.sdc"; exit 1; }; \
 	done
-	python3 scripts/handoff_reading.py --reading $(READING) --handoff $(BUILD)/handoff \
+	python3 scripts/handoff_reading.py --reading $(READING) --handoff $(BUILD)/handoff --level $(LEVEL) \
 	  --clocks $(foreach corner,$(CORNERS),$(BUILD)/clocks_$(corner).txt) \
 	  --models $(foreach corner,$(CORNERS),$(BUILD)/views_func_$(corner).model.lib) --output $(READING)/summary.txt
 	@cat $(READING)/summary.txt

@@ -17,7 +17,7 @@ The ECO's hand-off folder is ``build/nowra_dss_eco2/handoff``, written by ``make
 Speed grades
 ------------
 
-One layout serves both grades, as for a part that is sorted by speed. The GDS, the LEF and the Liberty views are the same files at both. Only the clock periods and the bounds that follow them differ, so the constraints come per mode and grade (``func_1000.sdc``, ``func_1100.sdc``, ``shift_1000.sdc``, ``shift_1100.sdc``). The two shift files are the same apart from their name, since ``scan_clk`` does not change.
+One layout serves both grades, as for a part that is sorted by speed. The GDS, the LEF and the Liberty views are the same files at both. Only the clock periods and the bounds that follow them differ, so the constraints come per mode and grade (``nowra_dss_func_1000.sdc``, ``nowra_dss_func_1100.sdc``, ``nowra_dss_shift_1000.sdc``, ``nowra_dss_shift_1100.sdc`` for the mainline). The two shift files are the same apart from their name, since ``scan_clk`` does not change.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -334,9 +334,10 @@ The block holds its 2.0% share on both rails at both grades. Its largest drop is
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed database into ``build/nowra_dss/handoff``.
+``make handoff`` writes the views of the routed database into ``build/LEVEL/handoff``, each file named after
+its level (``nowra_dss`` or ``nowra_dss_w256``). The table names the mainline's files.
 
-.. list-table:: Hand-off views, release 1.5's routed database (ECO 2's in ``build/nowra_dss_eco2/handoff``)
+.. list-table:: Hand-off views, release 1.5's routed database
    :header-rows: 1
 
    * - File
@@ -351,7 +352,7 @@ Hand-off views
    * - ``nowra_dss_shift_slow.lib``, ``_typical``, ``_fast``
      - timing model of scan shift, ``scan_clk`` the only clock
      - ``shift`` at SS, TT, FF
-   * - ``func_1000.sdc``, ``func_1100.sdc``, ``shift_1000.sdc``, ``shift_1100.sdc``
+   * - ``nowra_dss_func_1000.sdc``, ``_func_1100``, ``_shift_1000``, ``_shift_1100``
      - the block's constraints, for timing the netlist alone
      - one per mode and grade, every corner
    * - ``nowra_dss.v``
@@ -363,7 +364,7 @@ Hand-off views
    * - ``nowra_dss.gds``
      - layout, with the fakeram cells left empty
      - both modes
-   * - ``hold_report.txt``
+   * - ``nowra_dss_hold_report.txt``
      - hold cells classed by the path they fix, with the clock figures
      - both modes, FF
 

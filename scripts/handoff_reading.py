@@ -10,6 +10,7 @@ import handoff_views as views
 from view_derate_check import LibertyError
 
 CORNERS = ("slow", "typical", "fast")
+LEVEL = "nowra_dss"
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 FUNCTIONAL_CLOCKS = ("clk_core", "clk_mem", "hclk")
 NAMED_PINS = ("clk_core", "core_rst_n", "vec_valid", "vec_ready", "clk_mem", "mem_rst_n", "hclk", "ahb_hresetn",
@@ -103,7 +104,7 @@ def run_section(out, sessions, clock_reports, folder):
 
 # LEF
 def lef_section(out, handoff):
-    width, height, pins = views.read_lef(os.path.join(handoff, "nowra_dss.lef"))
+    width, height, pins = views.read_lef(os.path.join(handoff, LEVEL + ".lef"))
     signal = {name: pin for name, pin in pins.items() if pin["use"] == "SIGNAL"}
     out.append("Macro %.2f x %.2f um, %d signal pins, %d supply pins" % (width, height, len(signal), len(pins) - len(signal)))
     layers = sorted({pin["layer"] for pin in signal.values()})
@@ -125,12 +126,12 @@ def lef_section(out, handoff):
 
 # LIBERTY
 def liberty_section(out, sessions, folder, handoff, models, clock_reports, grades, shift_uncertainty):
-    functional = {corner: views.read_view(os.path.join(handoff, "nowra_dss_func_%s.lib" % corner)) for corner in CORNERS}
-    shift = {corner: views.read_view(os.path.join(handoff, "nowra_dss_shift_%s.lib" % corner)) for corner in CORNERS}
+    functional = {corner: views.read_view(os.path.join(handoff, "%s_func_%s.lib" % (LEVEL, corner))) for corner in CORNERS}
+    shift = {corner: views.read_view(os.path.join(handoff, "%s_shift_%s.lib" % (LEVEL, corner))) for corner in CORNERS}
     for corner in CORNERS:
         for mode, view in (("func", functional[corner]), ("shift", shift[corner])):
-            out.append("nowra_dss_%s_%s.lib: %d signal pins, %d supply pins, cell area %.3f um2"
-                       % ((mode, corner) + views.cell_figures(view)))
+            out.append("%s_%s_%s.lib: %d signal pins, %d supply pins, cell area %.3f um2"
+                       % ((LEVEL, mode, corner) + views.cell_figures(view)))
 
     # clock to output
     rows = [["vec_valid clock to output (ps)"] + ["%s late / early" % CORNER_NAMES[corner] for corner in CORNERS]]
@@ -297,8 +298,8 @@ def read_gate_edge_log(path):
 
 # SDC
 def sdc_section(out, sessions, handoff, clock_reports):
-    same = filecmp.cmp(os.path.join(handoff, "shift_1000.sdc"), os.path.join(handoff, "shift_1100.sdc"), shallow=False)
-    with open(os.path.join(handoff, "func_1000.sdc")) as first, open(os.path.join(handoff, "func_1100.sdc")) as second:
+    same = filecmp.cmp(os.path.join(handoff, LEVEL + "_shift_1000.sdc"), os.path.join(handoff, LEVEL + "_shift_1100.sdc"), shallow=False)
+    with open(os.path.join(handoff, LEVEL + "_func_1000.sdc")) as first, open(os.path.join(handoff, LEVEL + "_func_1100.sdc")) as second:
         differ = sum(a != b for a, b in zip(first, second))
     out.append("shift_1000.sdc %s shift_1100.sdc; func_1000.sdc and func_1100.sdc differ in %d lines"
                % ("is the same file as" if same else "differs from", differ))
@@ -378,7 +379,7 @@ def clock_section(out, clock_reports, handoff):
     rows.append(["port registers furthest from the mean"] + [
         " / ".join(ps(clock_reports[c][clock]["port_spread"]) for clock in FUNCTIONAL_CLOCKS) for c in CORNERS])
     out.extend(table(rows))
-    with open(os.path.join(handoff, "hold_report.txt")) as report:
+    with open(os.path.join(handoff, LEVEL + "_hold_report.txt")) as report:
         total = [line.strip() for line in report if line.startswith("There are")]
     out.extend(total or ["hold report: no total line"])
 
@@ -397,15 +398,18 @@ def main():
     parser.add_argument("--clocks", nargs=3, required=True, help="clock reports at SS, TT and FF")
     parser.add_argument("--models", nargs=3, required=True, help="unscaled functional timing models at SS, TT and FF")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--level", default="nowra_dss", help="the level whose views the folder holds")
     args = parser.parse_args()
+    global LEVEL
+    LEVEL = args.level
 
     out = ["Hand-off reading of %s" % os.path.abspath(args.handoff)]
     try:
         sessions = read_sessions(args.reading)
         clock_reports = dict(zip(CORNERS, (read_clock_report(path) for path in args.clocks)))
         models = dict(zip(CORNERS, args.models))
-        grades = [views.read_budgets(os.path.join(args.handoff, "func_%s.sdc" % grade)) for grade in ("1000", "1100")]
-        shift_uncertainty = views.read_budgets(os.path.join(args.handoff, "shift_1100.sdc"))[1][("scan_clk", "hold")]
+        grades = [views.read_budgets(os.path.join(args.handoff, "%s_func_%s.sdc" % (LEVEL, grade))) for grade in ("1000", "1100")]
+        shift_uncertainty = views.read_budgets(os.path.join(args.handoff, LEVEL + "_shift_1100.sdc"))[1][("scan_clk", "hold")]
         for title, section in (
                 ("WHAT WAS RUN", lambda: run_section(out, sessions, clock_reports, args.reading)),
                 ("LEF", lambda: lef_section(out, args.handoff)),

@@ -1,0 +1,125 @@
+Derivative nowra_dss_w256 and the mainline with ECO 2
+=====================================================
+
+Release 1.7 lays out two levels with one flow: the mainline ``nowra_dss`` with ECO 2 merged, and the
+derivative ``nowra_dss_w256``, whose pattern store is two ``fakeram7_256x256`` macros (Nowra-DSS plan,
+section Release 1.7). Both are built at 1.1 GHz with eight threads. Each trial below is a whole ``make gds``
+of one level on a clean build folder at the commit named, judged by ``make checks``, ``make hold-report``,
+``make macro-paths`` and the flow's timing report (setup at SS, 1.1 GHz). Utilization counts standard cells,
+taps, spares and macros over the 28,482 um2 core.
+
+Trials
+------
+
+.. list-table:: Derivative
+   :header-rows: 1
+
+   * - Trial
+     - Commit
+     - Utilization
+     - Hold cells
+     - SLVT
+     - Setup
+     - What it showed
+   * - w1
+     - 29f216b
+     - 53.0%
+     - 2,475, 2.81%
+     - 4.03%
+     - -
+     - The store merged write data from either macro's read data, so 256 paths crossed the die between the macros. The guarded setup repair found 532 failing ends at the write data, added 824 buffers and kept 1,241 SLVT cells on macro paths. The tree stage's shift hold repair padded every vector output (733 cells). 27 spare clusters.
+   * - w2
+     - 9309f87
+     - 52.547%
+     - 1,997, 2.30%
+     - 1.41%
+     - +40.9
+     - Each macro writes back its own read data; the shift constraints are read again once the scan legs stand. 25 clusters.
+   * - w3
+     - 469327a
+     - 52.781%
+     - 2,728, 3.10%
+     - 1.46%
+     - +41.0
+     - No setup guard into the pattern macros. With the legs in place the tree stage still took a clk_mem register as the shift output reference, with no clock path in common with the vector's registers, and padded 468 outputs (761 cells) that the routed layout's reference left 28 ps in hand.
+   * - w4
+     - ab18a3f
+     - 52.560%
+     - 2,036, 2.28%
+     - 1.50%
+     - +40.8
+     - Output hold in shift is left to the routed hold stage: the tree stage found 1 failing end instead of 718.
+   * - w5
+     - 9276774
+     - 52.534%
+     - 1,909, 2.18%
+     - 1.50%
+     - see sign-off
+     - No hold guard out of the pattern macros, which had taken 139 cells on the lane hold registers. Hold out of the macros still reads 154.6 and 153.5 ps at FF.
+
+.. list-table:: Mainline
+   :header-rows: 1
+
+   * - Trial
+     - Commit
+     - Utilization
+     - Hold cells
+     - SLVT
+     - Setup
+     - What it showed
+   * - m1
+     - 29f216b
+     - 52.617%
+     - 2,124, 2.39%
+     - 1.53%
+     - +43.0
+     - 24 spare clusters. Setup into and out of pattern macros 2 and 3 and into the even histogram bank (55.9 ps against 81.0) under release 1.3.1's aims.
+   * - m2
+     - 9309f87
+     - 52.6%
+     - 2,209, 2.47%
+     - 1.47%
+     - +40.6
+     - The guarded setup repair stalled 70 ps short on the paths from the pattern macros to ``pat_rdata``.
+   * - m3
+     - 469327a
+     - 52.429%
+     - 1,634, 1.96%
+     - 1.55%
+     - +42.4
+     - The readback selects the lane's word and then the 32-bit word again. Every macro aim met but setup into the odd histogram bank, 67.3 ps against 85.8, where the functional routed hold stage put a delay cell on ``wd_in[62]``.
+   * - m4
+     - ab18a3f
+     - 52.408%
+     - 1,634, 1.90%
+     - 1.59%
+     - +43.3
+     - The same odd-bank path at 78.9 ps. clk_core skew at SS 31.4 ps and its port registers within 17.4 ps of the mean, against release 1.5's 22.2 and 7.4 ps.
+
+Three diagnostic layouts separated the causes on the mainline. Release 1.5's commit 740b577, built again, gave
+its released database byte for byte (final DEF 49062cbb, 52.395%). The same flow with the merged and
+restructured RTL gave m1's figures exactly, and with ECO 2's RTL alone it gave 52.437% and 2,152 hold cells.
+The merge itself moves the placement enough to move the hold count by a few hundred cells, and the store's
+move had added a slower readback.
+
+Pattern macros' pin edges
+-------------------------
+
+Each 256x256 faces its own channel with 523 signal pins on 84 um of edge. On w5 the global route leaves 77
+gcell edges over the capacity that the router is given (a quarter of each layer held back), by 79 tracks,
+all within the layers' real capacity. They lie at the pattern macros' pin edges and at the north-east corner
+of ``u_pat1``, where lane 3's operand wires run east over the macro to their pins (capacity 26, usage 30 at
+the worst edge). The mainline's m4 has 1,563 such edges by 1,564 tracks. The detailed route of every trial
+ended with 0 violations.
+
+What stays open
+---------------
+
+- The derivative's utilization is 52.53 to 52.56% on w2, w4 and w5, over the 52.5% ceiling by 10 to 17 um2.
+  Its cells are 92 um2 over the mainline's, 50 to 60 of them in the store's 512-bit merge of new and old
+  halves, and its macros 32 um2 under. The merge cannot be dropped, since the macro has no write mask.
+- On the mainline the odd histogram bank's read-modify-write loop reads under its release 1.3.1 setup aim
+  after the functional routed hold stage, which times FF alone (finding P1) and puts a delay cell on the
+  loop's write data to meet the bank's hold aim.
+- The mainline's clk_core skew and port-register spread at SS moved with the new netlist and are over release
+  1.5's plus 1 ps, though inside the statement's 80 and 30 ps.
