@@ -609,7 +609,8 @@ boundary:
 # The bench, coverage and mutants of both levels at the statement of work's grade, the lock and design checks
 # of the faster grade (its bench runs in make signoff), the flow through placement and its checks for the
 # mainline, and the early sign-off of every configuration: the mainline's on its placed design, the
-# derivative's on its synthesized netlist.
+# derivative's on its global placement. On the synthesized netlist the shift constraints' false path to the scan
+# flops' data pins matches nothing, since the flops become scan flops after the floorplan.
 
 test:
 	python3 -m pytest -q model
@@ -633,9 +634,10 @@ test:
 	$(MAKE) scan-enable SCAN_ENABLE_NETLIST=$(BUILD)/placed.v
 	signoff run signoff/nowra_dss.toml --early $(BUILD)/placed.def --out build/signoff_early
 	signoff run signoff/nowra_dss_1100.toml --early $(BUILD)/placed.def --out build/signoff_early_1100
-	$(MAKE) --no-print-directory synth LEVEL=nowra_dss_w256
-	signoff run signoff/nowra_dss_w256.toml --early build/nowra_dss_w256/synth.v --out build/signoff_early_w256
-	signoff run signoff/nowra_dss_w256_1100.toml --early build/nowra_dss_w256/synth.v --out build/signoff_early_w256_1100
+	$(MAKE) --no-print-directory place_global LEVEL=nowra_dss_w256
+	signoff run signoff/nowra_dss_w256.toml --early build/nowra_dss_w256/place_global.def --out build/signoff_early_w256
+	signoff run signoff/nowra_dss_w256_1100.toml --early build/nowra_dss_w256/place_global.def \
+	  --out build/signoff_early_w256_1100
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
