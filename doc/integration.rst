@@ -14,6 +14,32 @@ ECO 2 (release 1.6) makes the four fields of ``DROPPED`` and ``ERRORS`` hold at 
 
 The ECO's hand-off folder is ``build/nowra_dss_eco2/handoff``, written by ``make handoff`` beside release 1.5's. No changed net reaches a port, and the ECO's margins at the ports lie within 10.3 ps of release 1.5's at every corner. The smallest, the early output of the vector port at FF, is 14.6 ps against 15.1 ps. The ECO's SPEF is extracted by OpenROAD, whose resistances come 1 to 2% above those of the router's routed session, so part of each difference is the extraction's (Hand-off views read for integration, section ECO 2).
 
+Two levels
+----------
+
+The block comes in two levels with the same module name, ``nowra_dss``, the same outline, and the same pin names, sides, layers and shapes: the mainline ``nowra_dss`` and the derivative ``nowra_dss_w256``, for a chip whose memory kit offers a 256-word by 256-bit macro. Both carry ECO 2 in the RTL from release 1.7 on. Their views have the same module name and pins, so a chip holds one or the other, never both. ``make drop-in`` compares their LEF views and refuses a pin that moved. The interface note holds for both, with the same outcomes at the ports. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``nowra_dss``
+     - ``nowra_dss_w256``
+   * - Pattern macros
+     - four ``fakeram_256x128`` (``u_oex.u_store.u_pat0`` to ``u_pat3``), one per lane
+     - two ``fakeram7_256x256`` (``u_oex.u_store.u_pat0``, ``u_pat1``), each holding two lanes' words
+   * - Obstructions
+     - M1 to M7 over the whole block
+     - the same, so the two abstracts differ only in their macros' shapes inside the blockage
+   * - Power
+     - 3 mW per pattern macro (3.3 mW at 1.1 GHz), from the statement of work
+     - 6 mW per pattern macro (6.6 mW at 1.1 GHz), a bound of our own. The kit's Liberty gives every fakeram the same energy, so the figure is an estimate.
+   * - Timing
+     - its own Liberty views, netlist and SPEF
+     - its own, with the pattern table write answered one ``clk_core`` cycle later (after the write-back). The port budgets and constraints are the same.
+
+The drop share of 2.0% (block) and 1.0% (chip grid) per rail holds for both levels. On the derivative's trial layout w5 (commit 9276774, not a release) the block's drop at 1.1 GHz is 1.905% on VDD and 1.569% on VSS, at the descriptor macro as in the mainline, so the chip grid keeps its 1.0%. The rest of these notes gives the mainline's release 1.5 figures. The derivative has not yet been released, and its hand-off reading is still to be taken.
+
 Speed grades
 ------------
 

@@ -211,7 +211,7 @@ def main():
 
     # STITCHED NETLIST
     print("scan shift: simulator: %s" % shlex.join(simulator))
-    shared = [*models, *args.macro_models]
+    shared = [*models, *(str(ROOT / path) for path in arguments.macro_models)]
     folder = work / "stitched"
     folder.mkdir(exist_ok=True)
     code, lines, verdict, seconds = simulate(simulator, [*shared, str(netlist), BENCH], chains, folder,
