@@ -35,7 +35,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  scan-chains scan-chains-bad clock-bound pattern-rmw pattern-rmw-bad check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
+  scan-chains scan-chains-bad clock-bound pin-table check-pins check-pins-bad pattern-rmw pattern-rmw-bad check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
 all: gds
 
 $(BUILD):
@@ -69,7 +69,8 @@ $(BUILD)/$(1).sig: $(BUILD)/$(2).sig FORCE
 	$$(call write_signature,$(BUILD)/$(2).sig flow/$(1).tcl $(SETTINGS) $(CONSTRAINTS) $$(if $$(shell grep -l LAYOUT_HOOKS flow/$(1).tcl),$(LAYOUT_HOOKS)) \
 	  $$(if $$(shell grep -l flow/reroute.tcl flow/$(1).tcl),flow/reroute.tcl) \
 	  $$(if $$(shell grep -l flow/vt_recovery.tcl flow/$(1).tcl),flow/vt_recovery.tcl) \
-	  $$(if $$(shell grep -l flow/macro_guard.tcl flow/$(1).tcl),flow/macro_guard.tcl))
+	  $$(if $$(shell grep -l flow/macro_guard.tcl flow/$(1).tcl),flow/macro_guard.tcl) \
+	  $$(if $$(shell grep -l flow/pin_positions.txt flow/$(1).tcl),flow/pin_positions.txt))
 
 $(BUILD)/$(or $(4),$(1)).odb: $(BUILD)/$(1).sig | $(BUILD)/$(3)
 	STAGE_DIR=$(BUILD) SYNTH_NETLIST=$(BUILD)/synth.v \
@@ -176,6 +177,7 @@ ci: $(PLACED).odb
 	  grep "^CHECK" $(BUILD)/ci_check_$$mode.log; \
 	done
 	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-pins check-pins-bad PIN_DEF=$(PLACED).def
 	cp $(PLACED).def $(BUILD)/placed.def
 
 # EQUIVALENCE
@@ -542,6 +544,27 @@ scan-chains-bad: | $(BUILD)
 	  || { cat $(BUILD)/scan_chains_bad.log; exit 1; }
 	@echo "scan chain check refused the chains that break the rules, as it should"
 
+# PIN POSITIONS
+# Both levels keep release 1.5's pins, read from flow/pin_positions.txt by the floorplan. make pin-table writes the
+# table again from the floorplan DEF given as PIN_SOURCE. check-pins compares a level's DEF with the table, and
+# its bad case moves one pin of the table along the edge.
+.PHONY: pin-table check-pins check-pins-bad
+PIN_DEF ?= $(FINAL).def
+
+pin-table:
+	python3 scripts/pin_table.py write --def $(PIN_SOURCE) --table flow/pin_positions.txt --source "$(PIN_SOURCE)"
+
+check-pins:
+	python3 scripts/pin_table.py check --def $(PIN_DEF) --table flow/pin_positions.txt
+
+check-pins-bad: $(PLACED).odb
+	@sed 's/^vec_op_a\[3\] \(M[0-9]\) \([0-9.]*\)/vec_op_a[3] \1 9\2/' flow/pin_positions.txt > $(BUILD)/pins_bad.txt
+	@if python3 scripts/pin_table.py check --def $(PLACED).def --table $(BUILD)/pins_bad.txt > $(BUILD)/pins_bad.log 2>&1; \
+	  then echo "pin check passed a moved pin"; exit 1; fi
+	@grep -q "^FAIL pin vec_op_a\[3\] moved" $(BUILD)/pins_bad.log && ! grep -q Traceback $(BUILD)/pins_bad.log \
+	  || { cat $(BUILD)/pins_bad.log; exit 1; }
+	@echo "pin check refused the moved pin, as it should"
+
 # DROP-IN CHECK
 # The derivative takes the mainline's slot: its abstract must have the same size and the same pins, on the same
 # layers at the same places. Each level's LEF is written from its own routed database.
@@ -568,7 +591,7 @@ drop-in-bad: | $(BUILD)
 # RECORD=--record the sign-off writes its rows of runs/signoff.csv, one configuration at a time.
 RECORD ?=
 OWN_CHECKS = checks checks-bad hold-report hold-report-bad xcheck xcheck-bad scan-shift scan-enable scan-chains \
-  scan-chains-bad boundary equivalence-final spare-table
+  scan-chains-bad boundary equivalence-final spare-table check-pins
 
 equivalence-final: $(FINAL).v $(BUILD)/ref.v
 	$(EQUIVALENCE) $(BUILD) $(FINAL).v $(SLOW_LIBERTY)
@@ -635,6 +658,7 @@ test:
 	signoff run signoff/nowra_dss.toml --early $(BUILD)/placed.def --out build/signoff_early
 	signoff run signoff/nowra_dss_1100.toml --early $(BUILD)/placed.def --out build/signoff_early_1100
 	$(MAKE) --no-print-directory place_global LEVEL=nowra_dss_w256
+	$(MAKE) --no-print-directory check-pins LEVEL=nowra_dss_w256 PIN_DEF=build/nowra_dss_w256/place_global.def
 	signoff run signoff/nowra_dss_w256.toml --early build/nowra_dss_w256/place_global.def --out build/signoff_early_w256
 	signoff run signoff/nowra_dss_w256_1100.toml --early build/nowra_dss_w256/place_global.def \
 	  --out build/signoff_early_w256_1100

@@ -152,29 +152,14 @@ for {set index 0} {$index < $pattern_count} {incr index} {
     [lindex $orients $index]
 }
 
-# Each lane's operand bits leave over its own quarter: its macro or macro half and its half of the channel.
-set first_right [expr {[lindex $pattern_left 0] + $pattern_width}]
-set last_left [lindex $pattern_left end]
-set last_right [expr {$last_left + $pattern_width}]
-if {$pattern_count == 4} {
-  set middle_left [expr {[lindex $pattern_left 1] + $pattern_width}]
-  set west_split [expr {$first_right + $channel / 2}]
-  set east_split [expr {[lindex $pattern_left 2] + $pattern_width + $channel / 2}]
-} else {
-  set middle_left [expr {$first_right + $channel}]
-  set west_split [expr {$first_right + $channel / 2}]
-  set east_split [expr {$last_left - $channel / 2}]
-}
-set middle_split [expr {$middle_left + $middle_width / 2}]
-set lane_spans [list [lindex $pattern_left 0] $west_split $west_split $middle_split $middle_split $east_split \
-  $east_split $last_right]
-
 # The descriptor macro stands in the south-west corner under the monitor front end, its pins facing east to
 # the burst scheduler.
 place_on_grid [macro_named $table_insts {u_desc\M}] $core_left $core_bottom MY
 
 # The histogram banks stand against the south edge in the middle part, each one halo pair from its edge,
 # their pins facing each other across the sweep logger.
+set first_right [expr {[lindex $pattern_left 0] + $pattern_width}]
+set middle_left [expr {$pattern_count == 4 ? [lindex $pattern_left 1] + $pattern_width : $first_right + $channel}]
 place_on_grid [macro_named $table_insts {u_hist_even\M}] [expr {$middle_left + 2 * $macro_halo}] $core_bottom MY
 place_on_grid [macro_named $table_insts {u_hist_odd\M}] \
   [expr {$middle_left + $middle_width - 2 * $macro_halo - $table_width}] $core_bottom R0
@@ -200,47 +185,26 @@ puts "Floorplan: $blocked short rows beside macros blocked"
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # PINS
-proc ports_matching {pattern} {
-  lmap bterm [[ord::get_db_block] getBTerms] {
-    expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}
-  }
+# Every pin stands where release 1.5 put it (flow/pin_positions.txt, written by scripts/pin_table.py from that
+# release's floorplan), so that both levels keep the slot that the chip's floorplan holds. Release 1.5 placed
+# them by interface, and the vector port's bits over their lanes (Nowra-DSS plan, section Pins per edge).
+# Placed again by interface on the mainline with ECO 2 merged, 1,852 of the 1,893 pins moved.
+# The shapes are made in the database, since a pin placed by its centre and size would round an odd height.
+set tech [ord::get_db_tech]
+set pin_file [open flow/pin_positions.txt]
+foreach line [split [read $pin_file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "pin table names $name, which the design does not have" }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+  $pin setPlacementStatus FIRM
 }
-
-# The lane of a vector output is that of the register behind it, found through buffers and inverters.
-proc lane_of_port {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  for {set depth 0} {$depth < 6} {incr depth} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { break }
-    if {[regexp {lane\D{0,3}(\d)} [$driver getName] -> lane]} { return $lane }
-    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $inputs] != 1} { break }
-    set net [[lindex $inputs 0] getNet]
-  }
-  error "no expander lane drives $name"
+close $pin_file
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} { error "pin [$bterm getName] is not in the pin table" }
 }
-
-set die_middle [expr {$die_width / 2}]
-set north_lanes [dict create]
-foreach port [concat [ports_matching vec_op_a*] [ports_matching vec_op_b*]] {
-  dict lappend north_lanes [lane_of_port $port] $port
-}
-foreach lane [lsort [dict keys $north_lanes]] {
-  lassign [lrange $lane_spans [expr {2 * $lane}] [expr {2 * $lane + 1}]] left right
-  set_io_pin_constraint -pin_names [dict get $north_lanes $lane] -region top:$left-$right
-}
-set_io_pin_constraint -pin_names [ports_matching mon_code*] -region top:$core_left-[expr {$core_left + $west_width}]
-set_io_pin_constraint -pin_names {clk_core core_rst_n vec_valid vec_ready} \
-  -region top:[expr {$die_middle - 5}]-[expr {$die_middle + 5}]
-set_io_pin_constraint -pin_names [concat [ports_matching axi_*] clk_mem mem_rst_n] -region right:*
-set_io_pin_constraint -pin_names [concat [ports_matching ahb_*] hclk] \
-  -region bottom:[expr {$die_width * 0.25}]-[expr {$die_width * 0.75}]
-set desc_top [expr {[[[macro_named $table_insts {u_desc\M}] getBBox] yMax] / double($dbu) + $macro_halo}]
-set_io_pin_constraint -pin_names [concat [ports_matching scan_*] test_mode] -region left:$desc_top-[expr {$die_height - $margin}]
-place_pins -hor_layers $east_west_pin_layers -ver_layers $north_south_pin_layers -corner_avoidance $margin
 
 # CHECKPOINT
 write_db $out_dir/floorplan.odb
