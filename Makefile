@@ -150,11 +150,13 @@ timing-%: $(BUILD)/%.odb
 
 timing: timing-$(notdir $(PLACED))
 
+PICTURE_PNG = doc/$(if $(filter nowra_dss,$(LEVEL)),layout,layout_$(patsubst nowra_dss_%,%,$(LEVEL))).png
+
 picture: $(FINAL).odb
 	mkdir -p doc
 	PICTURE_DEF=$(FINAL).def PICTURE=$(BUILD)/layout.ppm \
 	  $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
-	python3 scripts/shrink_picture.py $(BUILD)/layout.ppm doc/layout.png
+	python3 scripts/shrink_picture.py $(BUILD)/layout.ppm $(PICTURE_PNG)
 
 # CHECKS
 check-floorplan: $(PLACED).odb

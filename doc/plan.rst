@@ -730,6 +730,11 @@ The statement of work gives 3 mW for a 256x128 macro and 2 mW for a 256x64. The 
 
 The grid keeps the mainline's pitches. The macro grid covers ``fakeram7_256x256``, with M5 straps at 2.16 um across each macro to its M4 supply pins, joined to the core's M6 straps. Each pattern macro now draws twice the mainline's current through the same straps, over twice the width. The limit stays 3% per rail, and the derivative aims at 2.0% per rail at both grades, the block's share in the integration notes, since the chip grid's 1.0% adds to it (finding D1). If a pattern macro drops more, its M7 straps are closed up as the descriptor macro's were.
 
+Pins
+~~~~
+
+The first layouts placed the pins by interface as before, and the pin placer spread each lane's vector bits over its lane's span. The derivative's spans differ, and the mainline's new netlist moved the placer's choices, so 1,868 of the derivative's pins and 1,852 of the mainline's stood away from release 1.5's. Both levels now take every pin from a table written from release 1.5's floorplan (``flow/pin_positions.txt``), which keeps the slot that the chip's floorplan holds. The lane spans of the derivative's vector bits then come from the mainline's: lanes 0 and 1 over the west half, 2 and 3 over the east half, each pair in lane order.
+
 Spares
 ~~~~~~
 

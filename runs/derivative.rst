@@ -55,7 +55,14 @@ Trials
      - 1,909, 2.18%
      - 1.50%
      - see sign-off
-     - No hold guard out of the pattern macros, which had taken 139 cells on the lane hold registers. Hold out of the macros still reads 154.6 and 153.5 ps at FF.
+     - No hold guard out of the pattern macros, which had taken 139 cells on the lane hold registers. Hold out of the macros still reads 154.6 and 153.5 ps at FF. A sixth layout with every macro guard off gave 52.529%, so the guards are not the cause of the excess.
+   * - w7
+     - 92f695c
+     - 52.525%
+     - 1,860, 2.10%
+     - 1.40%
+     - +41.3
+     - Release 1.5's pins from the table (see Pins). The layout of the sign-off runs below.
 
 .. list-table:: Mainline
    :header-rows: 1
@@ -94,13 +101,33 @@ Trials
      - 1,634, 1.90%
      - 1.59%
      - +43.3
-     - The same odd-bank path at 78.9 ps. clk_core skew at SS 31.4 ps and its port registers within 17.4 ps of the mean, against release 1.5's 22.2 and 7.4 ps.
+     - The same odd-bank path at 78.9 ps. clk_core skew at SS 31.4 ps and its port registers within 17.4 ps of the mean, against release 1.5's 22.2 and 7.4 ps. Sign-off of ``nowra_dss_1100``: SIGNOFF PASS, setup +52.0 ps, drop 1.917% on VDD.
+   * - m5
+     - 92f695c
+     - 52.467%
+     - 2,205, 2.42%
+     - 1.78%
+     - +43.3
+     - Release 1.5's pins from the table. Every macro aim met, the odd bank's loop at 111.6 ps. 2,205 hold cells, over the 2,047 aim. The layout of the sign-off runs below.
 
 Three diagnostic layouts separated the causes on the mainline. Release 1.5's commit 740b577, built again, gave
 its released database byte for byte (final DEF 49062cbb, 52.395%). The same flow with the merged and
 restructured RTL gave m1's figures exactly, and with ECO 2's RTL alone it gave 52.437% and 2,152 hold cells.
 The merge itself moves the placement enough to move the hold count by a few hundred cells, and the store's
 move had added a slower readback.
+
+Pins
+----
+
+The derivative's first abstracts had 1,868 of their 1,893 pins away from the mainline's, because the pin
+placer spreads each lane's vector bits over that lane's span, and the derivative's spans differ. The mainline
+with ECO 2 merged, placed again by interface, had 1,852 pins away from release 1.5's, which the chip's
+floorplan holds. Both levels now take every pin from ``flow/pin_positions.txt``, which
+``scripts/pin_table.py`` wrote from release 1.5's floorplan (commit 740b577). The floorplan makes each
+shape in the database, because a pin placed by its centre and size rounded the 69 nm height of the M7 pins
+to 70 nm on 777 pins. ``make check-pins`` compares a DEF with the table, and ``make drop-in`` compares the
+two levels' LEF views. On m5 and w7 both find 0 differences, and m5's LEF also matches release 1.5's with 0
+differences.
 
 Pattern macros' pin edges
 -------------------------

@@ -746,3 +746,113 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 7,061.9 and 33 spares wired in, 106 nets rerouted
      - ``release-1.6.rst``
+   * - release-1.7-m1
+     - 29f216b, mainline with ECO 2 merged, first layout
+     - routed, own checks
+     - +43.0 at 1.1 GHz
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 7,120.1, 2,124 hold cells, SLVT 1.53%, utilization 52.62%
+     - ``derivative.rst``
+   * - release-1.7-m2
+     - 9309f87, store fixes and guarded repair price
+     - routed, own checks
+     - +40.6 at 1.1 GHz
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 7,125.1, 2,209 hold cells, SLVT 1.47%, utilization 52.6%
+     - ``derivative.rst``
+   * - release-1.7-m3
+     - 469327a, readback select restored
+     - routed, own checks
+     - +42.4 at 1.1 GHz
+     - 0
+     - +1.3 (flow's timing)
+     - -
+     - 0
+     - 7,071.6, 1,634 hold cells, SLVT 1.55%, utilization 52.43%
+     - ``derivative.rst``
+   * - release-1.7-m4
+     - ab18a3f, shift output hold left to the routed stage
+     - ``nowra_dss_1100``: SIGNOFF PASS
+     - +52.0 at 1.1 GHz
+     - 0
+     - +8.0
+     - -
+     - 0
+     - 7,065.6, 1,634 hold cells, SLVT 1.59%, utilization 52.41%
+     - ``derivative.rst``
+   * - release-1.7-m5
+     - 92f695c, release 1.5's pins
+     - routed, own checks, sign-off of both grades
+     - +43.3 at 1.1 GHz (flow)
+     - 0
+     - +5.7 (flow)
+     - -
+     - 0
+     - 7,082.3, 2,205 hold cells, SLVT 1.78%, utilization 52.47%
+     - ``derivative.rst``
+   * - w256-w1
+     - 29f216b, derivative's first layout
+     - routed, own checks
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 7,279.1, 2,475 hold cells, SLVT 4.03%, utilization 53.0%
+     - ``derivative.rst``
+   * - w256-w2
+     - 9309f87, each macro writes back its own read data
+     - routed, own checks
+     - +40.9 at 1.1 GHz
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 7,160.9, 1,997 hold cells, SLVT 1.41%, utilization 52.55%
+     - ``derivative.rst``
+   * - w256-w3
+     - 469327a, no setup guard into the pattern macros
+     - routed, own checks
+     - +41.0 at 1.1 GHz
+     - 0
+     - +9.0
+     - -
+     - 0
+     - 7,227.6, 2,728 hold cells, SLVT 1.46%, utilization 52.78%
+     - ``derivative.rst``
+   * - w256-w4
+     - ab18a3f, shift output hold left to the routed stage
+     - routed, own checks
+     - +40.8 at 1.1 GHz
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 7,164.7, 2,036 hold cells, SLVT 1.50%, utilization 52.56%
+     - ``derivative.rst``
+   * - w256-w5
+     - 9276774, no hold guard out of the pattern macros
+     - ``nowra_dss_w256_1100``: all checks pass but record, which had no row
+     - +50.6 at 1.1 GHz
+     - 0
+     - +8.2
+     - 77 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 7,157.3, 1,909 hold cells, SLVT 1.50%, utilization 52.53%
+     - ``derivative.rst``
+   * - w256-w7
+     - 92f695c, release 1.5's pins
+     - routed, own checks, sign-off of both grades
+     - +41.3 at 1.1 GHz (flow)
+     - 0
+     - +5.8 (flow)
+     - -
+     - 0
+     - 7,154.5, 1,860 hold cells, SLVT 1.40%, utilization 52.53%
+     - ``derivative.rst``
