@@ -35,7 +35,7 @@ FINAL = $(BUILD)/final
 CORNERS = slow typical fast
 
 .PHONY: all synth place route gds timing picture ci equivalence test boundary checks checks-bad xcheck xcheck-bad scan-shift scan-enable \
-  scan-chains scan-chains-bad clock-bound pin-table check-pins check-pins-bad pattern-rmw pattern-rmw-bad check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff signoff equivalence-final clean FORCE $(STAGES)
+  scan-chains scan-chains-bad clock-bound pin-table check-pins check-pins-bad pattern-rmw pattern-rmw-bad check-floorplan check-floorplan-bad max-tree-gating max-tree-gating-bad handoff handoff-level signoff equivalence-final clean FORCE $(STAGES)
 all: gds
 
 $(BUILD):
@@ -352,7 +352,11 @@ handoff_views = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(1)/handoff
   $(1)/handoff/$(LEVEL).gds \
   $(1)/handoff/$(LEVEL).v $(1)/handoff/$(LEVEL).spef $(1)/handoff/$(LEVEL)_hold_report.txt
 
-handoff: $(call handoff_views,$(BUILD))
+# make handoff writes both levels' views, each into its own folder; handoff-level writes those of LEVEL.
+handoff:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; done
+
+handoff-level: $(call handoff_views,$(BUILD))
 
 # HAND-OFF READING
 # The figures of the integration reading, from the routed database and hand-off folder as they stand. The target
