@@ -78,6 +78,26 @@ foreach pass $passes {
   if {$pass ne "none"} { unguard_macro_paths hold }
 }
 
+# SLEW AT SS
+# On the mainline's fifth layout sign-off read 328 and 325 ps of slew at SS on two scan inputs behind long nets,
+# and over 320 ps on a third, against the Liberty's 320 ps, where this stage's extraction read 300 to 310 ps.
+# The shift stage, the last, has SS loaded, so it mends every pin over 280 ps there, 12% under the limit, and
+# routes the changed nets again.
+if {$mode eq "shift"} {
+  set_max_transition 280 [current_design]
+  remove_fillers
+  set before [cell_states]
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  set routed [route_changes $before $out_dir/${result}_route_drc.rpt]
+  puts "Hold $mode: slew at SS mended, $routed nets routed again"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/${result}_routed.spef
+  read_spef $out_dir/${result}_routed.spef
+  puts [format "Hold %s: after the slew repair hold reads %.2f ps" $mode [worst_slack -min]]
+}
+
 # CHECKS
 check_placement -verbose
 set antennas [check_antennas -report_file [file normalize $out_dir/${result}_antenna.rpt]]
