@@ -30,7 +30,7 @@ The block comes in two levels with the same module name, ``nowra_dss``, the same
      - two ``fakeram7_256x256`` (``u_oex.u_store.u_pat0``, ``u_pat1``), each holding two lanes' words
    * - Obstructions
      - M1 to M7 over the whole block
-     - the same, so the two abstracts differ only in their macros' shapes inside the blockage
+     - the same
    * - Power
      - 3 mW per pattern macro (3.3 mW at 1.1 GHz), from the statement of work
      - 6 mW per pattern macro (6.6 mW at 1.1 GHz), a bound of our own. The kit's Liberty gives every fakeram the same energy, so the figure is an estimate.
@@ -38,7 +38,7 @@ The block comes in two levels with the same module name, ``nowra_dss``, the same
      - its own Liberty views, netlist and SPEF
      - its own, with the pattern table write answered one ``clk_core`` cycle later (after the write-back). The port budgets and constraints are the same.
 
-The drop share of 2.0% (block) and 1.0% (chip grid) per rail holds for both levels. On the derivative's trial layout w5 (commit 9276774, not a release) the block's drop at 1.1 GHz is 1.905% on VDD and 1.569% on VSS, at the descriptor macro as in the mainline, so the chip grid keeps its 1.0%. The rest of these notes gives the mainline's release 1.5 figures. The derivative has not yet been released, and its hand-off reading is still to be taken.
+The drop share of 2.0% (block) and 1.0% (chip grid) per rail holds for both levels. On the derivative's trial layout w7 (flow of commit 335e730, not a release) the block's drop at 1.1 GHz is 1.906% on VDD and 1.570% on VSS, and 1.738% and 1.432% at 1.0 GHz, at the descriptor macro as in the mainline, so the chip grid keeps its 1.0%. Both levels take their pins from release 1.5's floorplan (``flow/pin_positions.txt``), and on the trial layouts of both the LEF views match release 1.5's pin for pin. The rest of these notes gives the mainline's release 1.5 figures. The derivative has not yet been released, and its hand-off reading is still to be taken.
 
 Speed grades
 ------------

@@ -142,11 +142,18 @@ ended with 0 violations.
 What stays open
 ---------------
 
-- The derivative's utilization is 52.53 to 52.56% on w2, w4 and w5, over the 52.5% ceiling by 10 to 17 um2.
-  Its cells are 92 um2 over the mainline's, 50 to 60 of them in the store's 512-bit merge of new and old
-  halves, and its macros 32 um2 under. The merge cannot be dropped, since the macro has no write mask.
-- On the mainline the odd histogram bank's read-modify-write loop reads under its release 1.3.1 setup aim
-  after the functional routed hold stage, which times FF alone (finding P1) and puts a delay cell on the
-  loop's write data to meet the bank's hold aim.
-- The mainline's clk_core skew and port-register spread at SS moved with the new netlist and are over release
-  1.5's plus 1 ps, though inside the statement's 80 and 30 ps.
+- The derivative's utilization is 52.525 to 52.560% on w2, w4, w5 and w7, over the 52.5% ceiling by 7 to 17
+  um2, and 52.529% with every macro guard off. Its cells are about 72 um2 over the mainline's, and the store's
+  512-bit merge of new and old halves, which the macro's lack of a write mask makes necessary, takes 673 cells
+  and 74 um2 in synthesis. Its macros are 32 um2 smaller and its taps 24 um2 fewer. Coding the merge as
+  masks instead of a select gave synthesis the same netlist.
+- The mainline's hold cells moved from 1,634 (m3, m4) to 2,205 on m5, over the aim of 2,047, when the pins
+  went back to release 1.5's: 707 of them sit on the AXI read data inputs and 457 on the seed copy into
+  clk_mem, against 583 and 351 on m4.
+- On m5 the clk_mem insertion at FF is 248.6 ps, a miss 6.0 ps larger than release 1.5's (aim 5 ps), and the
+  clk_core to clk_mem match reads 3.5 ps at SS and 4.6 ps at FF, over release 1.5's plus 1 ps (2.0 and 1.6 ps).
+- The functional routed hold stage times FF alone (finding P1). On m3 and m4 it put a delay cell on the odd
+  histogram bank's loop and left its setup under the release 1.3.1 aim. On m5 every macro aim is met.
+
+None of these is a failure of the sign-off command. They are aims of release 1.7 against release 1.5, and
+release 1.7 is not named while they and the derivative's utilization stand.
