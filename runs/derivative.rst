@@ -139,6 +139,56 @@ of ``u_pat1``, where lane 3's operand wires run east over the macro to their pin
 the worst edge). The mainline's m4 has 1,563 such edges by 1,564 tracks. The detailed route of every trial
 ended with 0 violations.
 
+Sign-off of the last layouts
+----------------------------
+
+The whole sign-off ran on m5 and w7 at both grades, each configuration in a run of its own at four or six
+threads, side by side. The derivative's two runs had ``--record`` and wrote its rows of ``runs/signoff.csv``.
+The mainline's first runs on m5 failed ``electrical`` at both grades on three scan inputs (see the routed
+slew repair in ``flow/eco_hold.tcl``). After that repair their only failure was ``record``: the wire length
+read 421,740 um against run9's recorded 458,090 um, 8% shorter with release 1.5's pins. They were run again
+with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS
+     - Hold
+     - Drop VDD, VSS
+     - Power (standard cells)
+   * - ``nowra_dss``
+     - SIGNOFF PASS, 28 passed, record written
+     - +138.1 ps
+     - +7.6 ps
+     - 1.75, 1.44%
+     - 42.6 mW (4.86)
+   * - ``nowra_dss_1100``
+     - SIGNOFF PASS, 28 passed, record written
+     - +47.1 ps
+     - +7.6 ps
+     - 1.92, 1.58%
+     - 46.8 mW (5.33)
+   * - ``nowra_dss_w256``
+     - SIGNOFF PASS, 28 passed, record written
+     - +141.9 ps
+     - +8.4 ps
+     - 1.74, 1.43%
+     - 36.8 mW (4.66)
+   * - ``nowra_dss_w256_1100``
+     - SIGNOFF PASS, 28 passed, record written
+     - +50.9 ps
+     - +8.4 ps
+     - 1.91, 1.57%
+     - 40.4 mW (5.11)
+
+The own checks pass on both databases (cell mix, clock, floorplan, pins, hold report, four-state reset check,
+scan shift through every chain, scan-enable proof, chain rules, equivalence with the RTL) except the
+floorplan check's utilization on the derivative, 52.52%. The drop-in check compares the two LEF views and
+finds 0 differences in 1,895 pins, and m5's LEF matches release 1.5's the same way. The derivative's drop
+holds the 2.0% aim at both grades (D1), at the descriptor macro and not at the pattern macros.
+
 What stays open
 ---------------
 
@@ -150,6 +200,8 @@ What stays open
 - The mainline's hold cells moved from 1,634 (m3, m4) to 2,205 on m5, over the aim of 2,047, when the pins
   went back to release 1.5's: 707 of them sit on the AXI read data inputs and 457 on the seed copy into
   clk_mem, against 583 and 351 on m4.
+- The mainline's standard-cell power on the workload is 4.86 and 5.33 mW at the two grades, 4.3% over release
+  1.5's 4.66 and 5.11 mW (aim 1%), with more hold cells and ECO 2's logic.
 - On m5 the clk_mem insertion at FF is 248.6 ps, a miss 6.0 ps larger than release 1.5's (aim 5 ps), and the
   clk_core to clk_mem match reads 3.5 ps at SS and 4.6 ps at FF, over release 1.5's plus 1 ps (2.0 and 1.6 ps).
 - The functional routed hold stage times FF alone (finding P1). On m3 and m4 it put a delay cell on the odd

@@ -787,14 +787,14 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 7,065.6, 1,634 hold cells, SLVT 1.59%, utilization 52.41%
      - ``derivative.rst``
    * - release-1.7-m5
-     - 92f695c, release 1.5's pins
-     - routed, own checks, sign-off of both grades
-     - +43.3 at 1.1 GHz (flow)
+     - 92f695c, release 1.5's pins, and the slew repair of 335e730 in the last hold stage
+     - SIGNOFF PASS for ``nowra_dss`` and ``nowra_dss_1100`` (with ``--record``), own checks pass
+     - +47.1 at 1.1 GHz, +138.1 at 1.0 GHz
      - 0
-     - +5.7 (flow)
+     - +7.6
      - -
      - 0
-     - 7,082.3, 2,205 hold cells, SLVT 1.78%, utilization 52.47%
+     - 7,082.6, 2,205 hold cells, SLVT 1.79%, utilization 52.47%
      - ``derivative.rst``
    * - w256-w1
      - 29f216b, derivative's first layout
@@ -847,11 +847,11 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 7,157.3, 1,909 hold cells, SLVT 1.50%, utilization 52.53%
      - ``derivative.rst``
    * - w256-w7
-     - 92f695c, release 1.5's pins
-     - routed, own checks, sign-off of both grades
-     - +41.3 at 1.1 GHz (flow)
+     - 92f695c, release 1.5's pins (the slew repair of 335e730 changes nothing)
+     - SIGNOFF PASS for ``nowra_dss_w256`` and ``nowra_dss_w256_1100`` (with ``--record``), own checks pass but utilization
+     - +50.9 at 1.1 GHz, +141.9 at 1.0 GHz
      - 0
-     - +5.8 (flow)
+     - +8.4
      - -
      - 0
      - 7,154.5, 1,860 hold cells, SLVT 1.40%, utilization 52.53%

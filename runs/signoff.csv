@@ -6,19 +6,19 @@ nowra_dss,bench_hist_updates_per_cycle,1
 nowra_dss,bench_issue_pairs_per_cycle,1
 nowra_dss,bench_workload_end_ns,17432
 nowra_dss,bench_workload_start_ns,13393
-nowra_dss,cell_area_um2,7027.88
+nowra_dss,cell_area_um2,7082.57
 nowra_dss,core_area_um2,28481.7
 nowra_dss,die_area_um2,30051.7
 nowra_dss,excepted_endpoints,9779
 nowra_dss,exceptions,19
-nowra_dss,hold_slack_ns,0.007784
+nowra_dss,hold_slack_ns,0.007556
 nowra_dss,max_delays_ns,8
 nowra_dss,period_ns,1
-nowra_dss,power_mw,42.4241
-nowra_dss,setup_slack_ns,0.141169
-nowra_dss,synth_cells,38767
+nowra_dss,power_mw,42.6198
+nowra_dss,setup_slack_ns,0.138104
+nowra_dss,synth_cells,38687
 nowra_dss,timed_endpoints,32449
-nowra_dss,wire_length_um,458093
+nowra_dss,wire_length_um,421738
 nowra_dss_1100,bench_axi_read_beats_per_cycle,1
 nowra_dss_1100,bench_axi_write_beats_per_cycle,1
 nowra_dss_1100,bench_droop_to_gate_cycles,8
@@ -26,19 +26,19 @@ nowra_dss_1100,bench_hist_updates_per_cycle,1
 nowra_dss_1100,bench_issue_pairs_per_cycle,1
 nowra_dss_1100,bench_workload_end_ns,15856.8
 nowra_dss_1100,bench_workload_start_ns,12185.8
-nowra_dss_1100,cell_area_um2,7027.88
+nowra_dss_1100,cell_area_um2,7082.57
 nowra_dss_1100,core_area_um2,28481.7
 nowra_dss_1100,die_area_um2,30051.7
 nowra_dss_1100,excepted_endpoints,9779
 nowra_dss_1100,exceptions,19
-nowra_dss_1100,hold_slack_ns,0.007784
+nowra_dss_1100,hold_slack_ns,0.007556
 nowra_dss_1100,max_delays_ns,7.289
 nowra_dss_1100,period_ns,0.909
-nowra_dss_1100,power_mw,46.538
-nowra_dss_1100,setup_slack_ns,0.050169
-nowra_dss_1100,synth_cells,38767
+nowra_dss_1100,power_mw,46.7521
+nowra_dss_1100,setup_slack_ns,0.047104
+nowra_dss_1100,synth_cells,38687
 nowra_dss_1100,timed_endpoints,32449
-nowra_dss_1100,wire_length_um,458093
+nowra_dss_1100,wire_length_um,421738
 nowra_dss_1100_eco2,bench_axi_read_beats_per_cycle,1
 nowra_dss_1100_eco2,bench_axi_write_beats_per_cycle,1
 nowra_dss_1100_eco2,bench_droop_to_gate_cycles,8
