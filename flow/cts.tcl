@@ -253,8 +253,8 @@ estimate_parasitics -placement
 report_clock_skew -scenes typical -digits 1
 
 # REPAIR
-# The delay cells are barred from every other repair and taken for hold alone. For its area HB4xp67 gives
-# about 1.7 times the delay of BUFx2 at the fast corner.
+# The delay cells are barred from every other repair and taken for hold alone. For its area the RVT HB4xp67
+# gives about 1.9 times the delay of the LVT BUFx2 at the fast corner.
 repair_timing -setup -setup_margin $setup_margin
 recover_vt $recovery_floor $out_dir/cts_vt.rpt
 unset_dont_use $hold_cells

@@ -48,7 +48,7 @@ foreach {corner tag} {slow SS typical TT fast FF} {
 set repair_corners {slow fast}
 
 # CELL CHOICE
-# RVT cells are read only as the port drivers of the constraints.
+# RVT cells are read as the port drivers of the constraints, and the RVT delay cells serve hold repair alone.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Synthesis maps registers in LVT only. Its own estimate of the vector port's paths (450 ps of output delay)
@@ -125,7 +125,9 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 
 # REPAIR
 set port_buffer BUFx2_ASAP7_75t_L
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# At FF the RVT delay cells give 17 to 20% more delay for their area than the LVT ones (HB4xp67 38 against
+# 32 ps at 0.72 fF), so an input port's 60 ps takes two cells instead of three.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 0
 set hold_margin 5                  ;# ps, on estimated wires
 set routed_hold_margin 9           ;# ps on extracted wires, which leaves sign-off about 7 ps at FF for timing at the chip level
@@ -179,7 +181,8 @@ set signal_layers M2-M7            ;# M1 carries the cell pins
 set clock_layers M4-M7
 set routing_adjustment 0.25
 set route_gate 20                  ;# ps of setup or hold miss on the global routes that detailed routing accepts
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_R}
 
 # CLOCK TREES
 # Of the clock buffers, SLVT BUFx16f has nearly the smallest SS to FF delay ratio (1.56 against 1.69 for LVT
