@@ -635,13 +635,22 @@ boundary:
 	$(CHECK_BOUNDARY)
 
 # TEST
-# The bench, coverage and mutants of both levels at the statement of work's grade, the lock and design checks
-# of the faster grade (its bench runs in make signoff), the flow through placement and its checks for the
-# mainline, and the early sign-off of every configuration: the mainline's on its placed design, the
-# derivative's on its global placement. On the synthesized netlist the shift constraints' false path to the scan
-# flops' data pins matches nothing, since the flops become scan flops after the floorplan.
+# The quick checks first, then up to six groups side by side, each tool with $(THREADS) threads: the bench,
+# coverage and mutants of each level at the statement of work's grade with the lock and design checks of the
+# faster grade (its bench runs in make signoff), the mainline's flow through placement with its checks, then
+# equivalence and the scan-enable proof on its placed netlist, and the derivative's flow through global
+# placement. The early sign-off of each configuration follows its level's placement: the mainline's on its
+# placed design, the derivative's on its global placement. On the synthesized netlist the shift constraints'
+# false path to the scan flops' data pins matches nothing, since the flops become scan flops after the
+# floorplan.
+TEST_GROUPS = $(foreach level,$(LEVELS),test-bench-$(level) test-place-$(level) test-early-$(level) \
+  test-early-$(level)_1100) test-netlist
+.PHONY: test-quick $(TEST_GROUPS)
 
-test:
+test: test-quick
+	$(MAKE) --no-print-directory -j 6 --output-sync=target $(TEST_GROUPS)
+
+test-quick:
 	python3 -m pytest -q model
 	$(MAKE) --no-print-directory boundary
 	$(MAKE) --no-print-directory xcheck xcheck-bad
@@ -652,22 +661,27 @@ test:
 	$(MAKE) --no-print-directory drop-in-bad
 	$(MAKE) --no-print-directory pattern-rmw pattern-rmw-bad
 	python3 scripts/grade_design.py --check
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out build/signoff_bench_$$level || exit 1; \
-	  signoff run signoff/$${level}_1100.toml --only lock,design -j $(THREADS) --out build/signoff_design_$${level}_1100 \
-	    || exit 1; \
-	done
-	$(MAKE) ci
-	$(MAKE) equivalence
-	$(MAKE) scan-enable SCAN_ENABLE_NETLIST=$(BUILD)/placed.v
-	signoff run signoff/nowra_dss.toml --early $(BUILD)/placed.def --out build/signoff_early
-	signoff run signoff/nowra_dss_1100.toml --early $(BUILD)/placed.def --out build/signoff_early_1100
+
+$(foreach level,$(LEVELS),test-bench-$(level)): test-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_bench_$*
+	signoff run signoff/$*_1100.toml --only lock,design -j $(THREADS) --out build/signoff_design_$*_1100
+
+test-place-nowra_dss:
+	$(MAKE) --no-print-directory ci LEVEL=nowra_dss
+
+test-netlist: test-place-nowra_dss
+	$(MAKE) --no-print-directory equivalence LEVEL=nowra_dss
+	$(MAKE) --no-print-directory scan-enable LEVEL=nowra_dss SCAN_ENABLE_NETLIST=build/nowra_dss/placed.v
+
+test-place-nowra_dss_w256:
 	$(MAKE) --no-print-directory place_global LEVEL=nowra_dss_w256
 	$(MAKE) --no-print-directory check-pins LEVEL=nowra_dss_w256 PIN_DEF=build/nowra_dss_w256/place_global.def
-	signoff run signoff/nowra_dss_w256.toml --early build/nowra_dss_w256/place_global.def --out build/signoff_early_w256
-	signoff run signoff/nowra_dss_w256_1100.toml --early build/nowra_dss_w256/place_global.def \
-	  --out build/signoff_early_w256_1100
+
+test-early-nowra_dss test-early-nowra_dss_1100: test-early-%: test-place-nowra_dss
+	signoff run signoff/$*.toml --early build/nowra_dss/placed.def --out build/signoff_early_$*
+
+test-early-nowra_dss_w256 test-early-nowra_dss_w256_1100: test-early-%: test-place-nowra_dss_w256
+	signoff run signoff/$*.toml --early build/nowra_dss_w256/place_global.def --out build/signoff_early_$*
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
