@@ -765,3 +765,36 @@ The store adds a write-back flop and a 2:1 select of each write-data bit between
      - 2 x 6.6 mW, the bound
 
 The mainline's own figures are taken against release 1.5 (``runs/release-1.5.rst``). Both levels share the constraints, flow and spare rules, so every target of the statement of work and of the locked limits holds for each, at both grades.
+
+Delay cells
+~~~~~~~~~~~
+
+The first trial layouts left the derivative 7 to 17 um2 over the 52.5% ceiling, about the area of the store's selects, and the mainline between 1,634 and 2,209 hold cells against an aim of 2,047. Most hold cells pad paths whose need is fixed by the constraints and the trees: on the derivative's w7, 726 sit on the AXI read data inputs (a median of 62.6 ps added in chains of three) and 499 on the seed copy into clk_mem (43.7 ps in chains of two). Both needs come mostly from the 5% derates, which put the early and late clock latencies of about 250 ps at FF some 25 ps apart, and from the 10 ps hold uncertainty. On an AXI input of the mainline's m6, the reference register's early arrival is 227.2 ps and the capturing register's late arrival 269.7 ps, so the input needs 58 ps with the hold time.
+
+Hold repair therefore takes the RVT delay cells instead of the LVT ones. They have the same footprints, and at FF they give 17 to 20% more delay for the same area:
+
+.. list-table:: Delay at FF, 10 ps input slew, 0.72 fF load (Liberty)
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - LVT (ps)
+     - RVT (ps)
+   * - HB1xp67
+     - 0.058
+     - 12.5
+     - 14.8
+   * - HB2xp67
+     - 0.073
+     - 18.2
+     - 21.7
+   * - HB3xp67
+     - 0.087
+     - 24.5
+     - 29.4
+   * - HB4xp67
+     - 0.102
+     - 31.6
+     - 37.8
+
+An input's 62 ps then takes two HB4xp67 instead of three smaller cells. The RVT cells' SS to FF ratio is about 2.0 against 1.85, so a padded path gives up about 8% more setup at SS for the same hold delay, and every hold repair keeps its setup floor. We expect 15 to 20% less hold area on both levels, about 25 um2, which takes the derivative under the ceiling. The RVT fillers join the fill cells, since the placer fills each Vt's implant with its own.

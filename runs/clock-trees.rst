@@ -173,8 +173,9 @@ We bound what such a tree could do (``make clock-bound``, ``scripts/clock_bound.
 C at TT and wire delay W has its mean at r C + W at each corner, where r is the ratio of its cells' delay to
 that at TT. With its latest sink a_SS over the mean at SS and its earliest b_FF under it at FF, it stays in
 the window only if r_SS C + W + a_SS <= 350 ps and r_FF C + W - b_FF >= 280 ps, so C can be at most
-(70 - a_SS - b_FF) / (r_SS - r_FF). On the mainline's fourth layout of release 1.7 (trial m4, commit ab18a3f,
-every twentieth clk_core register, without derates):
+(70 - a_SS - b_FF) / (r_SS - r_FF). On release 1.7's mainline database (commit 41963ab, read on trial m6, whose final
+DEF equals the release build's byte for byte; 305 clk_core
+registers sampled, without derates):
 
 .. list-table::
    :header-rows: 1
@@ -182,20 +183,21 @@ every twentieth clk_core register, without derates):
    * - Figure
      - Value
    * - Cell delay at TT, port to register
-     - 303.5 ps: 103.4 in the root insertion buffers, 200.1 fanning out
+     - 299.5 ps: 114.1 in the root insertion buffers, 185.4 fanning out
    * - Wire delay at TT
-     - 5.7 ps
+     - 5.1 ps
    * - Cell ratios SS/TT and FF/TT
-     - 1.282 and 0.857
+     - 1.282 and 0.856
    * - Latest sink over the mean at SS, earliest under it at FF
-     - 20.9 ps (skew 31.4) and 8.6 ps (skew 23.2)
+     - 11.0 ps (skew 18.2) and 6.4 ps (skew 16.9)
    * - Largest cell delay at TT
-     - 95.2 ps, with 207.0 ps of wire delay at every corner
+     - 123.6 ps, with 180.6 ps of wire delay at every corner
 
-The tree's own fan-out cells, without the root buffers that set the insertion, already take 200.1 ps at TT,
-105 ps over the bound. The 207 ps of wire would also need repeaters: as one RC line (t50 = 0.38 RC, 10-90%
-= 0.9 RC) it would slew about 490 ps, 8 times the 60 ps clock-pin limit, and each repeater adds cell delay
-that the bound has no room for. No mix of cells and wire fits the window at all three corners, so no
+The tree's own fan-out cells, without the root buffers that set the insertion, already take 185.4 ps at TT,
+62 ps over the bound. The 181 ps of wire would also need repeaters: as one RC line (t50 = 0.38 RC, 10-90%
+= 0.9 RC) it would slew about 430 ps, 7 times the 60 ps clock-pin limit, and each repeater adds cell delay
+that the bound has no room for. The first reading, on trial m4 (commit ab18a3f), gave 200.1 ps of fan-out
+against a bound of 95.2 ps. No mix of cells and wire fits the window at all three corners, so no
 fourth tree was routed, and the misses at SS and FF stay listed.
 
 The third attempt is the design's tree. The misses at SS and FF stay listed in ``signoff/pending`` with its

@@ -59,7 +59,7 @@ Release 1.3.1
 
 Commit b0fcb36. Four RTL changes take the worst fan-outs and compares out of the phase detector's and the scheduler's paths (one registered select flag a bin, registered walk flags, and the tree's parallel compares kept apart), and synthesis aims at 85% of the period. Placed setup at the start of the repair went from -353.3 to -27.7 ps, which meets the speed grade plan's aim of about 5% of the period. Routed setup at SS went from +59.9 to +84.1 ps at 1.1 GHz (+175.1 ps at 1.0 GHz), with +8.1 ps of hold at FF, 2,591 hold cells (2.90%), 43.9 and 48.1 mW, 2.02% of static drop on VDD at 1.1 GHz and 52.6% utilization.
 
-Records: ``runs/release-1.3.1.rst``, ``runs/speed-grade.rst`` (section Placed timing before repair), ``runs/handoff.rst``.
+Records: ``runs/release-1.3.1.rst``, ``runs/speed-grade.rst`` (section Placed timing before repair), ``runs/handoff.rst`` at commit 8a9184a.
 
 Release 1.4
 -----------
@@ -80,7 +80,7 @@ Release 1.4.1
 
 Commit a76baf9, the second round of the recovery (run9), which meets every aim. Synthesis now maps every register in LVT, where it had mapped the 1,024 operand registers in SLVT. The global route's setup repair and the functional mode's routed hold repair hold each macro's paths at release 1.3.1's slack (``flow/macro_guard.tcl``). A stage after the detailed route trims the clk_core to clk_mem match from 3.4 to 0.0 ps at TT by the Vt of clk_mem's root buffers. The layout has 1,810 hold cells (2.08%), 1.44% SLVT and 52.3% utilization, with +141.2 and +50.2 ps of setup at SS, +7.8 ps of hold at FF, 42.4 and 46.5 mW (standard cells 4.66 and 5.10 mW) and static drop of 1.75 and 1.92% on VDD.
 
-Records: ``runs/release-1.4.1.rst``, ``runs/recovery.rst`` (section Second round), ``runs/handoff.rst`` (section Release 1.4.1).
+Records: ``runs/release-1.4.1.rst``, ``runs/recovery.rst`` (section Second round), ``runs/handoff.rst`` at commit 8a9184a (section Release 1.4.1).
 
 Release 1.5
 -----------
@@ -117,7 +117,7 @@ Commit 740b577, release 1.4.1 with 25 clusters of spare cells, so that a later f
 
 The hand-off shift SDCs now take a reference register within 0.2 ps of the mean arrival at SS, TT and FF, where release 1.4.1's stood 4.7 ps ahead at FF.
 
-Records: ``runs/release-1.5.rst``, ``runs/spares.rst``, ``runs/handoff.rst`` (section Release 1.5).
+Records: ``runs/release-1.5.rst``, ``runs/spares.rst``, ``runs/handoff.rst`` at commit 8a9184a (section Release 1.5).
 
 Release 1.6
 -----------
@@ -127,3 +127,42 @@ Commit 740b577 as well, built by the same clean run as release 1.5. ECO 2 makes 
 Sign-off's frozen check found 0 cells added, removed, moved or resized and 106 nets rerouted, against a bound of 106. ``nowra_dss_eco2`` and ``nowra_dss_1100_eco2`` gave SIGNOFF PASS with +141.3 and +50.3 ps of setup at SS and +7.6 ps of hold at FF. ECO 2 was merged into the mainline RTL after this release (commit f76de2b).
 
 Records: ``runs/release-1.6.rst``, ``runs/eco2.rst``, and ``doc/eco2_spares.png`` for the spares that the ECO used.
+
+Release 1.7
+-----------
+
+Commit 41963ab. ECO 2 is in the mainline's RTL, bench and model, and the mainline is laid out again with release 1.5's 25 spare clusters and pins. The derivative ``nowra_dss_w256`` holds the pattern store in two ``fakeram7_256x256`` macros, each writing back its own read data beside the new half of an entry, in the same outline and with the same pins, so a chip takes one level or the other in the same slot. Hold repair takes the RVT delay cells, which took the derivative under the utilization ceiling. All four configurations gave SIGNOFF PASS from one clean run, and the own checks passed on both databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - ``nowra_dss``
+     - ``nowra_dss_w256``
+   * - Setup at SS, 1.1 GHz (1.0 GHz)
+     - +50.6 (+141.6) ps
+     - +46.5 (+137.5) ps
+     - +50.8 (+141.8) ps
+   * - Hold, both modes
+     - +7.6 ps
+     - +7.8 ps
+     - +3.8 ps
+   * - Hold cells
+     - 1,792 (2.06%)
+     - 2,030 (2.18%)
+     - 1,701 (1.86%)
+   * - SLVT share
+     - 1.49%
+     - 1.80%
+     - 1.39%
+   * - Routed utilization
+     - 52.40%
+     - 52.40%
+     - 52.46%
+   * - Standard-cell power, 1.0 and 1.1 GHz
+     - 4.66 and 5.11 mW
+     - 4.85 and 5.32 mW
+     - 4.67 and 5.11 mW
+
+Records: ``runs/release-1.7.rst``, ``runs/derivative.rst``, ``runs/handoff.rst``, ``runs/clock-trees.rst`` (the bound on the insertion window).

@@ -796,6 +796,26 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - 0
      - 7,082.6, 2,205 hold cells, SLVT 1.79%, utilization 52.47%
      - ``derivative.rst``
+   * - release-1.7-m6
+     - 41963ab, RVT delay cells
+     - routed, make checks, then the release layout (below)
+     - +42.9 at 1.1 GHz (flow's timing)
+     - 0
+     - +6.1 (flow's timing)
+     - -
+     - 0
+     - 7,064.0, 2,030 hold cells, SLVT 1.80%, utilization 52.40%
+     - ``derivative.rst``
+   * - release-1.7
+     - 41963ab, ``make signoff RECORD=--record`` on a clean clone, both levels, m6 and w8 byte for byte
+     - SIGNOFF PASS for all four configurations (with ``--record``), own checks pass on both databases, drop-in 0 differences
+     - +46.5 at 1.1 GHz, +137.5 at 1.0 GHz (mainline); +50.8 and +141.8 (derivative)
+     - 0
+     - +7.8 (mainline), +3.8 (derivative)
+     - -
+     - 0
+     - 7,064.0 and 7,137.4, 2,030 and 1,701 hold cells, utilization 52.40% and 52.46%
+     - ``release-1.7.rst``
    * - w256-w1
      - 29f216b, derivative's first layout
      - routed, own checks
@@ -855,4 +875,14 @@ One line for each run that reached a stage worth recording. WNS is setup at SS i
      - -
      - 0
      - 7,154.5, 1,860 hold cells, SLVT 1.40%, utilization 52.53%
+     - ``derivative.rst``
+   * - w256-w8
+     - 41963ab, RVT delay cells
+     - routed, make checks, then the release layout (release-1.7)
+     - +40.4 at 1.1 GHz (flow's timing)
+     - 0
+     - +3.2 (flow's timing)
+     - -
+     - 0
+     - 7,137.4, 1,701 hold cells, SLVT 1.39%, utilization 52.46%
      - ``derivative.rst``
