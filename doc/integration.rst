@@ -261,7 +261,7 @@ First transfer after a reset
    * - AXI4 master
      - ``axi_bready`` and ``axi_rready`` are high from the first clk_mem cycle after the domain leaves reset. No transfer is open. The first AW or AR follows the first request after software has written ``TRAFFIC``, ``WBASE``, ``RBASE`` and ``REGION`` again, as quickly as in normal operation.
    * - AHB-Lite slave
-     - A transfer in the first hclk cycle after ``ahb_hresetn`` rises is held with two wait states and then completes. Accesses to core or memory registers end with ERROR until ``DOMAINS`` shows that domain out of reset.
+     - A transfer in the first hclk cycle after ``ahb_hresetn`` rises is held with two wait states and then completes. An access to core or memory registers that starts while ``DOMAINS`` shows its domain in reset ends with ERROR. After a short reset of that domain, one that starts in the first three hclk cycles after its reset pin rises can end either way, with OKAY only from a domain that has left reset (Nowra-DSS interface, section Reset of one domain).
 
 AXI4 and AHB-Lite
 ~~~~~~~~~~~~~~~~~

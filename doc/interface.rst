@@ -1,7 +1,7 @@
 Nowra-DSS interface
 ===================
 
-Nowra-DSS sits in one core cluster. It reads sixteen droop monitors, opens an issue gate that sends bursts of high-toggle operand pairs to the vector port, starts AXI4 write and read bursts with each burst edge, and logs the droop that follows. Software sets it up and reads the results over AHB-Lite. This note gives everything that is seen at the ports and registers. It describes release 1.3, which has the monitor mask (``MON_MASK``) that ECO 1 added in release 1.2 and runs at either of two speed grades. Release 1.1 is the same without the mask, and answers an access to ``MON_MASK``'s address with ERROR. The parameter ``PHASE_BINS`` (even, 32 to 128) is read from the ``ID`` register, and ``BUCKETS`` is ``floor(512 / PHASE_BINS)``. The figures below are given by formula. At the released size they are:
+Nowra-DSS sits in one core cluster. It reads sixteen droop monitors, opens an issue gate that sends bursts of high-toggle operand pairs to the vector port, starts AXI4 write and read bursts with each burst edge, and logs the droop that follows. Software sets it up and reads the results over AHB-Lite. This note gives everything that is seen at the ports and registers. It describes release 1.7, at both of its levels, the mainline ``nowra_dss`` and the derivative ``nowra_dss_w256``, which behave alike at the ports except where section Tables names the derivative. Release 1.7 runs at either of two speed grades. It has the monitor mask (``MON_MASK``) that ECO 1 added in release 1.2, and the fields of ``DROPPED`` and ``ERRORS`` hold at 0xFFFF (ECO 2). Release 1.1 is the same without the mask, and answers an access to ``MON_MASK``'s address with ERROR. The parameter ``PHASE_BINS`` (even, 32 to 128) is read from the ``ID`` register, and ``BUCKETS`` is ``floor(512 / PHASE_BINS)``. The figures below are given by formula. At the released size they are:
 
 .. list-table:: Figures at ``PHASE_BINS`` 102
    :header-rows: 1
@@ -43,10 +43,10 @@ Clocks and resets
      - 200 MHz fabric clock, asynchronous to the other two. AHB-Lite port. It is timed at up to 219 MHz (4.562 ns) in the faster grade.
    * - ``core_rst_n``
      - in
-     - Active low, asynchronous. Resets the core domain after two ``clk_core`` edges.
+     - Active low, asynchronous, synchronized by two plain flops on ``clk_core``. The core domain takes its reset values at every ``clk_core`` edge from the third after ``core_rst_n`` falls to the second after it rises, and runs normally from the third edge after the rise.
    * - ``mem_rst_n``
      - in
-     - Active low, asynchronous. Resets the memory traffic generator and must also reset the AXI slave.
+     - Active low, asynchronous, synchronized by two plain flops on ``clk_mem``. Resets the memory traffic generator and must also reset the AXI slave. The memory domain takes its reset values at every ``clk_mem`` edge from the third after ``mem_rst_n`` falls to the second after it rises, and runs normally from the third edge after the rise.
    * - ``ahb_hresetn``
      - in
      - Active low, synchronous to ``hclk``, as AHB-Lite's HRESETn.
@@ -128,7 +128,7 @@ All outputs come from registers. The pair and ``vec_valid`` stay unchanged while
 Descriptors, bursts and pairs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A run starts when ``CTRL.RUN`` is set. The scheduler reads descriptor ``START`` and issues its bursts, then follows ``NEXT``. When a ``STOP`` descriptor's last burst ends, ``CTRL.RUN`` clears itself. Clearing ``RUN`` lets the running burst finish and starts no other. If ``RUN`` is set again before that burst ends, a new run starts from ``START`` after it. A descriptor is 64 bits:
+A run starts when ``CTRL.RUN`` is set. The scheduler reads descriptor ``START`` and issues its bursts, then follows ``NEXT``. When a ``STOP`` descriptor's last burst ends, ``CTRL.RUN`` clears itself, and ``STATUS.BUSY`` with it, at the second ``clk_core`` edge after the edge at which ``vec_valid`` falls: the edge at which the run's last pair is taken or, when a trip ends that last burst, the edge at which the trip withdraws ``vec_valid`` (the edge after ``TRIPPED`` is set). Until then ``RUN`` is set, so ``MISSED`` counts every carry up to that edge. Clearing ``RUN`` lets the running burst finish and starts no other. If ``RUN`` is set again before that burst ends, a new run starts from ``START`` after it. A descriptor is 64 bits:
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The sequence of pairs is fixed by the descriptors alone. Timing decides only whe
 Issue gate
 ~~~~~~~~~~
 
-The phase accumulator (24 bits) adds ``STEP`` on every ``clk_core`` edge. A carry out opens the issue gate, so bursts start every ``2^24 / STEP`` cycles on average. A carry starts the next burst (a burst edge) when all of these hold: ``CTRL.RUN`` is set, ``STATUS.TRIPPED`` is clear, the previous burst has ended or ends in the same cycle with its last pair taken, and the first pair of the next burst is ready. Otherwise it is counted in ``MISSED`` and lost. The first pair of a burst is ready at the latest 4 cycles after the previous burst's last read, and 8 cycles after the run starts or a descriptor changes.
+The phase accumulator (24 bits) adds ``STEP`` on every ``clk_core`` edge. A carry out opens the issue gate, so bursts start every ``2^24 / STEP`` cycles on average. A carry starts the next burst (a burst edge) when all of these hold: ``CTRL.RUN`` is set, ``STATUS.TRIPPED`` is clear, the previous burst has ended or ends in the same cycle with its last pair taken, and the first pair of the next burst is ready. Otherwise it is counted in ``MISSED`` and lost. The first pair of a burst is ready (``STATUS.PRIMED``) at the latest at these times, counted at the vector port: for the next burst of the same descriptor, 4 cycles after the previous burst's last pair is first presented, or when that burst ends if that is later; for the first burst of another descriptor, the first burst after a trip and the first burst of a run, 8 cycles after the previous burst ends or the run starts.
 
 The droop loop
 ~~~~~~~~~~~~~~
@@ -219,7 +219,7 @@ A code reaches the gate in at most 8 ``clk_core`` cycles. The monitor mask adds 
    * - 4
      - minimum of 4, with the monitor index; 255 if every monitor is masked
    * - 5
-     - vote, bin accumulators, trip compare, histogram bucket
+     - vote, bin accumulators, trip compare and ``STATUS.TRIP_MONITOR``, histogram bucket
    * - 6
      - step word updated; trip latched in ``STATUS.TRIPPED``
    * - 7
@@ -227,9 +227,9 @@ A code reaches the gate in at most 8 ``clk_core`` cycles. The monitor mask adds 
    * - 8
      - issue gate: ``vec_valid`` high with the first pair of a burst
 
-A code presented in cycle ``c`` can therefore start a burst in cycle ``c + 8`` at the earliest, and a trip caused by it removes ``vec_valid`` from cycle ``c + 7``.
+A code presented in cycle ``c`` can therefore start a burst in cycle ``c + 8`` at the earliest, and a trip caused by it removes ``vec_valid`` from cycle ``c + 7``. ``TRIP_MONITOR`` changes one edge before ``TRIPPED`` is set, so a ``STATUS`` read can show the new monitor with ``TRIPPED`` still clear.
 
-Steering. A sample votes when ``CTRL.STEER_EN`` is set, its bin ``b`` is within ``STEER.SPAN`` of ``STEER.TARGET`` and ``b`` is not ``TARGET`` itself. A bin before the target votes early, one after it votes late. The vote's weight is ``droop << STEER.GAIN``. An early vote adds the weight to ``STEP`` and a late one subtracts it. The result is held between ``STEP_MIN`` and ``STEP_MAX``, and ``STEP_MAX`` wins if the two limits cross. Every vote clamps, one of zero weight too, so a ``STEP`` written outside the limits is pulled inside by the first vote. Only bins within the span vote, so that equal numbers of bins lie on both sides of the target. Software must keep ``SPAN`` at most ``TARGET`` and at most ``P - 1 - TARGET``, where ``P`` is the burst period in cycles, or the nearer side has fewer voting bins and the step drifts.
+Steering. A sample votes when ``CTRL.STEER_EN`` is set, its bin ``b`` is within ``STEER.SPAN`` of ``STEER.TARGET`` and ``b`` is not ``TARGET`` itself. A bin before the target votes early, one after it votes late. The vote's weight is ``droop << STEER.GAIN``. An early vote adds the weight to ``STEP`` and a late one subtracts it. The result is held between ``STEP_MIN`` and ``STEP_MAX``, and ``STEP_MAX`` wins if the two limits cross. Every vote clamps, one of zero weight too, so a ``STEP`` written outside the limits is pulled inside by the first vote. Only bins within the span vote, so that equal numbers of bins lie on both sides of the target. Software must keep ``SPAN`` at most ``TARGET`` and at most ``P - 1 - TARGET``, where ``P`` is the burst period in cycles, or the nearer side has fewer voting bins and the step drifts. Software keeps ``STEP_MIN`` above 0, because a ``STEP`` of 0 makes no carry and so no vote that could raise it: the run then waits with ``RUN`` set until software writes ``STEP`` or clears ``RUN``. The span rule binds the period ``P``, which the loop shortens as it raises ``STEP``, so software keeps ``STEP_MAX`` at most ``2^24 / (TARGET + SPAN + 1)``, and the rule then holds at every period that the loop can reach. Past that bound late bins start to fall outside the period, early votes outweigh late ones, and ``STEP`` runs to ``STEP_MAX``.
 
 Trip. When ``CTRL.TRIP_EN`` is set and a sample's droop is at least ``TRIP_LEVEL``, ``STATUS.TRIPPED`` is set. Every sample is compared, in a window or not, except a sample whose monitors are all masked, which never trips. ``TRIPPED`` closes the gate: the running burst ends at once (its remaining pairs are not issued) and no carry opens the gate until software clears ``TRIPPED``. A cleared trip lets the run go on with the next burst of the sequence.
 
@@ -258,9 +258,9 @@ All channels are on ``clk_mem``. Signals that the port leaves out take AXI4's de
 
 Each burst edge of a descriptor with ``WRITE`` set adds one write request (counted one cycle after the edge), and one with ``READ`` set adds one read request, while ``CTRL.TRAFFIC_EN`` is set. Up to 255 requests of each kind wait. A request that finds 255 waiting is dropped and counted in ``DROPPED``, whose two fields hold at 0xFFFF once they reach it, until a core reset. The generator keeps up to four bursts of each kind outstanding, so with a slave that keeps up it moves one W beat and one R beat every ``clk_mem`` cycle.
 
-After a write to ``REGION`` the generator recomputes the burst index, and new bursts wait up to 34 ``clk_mem`` cycles meanwhile. Write burst ``n`` (counted from 0 since the last memory reset) goes to ``WBASE + (n mod (WREGION + 1)) * (LEN + 1) * 32``, read burst ``n`` to ``RBASE + (n mod (RREGION + 1)) * (LEN + 1) * 32``. AW is issued before its W beats, W beats follow in order of AW, and a new AW never waits for a W beat. ``bready`` and ``rready`` are high except in reset.
+After a write to ``REGION`` the generator recomputes the burst index, and new bursts wait up to 34 ``clk_mem`` cycles meanwhile. A ``REGION`` write during the recompute starts it again, so new bursts wait up to 34 cycles after the last such write. Write burst ``n`` (counted from 0 since the last memory reset) goes to ``WBASE + (n mod (WREGION + 1)) * (LEN + 1) * 32``, read burst ``n`` to ``RBASE + (n mod (RREGION + 1)) * (LEN + 1) * 32``. Addresses wrap modulo 2^32. A burst's ``AWVALID`` is presented at least one ``clk_mem`` cycle before its first ``WVALID``, and ``WVALID`` never waits for ``AWREADY``. W beats follow in order of AW, and a new AW never waits for a W beat. ``bready`` and ``rready`` are high except in reset.
 
-Write data. The seed is the 256-bit pair ``{B, A}`` of lane 3 at the first burst edge of each run. The beat at byte address ``x`` carries ``seed ^ {8{x}}`` when bit 5 of ``x`` is 0 and ``~seed ^ {8{x}}`` when it is 1. Each write burst takes the seed when its AW is queued, so a request that is still waiting when a new run starts gets the new run's seed. Data is therefore a function of the seed and the address only. Stalls, responses and reset timing never change what lands at an address, and consecutive beats invert every bit.
+Write data. The seed is the 256-bit pair ``{B, A}`` of lane 3 at the first burst edge of each run. The beat at byte address ``x`` carries ``seed ^ {8{x}}`` when bit 5 of ``x`` is 0 and ``~seed ^ {8{x}}`` when it is 1. Each write burst takes the seed when its AW is queued, so a request that is still waiting when a new run starts gets the new run's seed. Data is therefore a function of the seed and the address only. Stalls, responses and reset timing never change what lands at an address.
 
 Read signatures. Each R beat folds into four 64-bit signature registers, ``SIG[k]`` taking bits ``[64k+63:64k]`` of ``rdata``: ``SIG[k] = ({SIG[k][62:0], 1'b0} ^ (SIG[k][63] ? 64'h1B : 0)) ^ rdata[64k+63:64k]``. Beats are folded in the order they arrive, whatever their response. ``ERRORS`` counts B and R responses other than OKAY. Each of its two fields holds at 0xFFFF once it reaches it, until a memory reset or ``SIG_CLEAR``.
 
@@ -282,7 +282,7 @@ AHB-Lite slave
      - out
      - response, from registers
 
-Only 32-bit accesses (``HSIZE`` 2) to word addresses are accepted. Any other size, an unmapped address, a write to a read-only register or a table access that is not allowed ends with the two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY. Accesses to registers in the core or memory domain cross to that domain and back, and take wait states (typically 6 to 8 ``hclk`` cycles). An access to a domain that is in reset, or that enters reset during the access, ends with ERROR and has no effect that software can rely on.
+Only 32-bit accesses (``HSIZE`` 2) to word addresses are accepted. Any other size, an unmapped address, a write to a read-only register or a table access that is not allowed ends with the two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY. Accesses to registers in the core or memory domain cross to that domain and back, and take wait states (typically 6 to 8 ``hclk`` cycles). An access that starts while its domain is in reset ends with ERROR (section Reset of one domain gives the first cycles after a reset). An access whose domain enters reset during the access ends with ERROR and has no effect that software can rely on, with one exception: it can still end with OKAY when its domain's reset pin falls less than 3 cycles of that domain's clock plus 4 ``hclk`` cycles before the transfer completes, or a cycle of either clock more when a synchronizer resolves late. The domain had performed it, and the reset then undoes a write that it made.
 
 After ``ahb_hresetn`` rises, the slave inserts wait states on any transfer until the rest of its logic is out of reset (2 ``hclk`` cycles), then completes it normally. A transfer in the first cycle after release is therefore not lost.
 
@@ -321,7 +321,7 @@ Register map
      - core
      - RO, W1C
      - 0
-     - [0] ``BUSY`` (run in progress), [1] ``TRIPPED`` (write 1 to clear), [2] ``LOG_BUSY`` (logger running or updates in flight), [3] ``CLEARING``, [4] ``PRIMED`` (first pair of the next burst ready), [11:8] ``TRIP_MONITOR`` (monitor of the last sample at or past the trip level while ``TRIP_EN`` is set, the lower index on a tie)
+     - [0] ``BUSY`` (run in progress), [1] ``TRIPPED`` (write 1 to clear), [2] ``LOG_BUSY`` (logger running or updates in flight), [3] ``CLEARING``, [4] ``PRIMED`` (first pair of the next burst ready; reads 0 while ``BUSY`` is clear), [11:8] ``TRIP_MONITOR`` (monitor of the last sample at or past the trip level while ``TRIP_EN`` is set, the lower index on a tie)
    * - 0x0048
      - ``START``
      - core
@@ -465,7 +465,7 @@ Register map
      - mem
      - RO
      - 0
-     - [7:0] write requests waiting, [15:8] read requests waiting, [19:16] write bursts outstanding, [23:20] read bursts outstanding
+     - [7:0] write requests waiting, [15:8] read requests waiting, [19:16] write bursts outstanding, [23:20] read bursts outstanding. A request waits until its AW or AR is presented, and its burst is outstanding from then until its B response or last R beat
    * - 0x0120 to 0x013C
      - ``SIG0_LO`` to ``SIG3_HI``
      - mem
@@ -508,11 +508,11 @@ Reserved bits read 0 and ignore writes. The write-only registers ``CLEAR`` and `
 Tables
 ~~~~~~
 
-Pattern and descriptor tables can be read and written only while no run is in progress (``STATUS.BUSY`` clear); an access during a run ends with ERROR and changes nothing. A memory has no byte or word enable, so the lower words of an entry are collected first: writes to words 0 to 2 of a pattern entry (word 0 of a descriptor) are held, and the write of the last word writes the whole entry. The held words are shared by all entries and lanes of a table, so a last-word write stores whatever lower words were written last. Reading any word reads the entry from the memory.
+Pattern and descriptor tables can be read and written only while no run is in progress (``STATUS.BUSY`` clear); an access during a run ends with ERROR and changes nothing. A memory has no byte or word enable, so the lower words of an entry are collected first: writes to words 0 to 2 of a pattern entry (word 0 of a descriptor) are held, and the write of the last word writes the whole entry. The held words are shared by all entries and lanes of a table, so a last-word write stores whatever lower words were written last. The held words are not reset. Reading any word reads the entry from the memory.
 
 The derivative ``nowra_dss_w256`` keeps each lane's pattern words in half of a 256-bit entry shared with the neighbouring lane, and writes a lane's entry by reading the whole entry and writing it back one ``clk_core`` cycle later with the lane's half replaced. The write is acknowledged only after the write-back, so its outcomes at the ports are those above: a write that ends OKAY is in the table, and one cut by a core reset ends with ERROR. Two table accesses are always at least seven ``clk_core`` cycles apart, because each passes the request and acknowledge synchronizers between hclk and ``clk_core`` both ways, so no access can meet a pending write-back.
 
-Histogram entries can be read only while the logger is stopped (``CTRL.LOG_EN`` clear and ``STATUS.LOG_BUSY`` clear); otherwise the read ends with ERROR. Reading the low half captures all 64 bits of the entry, and the high half then comes from that capture, so a count that carries between the halves reads consistently. ``CLEAR`` bit 0 writes zero to every entry in about 256 cycles, with ``STATUS.CLEARING`` set meanwhile. A histogram read during the clear ends with ERROR, and samples that arrive during the clear are not logged. Entries are not cleared by reset.
+Histogram entries can be read only while the logger is stopped (``CTRL.LOG_EN`` clear and ``STATUS.LOG_BUSY`` clear); otherwise the read ends with ERROR. Reading the low half captures all 64 bits of the entry, and the high half then comes from that capture, so a count that carries between the halves reads consistently. There is one capture for all entries: a high-half read returns the high half captured by the last low-half read, whatever entry it names. ``CLEAR`` bit 0 writes zero to every entry in 256 ``clk_core`` cycles, with ``STATUS.CLEARING`` set for exactly those 256 cycles. A core reset stops a clear where it is: the bin 0 row, which is in registers, is reset, but the entries in the memories that the clear has not reached keep their counts, so software clears again. A histogram read during the clear ends with ERROR, and samples that arrive during the clear are not logged. Entries are not cleared by reset.
 
 Sweep logger
 ------------
@@ -533,12 +533,20 @@ Where requests meet
      - ERROR
    * - ``CLEAR`` bit 0 while the logger runs
      - ERROR, nothing cleared
+   * - ``CLEAR`` bit 0 while a clear runs
+     - ERROR, nothing cleared (bit 1 of the same write included); the running clear goes on
    * - Histogram update against the same entry in consecutive updates
      - each update counts; a bank alternates read and write, so no update sees a stale count
    * - Burst edge inside a window
      - the count restarts at bin 0; the old window ends
-   * - AHB write to ``STEP`` or ``PHASE`` in the cycle of a vote or an add
+   * - AHB write to ``STEP`` in the cycle of a vote
      - the AHB write wins
+   * - AHB write to ``PHASE`` in the cycle of an add
+     - the AHB write wins, and that edge makes no carry, so it opens no gate and counts nothing in ``MISSED``
+   * - Write of 1 to ``STATUS.TRIPPED`` at the edge where a new trip latches
+     - the trip wins, and ``TRIPPED`` stays set
+   * - ``CTRL`` write at the edge where ``RUN`` clears itself after a ``STOP`` run
+     - the write wins, so a write with ``RUN`` set starts a new run from ``START``
    * - Carry while a burst runs
      - counted in ``MISSED``, no effect on the burst
    * - Trip during a burst
@@ -549,6 +557,8 @@ Where requests meet
      - not ordered; either value may be read
    * - Requests over 255 waiting
      - dropped and counted in ``DROPPED``
+   * - R beat or B response at the edge of ``SIG_CLEAR``
+     - a response counts at the ``clk_mem`` edge after its handshake; one whose count falls at the edge at which ``SIG_CLEAR`` takes effect counts before the clear and is cleared with the rest, in the signatures and all the counters alike
    * - AHB write to ``MON_MASK`` while codes arrive
      - codes loaded into the port register at the edge that stores the write or later use the new mask; codes already at or past edge 2 keep the old one, through the trip compare
    * - Masked and unmasked monitors with equal codes
@@ -565,10 +575,10 @@ Reset of one domain
      - First cycle after
    * - ``core_rst_n``
      - ``vec_valid`` low, all core registers and the bin 0 row reset (``MON_MASK`` back to 0), bins and counters cleared. Waiting AXI requests are dropped; the traffic generator finishes the bursts it has already started, with its own copy of the seed, and starts no new one. AHB access to core registers and tables ends with ERROR. The memories keep their contents.
-     - ``vec_valid`` stays low; nothing runs until software sets ``RUN``. An AHB access ends with ERROR until ``DOMAINS`` bit 0 reads 1, which takes at most 4 ``hclk`` cycles after the core domain leaves reset.
+     - ``vec_valid`` stays low; nothing runs until software sets ``RUN``. ``DOMAINS`` bit 0 reads 1 at most 4 ``hclk`` cycles after the core domain leaves reset. An AHB access to the core domain that starts while ``DOMAINS`` bit 0 reads 0 ends with ERROR. ``DOMAINS`` is the ``hclk`` side's synchronized view of the domain, so after a short reset it can still show the domain up from before the reset in the first three ``hclk`` cycles after ``core_rst_n`` rises. An access that starts then can end either way: with ERROR when the ``hclk`` side sees the reset, or with OKAY when the core domain has already left reset and served it. An OKAY comes only from a domain that has left reset.
    * - ``mem_rst_n``
      - All AXI valids and readies low, the generator's counters and signatures reset, waiting requests dropped. The slave must be reset by the same signal. Requests made by the core domain while the memory domain is in reset are dropped without counting. AHB access to memory registers ends with ERROR.
-     - No AXI transfer is open. ``TRAFFIC``, ``WBASE``, ``RBASE`` and ``REGION`` are back at their reset values and must be written again. The first request after release starts its burst as quickly as in normal operation.
+     - No AXI transfer is open. ``TRAFFIC``, ``WBASE``, ``RBASE`` and ``REGION`` are back at their reset values and must be written again. The first request after release starts its burst as quickly as in normal operation. AHB accesses to memory registers follow the rule of the row above, with ``DOMAINS`` bit 1 and ``mem_rst_n``.
    * - ``ahb_hresetn``
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY. A domain crossing in progress is abandoned; a write it carried may or may not have taken effect. The core and memory domains go on running.
      - A transfer is held with wait states for 2 cycles and then completes normally.
