@@ -51,8 +51,9 @@ def judge(corners, settings):
             if corner == window_corner:
                 verdict(low <= insertion <= high, text)
             elif not low <= insertion <= high:
-                # Cell delay scales about 1.4 times to the slow corner and 0.55 times to the fast one, so no
-                # tree holds the window at all three. These misses are listed, not judged.
+                # The routed trees' insertion grows 1.28 to 1.30 times from TT to the slow corner and falls to
+                # 0.84 to 0.86 times at the fast one, while the window spans only 1.25 times, so no tree holds
+                # it at all three. These misses are listed, not judged.
                 results.append(("MISS", text + ", judged at %s only" % window_corner))
         match = abs(figures[MATCHED[0]]["insertion"] - figures[MATCHED[1]]["insertion"])
         limit = float(settings["insertion_match" if corner == window_corner else "insertion_match_all"])
