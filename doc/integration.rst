@@ -257,7 +257,7 @@ First transfer after a reset
    * - ``mon_code``
      - Registered on every clk_core edge, in reset too. A code belongs to a bin only from the first burst edge after reset.
    * - vector issue port
-     - ``vec_valid`` stays low in reset and in the first cycle after. Nothing issues until software sets ``CTRL.RUN``, and the first pair then follows at the earliest 8 cycles after the run starts. ``vec_ready`` may take any value meanwhile.
+     - ``vec_valid`` stays low in reset and in the first cycle after. Nothing issues until software sets ``CTRL.RUN``, and the first pair then follows at the earliest 4 cycles after the run starts. ``vec_ready`` may take any value meanwhile.
    * - AXI4 master
      - ``axi_bready`` and ``axi_rready`` are high from the first clk_mem cycle after the domain leaves reset. No transfer is open. The first AW or AR follows the first request after software has written ``TRAFFIC``, ``WBASE``, ``RBASE`` and ``REGION`` again, as quickly as in normal operation.
    * - AHB-Lite slave

@@ -574,7 +574,7 @@ Reset of one domain
      - During
      - First cycle after
    * - ``core_rst_n``
-     - ``vec_valid`` low, all core registers and the bin 0 row reset (``MON_MASK`` back to 0), bins and counters cleared. Waiting AXI requests are dropped; the traffic generator finishes the bursts it has already started, with its own copy of the seed, and starts no new one. AHB access to core registers and tables ends with ERROR. The memories keep their contents.
+     - ``vec_valid`` low, all core registers and the bin 0 row reset (``MON_MASK`` back to 0), bins and counters cleared. Waiting AXI requests are dropped; the traffic generator finishes the bursts it has already started, with its own copy of the seed, and starts no new one. AHB access to core registers and tables ends with ERROR. The memories keep their contents. A core reset can cut a histogram update in flight: a sample whose edge 5 (section The droop loop) is the last ``clk_core`` edge before the domain takes its reset values is not counted, and one whose edge 5 is earlier is counted in its memory entry.
      - ``vec_valid`` stays low; nothing runs until software sets ``RUN``. ``DOMAINS`` bit 0 reads 1 at most 4 ``hclk`` cycles after the core domain leaves reset. An AHB access to the core domain that starts while ``DOMAINS`` bit 0 reads 0 ends with ERROR. ``DOMAINS`` is the ``hclk`` side's synchronized view of the domain, so after a short reset it can still show the domain up from before the reset in the first three ``hclk`` cycles after ``core_rst_n`` rises. An access that starts then can end either way: with ERROR when the ``hclk`` side sees the reset, or with OKAY when the core domain has already left reset and served it. An OKAY comes only from a domain that has left reset.
    * - ``mem_rst_n``
      - All AXI valids and readies low, the generator's counters and signatures reset, waiting requests dropped. The slave must be reset by the same signal. Requests made by the core domain while the memory domain is in reset are dropped without counting. AHB access to memory registers ends with ERROR.
